@@ -1,0 +1,482 @@
+Bologna-PXA interface
+=====================
+
+The pixel assembler takes the time-of-flight transients of an imaging mass
+cytometer, one push at a time, and turns each push into 128 isotope values.
+It corrects every push for spillover between isotope channels and for the
+ion tail of earlier pixels, sums the pushes of one laser shot into a pixel,
+and sends each closed pixel to the host link as a stream of 64-bit beats.
+This note gives what is seen at the ports and through the registers. The
+internal structure is in the design plan.
+
+The build described here has 16 MAC lanes (``LANES = 16``). The digitizer
+sends a push every 1,690 ``core_clk`` cycles (13 us at 130 MHz).
+
+Ports
+-----
+
+All inputs are sampled on the rising edge of their clock. Resets are active
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 130 MHz (7.692 ns), from the digitizer's sample clock
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset. Asserted asynchronously, released inside the block
+       on ``core_clk``
+   * - ``smp_data[255:0]``
+     - in
+     - ``core_clk``
+     - 32 samples of 8 bits, unsigned. Sample 0 in bits 7:0 is the
+       earliest in time
+   * - ``smp_valid``
+     - in
+     - ``core_clk``
+     - The cycle carries samples
+   * - ``smp_push``
+     - in
+     - ``core_clk``
+     - Push marker. The cycle carries sample 0 of a new push. Only read
+       together with ``smp_valid``
+   * - ``pix_data[63:0]``
+     - out
+     - ``core_clk``
+     - Pixel stream data
+   * - ``pix_valid``
+     - out
+     - ``core_clk``
+     - A beat is offered
+   * - ``pix_last``
+     - out
+     - ``core_clk``
+     - Last beat of a pixel
+   * - ``pix_ready``
+     - in
+     - ``core_clk``
+     - The host link takes the beat
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset. Asserted asynchronously, released inside the block on
+       ``pclk``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - APB3 control
+   * - ``apb_paddr[15:0]``
+     - in
+     - ``pclk``
+     - Byte address. Bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - Read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - Error response, valid with ``apb_pready``
+   * - ``laser_trig``
+     - in
+     - async
+     - Laser trigger. A rising edge opens a new pixel. High for at least
+       2 ``core_clk`` cycles
+   * - ``scan_en``
+     - in
+     - test
+     - Scan shift enable. 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - test
+     - Scan mode. Bypasses the reset synchronizers. 0 in functional mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - test
+     - Scan chains 0 to 14 on ``core_clk``, chain 15 on ``pclk``
+
+The functional mode needs ``scan_en = 0`` and ``scan_mode = 0``.
+
+Samples
+-------
+
+A push begins with a cycle in which ``smp_valid`` and ``smp_push`` are both
+high. Its samples are numbered from 0, the first sample of that cycle, and
+the index advances by 32 with each cycle in which ``smp_valid`` is high.
+Cycles with ``smp_valid`` low carry nothing and do not advance the index.
+``smp_push`` with ``smp_valid`` low is ignored. Samples before the first
+marker after ``run`` is set are ignored. There is no backpressure.
+
+Each sample ``x`` is reduced by the baseline and clamped at zero,
+``s = max(x - BASELINE, 0)``. Sample ``i`` is a peak when all of these hold:
+
+- ``s[i] >= PEAK_THRESHOLD``
+- ``s[i] > s[i-1]``
+- ``s[i] >= s[i+1]``
+
+A neighbour that is not a sample of the same push counts as 0. This covers
+the sample before index 0, and any neighbour that lies in a cycle without
+``smp_valid``, in a cycle that carries the next marker, or past the end of
+the push. ``BASELINE`` and ``PEAK_THRESHOLD`` are taken at each accepted
+marker and hold for the whole push.
+
+Windows
+-------
+
+Window ``k`` (``k`` from 0 to 127) covers the sample indices from its start
+``S[k]`` to its end ``E[k]``, both included. Windows must be in ascending
+order, must not overlap (``S[k+1] > E[k]``) and must be at least 64 samples
+wide (``E[k] - S[k] >= 63``). The results of other settings are undefined.
+
+For each window the converter keeps
+
+- the intensity, the sum of ``s`` over the window, saturated at
+  ``2^24 - 1``
+- the count, the number of peaks in the window, saturated at ``2^16 - 1``
+
+and when the window closes it writes the window's value:
+
+- the count, if the count is below the window's threshold
+- otherwise ``min((intensity * gain) >> 12, 2^24 - 1)``, with the gain
+  unsigned in Q4.12
+
+A window closes at its end sample. It also closes, with what it holds, when
+the push ends first. A window whose start sample never arrives has the
+value 0.
+
+End of a push
+-------------
+
+A push ends at the first of these events, and its vector is then complete:
+
+- window 127 closes at its end sample
+- the next accepted marker arrives (the push is cut)
+- 4,096 ``core_clk`` cycles have passed since its marker (the push is cut)
+
+Clearing ``run`` does not end a push that has begun.
+
+The end cycle ``t_end`` of a push is the port cycle that carries the end
+sample of window 127, or the marker that cuts it, or the 4,096th cycle
+after its marker.
+
+Spillover and tail
+------------------
+
+The spillover matrix ``M`` has 128 rows of 128 signed coefficients in Q2.14.
+For each row ``r`` the compensated value is
+
+``c[r] = clamp((sum over j of M[r][j] * v[j] + 2^13) >> 14, 0, 2^24 - 1)``
+
+where ``v`` is the push's vector and the shift is arithmetic. Every row must
+keep the sum of its coefficients' magnitudes below 2.0.
+
+Each isotope ``k`` has a tail state ``T[k]`` (unsigned, 32 bits, 8 of them
+fractional), a decay ``a[k]`` and a recharge ``b[k]`` (both unsigned Q0.16).
+For each push, in this order:
+
+1. If a pixel close is served by this push, recharge:
+   ``T[k] = min(T[k] + ((P[k] * b[k]) >> 8), 2^32 - 1)``, where ``P[k]`` is
+   the closed pixel's total.
+2. Subtract: ``out[k] = max(c[k] - (T[k] >> 8), 0)``.
+3. Decay: ``T[k] = (T[k] * a[k]) >> 16``.
+
+Every push is compensated and updates the tail, including pushes that join
+no pixel.
+
+Pixels
+------
+
+``laser_trig`` is an asynchronous input. Its rising edge is first seen at
+the ``core_clk`` edge ``t_trig``. While ``run`` is set, a rising edge opens
+a new pixel and closes the open one. An edge less than 6,760 cycles (four
+push periods) after the last accepted one is ignored and counted in
+``TRIGGERS_IGNORED``. An edge while ``run`` is clear is ignored and not
+counted.
+
+A push belongs to the pixel that is open at its end cycle:
+
+- ``t_end <= t_trig - 1``: the pixel that the trigger closes
+- ``t_end >= t_trig + 2``: the pixel that the trigger opens
+- ``t_end`` equal to ``t_trig`` or ``t_trig + 1``: either one, because of
+  the trigger's synchronizer
+
+Pushes that end before the first trigger of a run join no pixel. The pixel
+total of isotope ``k`` is the sum of ``out[k]`` over the pixel's pushes,
+saturated at ``2^32 - 1``. A pixel without pushes has all totals zero.
+
+Every closed pixel recharges the tail exactly once, with its own totals.
+The close is served by the first push that belongs to the next pixel, or,
+when no such push has begun by the time the closed pixel's last push is
+compensated, by a pass of its own that recharges and copies without
+subtracting or decaying. Either way the recharge comes before the
+subtraction of every push that ends after the close.
+
+Clearing ``run`` stops the acceptance of markers and triggers. The push in
+progress, if any, is completed and joins the open pixel. The open pixel is
+then closed and sent with the flag ``last``, and ``STATUS.idle`` is set once
+its recharge is done. The pixel numbers and counters start again from 0
+when ``run`` is next set.
+
+Pixel stream
+------------
+
+A closed pixel is queued for the stream if one of the eight queue slots is
+free. Otherwise it is dropped and counted in ``PIXELS_DROPPED``, and its
+number is skipped. Its recharge happens either way. Pixels leave in the
+order in which they were closed.
+
+A pixel is sent as 65 beats. ``pix_valid`` stays high through a pixel when
+``pix_ready`` is high, and may drop between pixels. While ``pix_valid`` is
+high and ``pix_ready`` low, ``pix_data`` and ``pix_last`` hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Beat
+     - Bits
+     - Content
+   * - 0
+     - 31:0
+     - Pixel number, from 0 at the first pixel of a run
+   * - 0
+     - 47:32
+     - Push count, saturated at 65,535
+   * - 0
+     - 48
+     - ``last``: closed because ``run`` was cleared
+   * - 0
+     - 49
+     - ``cut``: one or more of its pushes ended before window 127 closed
+   * - 0
+     - 63:50
+     - Zero
+   * - 1 to 64
+     - 31:0
+     - Total of isotope ``2(n-1)`` for beat ``n``
+   * - 1 to 64
+     - 63:32
+     - Total of isotope ``2(n-1)+1`` for beat ``n``
+
+``pix_last`` is high on beat 64 only.
+
+Registers
+---------
+
+Registers are 32 bits wide and sit on word addresses. A read of an unused
+bit returns 0. An access to an address that is not listed, a write to a
+read-only register and a write to the pixel window end with ``PSLVERR`` and
+have no effect. A read that ends with ``PSLVERR`` returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - Bit 0 ``run``. Bit 1 ``clear``: writing 1 fills the matrix, window
+       and tail memories with zeros, and the bit reads 1 until that ends
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - Bit 0 ``idle``. Bit 1 ``clearing``
+   * - 0x0008
+     - ``BASELINE``
+     - RW
+     - Bits 7:0, reset 0
+   * - 0x000C
+     - ``PEAK_THRESHOLD``
+     - RW
+     - Bits 7:0, reset 0
+   * - 0x0010
+     - ``PIXELS_CLOSED``
+     - RO
+     - Pixels closed in this run, 32 bits
+   * - 0x0014
+     - ``PUSHES``
+     - RO
+     - Pushes accepted in this run, 32 bits
+   * - 0x0018
+     - ``TRIGGERS_IGNORED``
+     - RO
+     - Bits 15:0, saturating
+   * - 0x001C
+     - ``PIXELS_DROPPED``
+     - RO
+     - Bits 15:0, saturating
+   * - 0x0020
+     - ``PUSHES_CUT``
+     - RO
+     - Bits 15:0, saturating
+   * - 0x0024
+     - ``OVERRUNS``
+     - RO
+     - Markers refused because both vector buffer halves were in use.
+       Bits 15:0, saturating
+   * - 0x0028
+     - ``PUSH_CYCLES``
+     - RO
+     - Largest number of cycles in this run from a vector being complete
+       to its last read by the MAC sequencer. Bits 15:0, saturating
+   * - 0x002C
+     - ``CONFIG``
+     - RO
+     - Bits 7:0 lane count (16). Bits 15:8 revision (0 base, 1 final)
+   * - 0x1000 to 0x13FF
+     - ``WINDOW[k]``
+     - RW
+     - Window ``k`` at ``0x1000 + 8k``
+   * - 0x2000 to 0x27FF
+     - ``TAIL[k]``
+     - RW
+     - Tail word ``k`` at ``0x2000 + 8k``. Words 128 to 255 are spare in
+       the base revision
+   * - 0x4000 to 0x43FF
+     - ``PIXEL[h][k]``
+     - RO
+     - Pixel memory half ``h``, isotope ``k``, at ``0x4000 + 4(128h + k)``
+   * - 0x8000 to 0xFFFF
+     - ``MATRIX[r][w]``
+     - RW
+     - Row ``r``, coefficients ``4w`` to ``4w+3``, at ``0x8000 + 256r + 8w``
+
+Setting ``run`` clears the counters and ``PUSH_CYCLES``. A write to
+``CTRL`` while ``clearing`` is set, or one that sets ``clear`` while
+``run`` is set or while the engine is not idle, or that sets ``run`` and
+``clear`` together, ends with ``PSLVERR`` and has no effect.
+
+The engine is idle when ``run`` is clear and no push, close or clear is in
+progress. The output queue may still hold pixels.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+The four memory windows are open only while the engine is idle. An access
+at any other time ends with ``PSLVERR`` and has no effect, so the engine and
+the APB never meet on a memory word. A 64-bit word is reached as two
+32-bit halves, the low half (bits 31:0) at its word address and the high
+half (bits 63:32) four bytes above. Writing a half leaves the other half
+unchanged. Memory contents are not defined after power-up, and are kept
+through both resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Word
+     - Bits
+     - Field
+   * - ``WINDOW[k]``
+     - 16:0
+     - Start ``S[k]``
+   * -
+     - 33:17
+     - End ``E[k]``, included
+   * -
+     - 49:34
+     - Gain, unsigned Q4.12
+   * -
+     - 63:50
+     - Threshold, unsigned
+   * - ``TAIL[k]``
+     - 31:0
+     - State ``T[k]``, unsigned with 8 fractional bits
+   * -
+     - 47:32
+     - Decay ``a[k]``, Q0.16
+   * -
+     - 63:48
+     - Recharge ``b[k]``, Q0.16
+   * - ``MATRIX[r][w]``
+     - 15:0
+     - ``M[r][4w]``, signed Q2.14
+   * -
+     - 31:16
+     - ``M[r][4w+1]``
+   * -
+     - 47:32
+     - ``M[r][4w+2]``
+   * -
+     - 63:48
+     - ``M[r][4w+3]``
+
+``PIXEL[h][k]`` gives the 32-bit total of isotope ``k`` in pixel memory
+half ``h``, as the engine left it. The half that a pixel uses is not
+specified.
+
+APB transfers
+~~~~~~~~~~~~~
+
+Each transfer crosses to ``core_clk`` and back, so it takes wait states,
+usually 6 to 10 ``pclk`` cycles. The order of two transfers is the order in
+which they were issued.
+
+Resets
+------
+
+Both clocks must run during a reset. Each reset must be held low for at
+least 8 ``pclk`` cycles (160 ns, 21 ``core_clk`` cycles).
+
+``core_rst_n`` alone:
+
+- Every core register returns to its reset value (``run`` clear, counters
+  zero, ``BASELINE`` and ``PEAK_THRESHOLD`` zero) and the output queue is
+  emptied. Memory contents are kept. A memory access in flight when the
+  reset is asserted either completes to its own word or does not happen.
+- ``pix_valid`` falls at a ``core_clk`` edge and stays low. A pixel cut
+  short is lost. The host link is reset with ``core_rst_n``, so it never
+  merges a cut pixel with the next one.
+- Samples, markers and triggers are ignored from the reset until 3
+  ``core_clk`` cycles after it ends.
+- An APB transfer that finds the core in reset ends with ``PSLVERR`` within
+  4 ``pclk`` cycles and has no effect. A transfer that was under way when
+  the reset was asserted ends with ``PSLVERR`` or normally. If it was a
+  write, it took effect completely or not at all, and a normal end means
+  that it took effect. Transfers whose setup phase begins 6 or more
+  ``pclk`` cycles after ``core_rst_n`` rises are served normally.
+
+``presetn`` alone:
+
+- The APB side returns to idle. A transfer under way is abandoned, and a
+  write that it carried takes effect completely or not at all.
+- The core goes on: ``run``, the registers, the stream and the memories are
+  not disturbed.
+- The first transfer after ``presetn`` rises is served normally, possibly
+  after extra wait states.
+
+Both together act as ``core_rst_n`` on the core and ``presetn`` on the APB
+side.
+
+Scan
+----
+
+With ``scan_mode`` high the reset synchronizers are bypassed, so the reset
+ports reach the flip-flops directly, and every clock gate is enabled while
+``scan_en`` is high. Chains 0 to 14 are clocked by ``core_clk`` and chain 15
+by ``pclk``. Shift runs at 50 MHz on both clocks.
