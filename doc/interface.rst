@@ -126,7 +126,9 @@ high. Its samples are numbered from 0, the first sample of that cycle, and
 the index advances by 32 with each cycle in which ``smp_valid`` is high.
 Cycles with ``smp_valid`` low carry nothing and do not advance the index.
 ``smp_push`` with ``smp_valid`` low is ignored. Samples before the first
-marker after ``run`` is set are ignored. There is no backpressure.
+marker after ``run`` is set are ignored, and so are the samples after a
+refused marker (see ``OVERRUNS``) up to the next accepted one. There is no
+backpressure.
 
 Each sample ``x`` is reduced by the baseline and clamped at zero,
 ``s = max(x - BASELINE, 0)``. Sample ``i`` is a peak when all of these hold:
@@ -171,7 +173,8 @@ End of a push
 A push ends at the first of these events, and its vector is then complete:
 
 - window 127 closes at its end sample
-- the next accepted marker arrives (the push is cut)
+- the next marker arrives while ``run`` is set, whether it is accepted or
+  refused (the push is cut)
 - 4,096 ``core_clk`` cycles have passed since its marker (the push is cut)
 
 Clearing ``run`` does not end a push that has begun.
@@ -227,9 +230,9 @@ saturated at ``2^32 - 1``. A pixel without pushes has all totals zero.
 
 Every closed pixel recharges the tail exactly once, with its own totals.
 The close is served by the first push that belongs to the next pixel, or,
-when no such push has begun by the time the closed pixel's last push is
-compensated, by a pass of its own that recharges and copies without
-subtracting or decaying. Either way the recharge comes before the
+when no push has begun by the time the tail has finished every push that
+ended before the close, by a pass of its own that recharges and copies
+without subtracting or decaying. Either way the recharge comes before the
 subtraction of every push that ends after the close.
 
 Clearing ``run`` stops the acceptance of markers and triggers. The push in
@@ -246,9 +249,11 @@ free. Otherwise it is dropped and counted in ``PIXELS_DROPPED``, and its
 number is skipped. Its recharge happens either way. Pixels leave in the
 order in which they were closed.
 
-A pixel is sent as 65 beats. ``pix_valid`` stays high through a pixel when
-``pix_ready`` is high, and may drop between pixels. While ``pix_valid`` is
-high and ``pix_ready`` low, ``pix_data`` and ``pix_last`` hold.
+A pixel is sent as 65 beats, at most one every other cycle, because each
+beat is read from the queue memories in two cycles. ``pix_valid`` may
+therefore drop between any two beats, and with ``pix_ready`` held high a
+pixel takes 130 cycles. While ``pix_valid`` is high and ``pix_ready`` low,
+``pix_data`` and ``pix_last`` hold.
 
 .. list-table::
    :header-rows: 1

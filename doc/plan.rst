@@ -131,7 +131,7 @@ port cycle as a push's end is sent after that push's event, as the
 membership rule in the interface note asks.
 
 Vector buffer read port (``pxa_seq`` to ``pxa_vecbuf``): ``vec_read``,
-``vec_read_half``, ``vec_read_index[6:0]``; the masked 24-bit element comes
+``vec_read_half``, ``vec_read_index[6:0]``. The masked 24-bit element comes
 back as ``vec_element`` exactly 2 cycles later. ``vec_release`` with
 ``vec_release_half`` marks the sequencer's last read of a half, which frees
 it for a new push.
@@ -151,3 +151,669 @@ the memory word for window and tail, ``128h + k`` for the pixel memory, and
 Memory clear: ``clear_start`` (one cycle) to the matrix, window and tail
 owners, which write zeros to all 256 words of their memories and hold
 their ``*_clear_busy`` high meanwhile.
+
+Converter pipeline
+------------------
+
+Edge ``t`` is the ``core_clk`` edge that ends port cycle ``t`` and
+captures its samples. The value of a window whose last sample is on the
+port in cycle ``t`` is written into the vector buffer at edge ``t + 12``.
+Every stage takes one cycle whether or not a window closes, so the latency
+is exactly 12 and the trigger can be matched to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Stage
+     - Work
+   * - ``t``
+     - Capture
+     - ``smp_data``, ``smp_valid`` and ``smp_push`` registered at the pins.
+       The 17-bit sample index advances by 32
+   * - ``t+1``
+     - Lookahead
+     - Cycle ``t`` waits for cycle ``t+1``, so that sample 31 sees its
+       successor. Sample 31 of cycle ``t-1`` is kept as the predecessor of
+       sample 0
+   * - ``t+2``
+     - Baseline and peak
+     - ``s = max(x - BASELINE, 0)`` for 34 samples, 32 peak flags. The
+       start and end masks of the current and next window are formed from
+       the index
+   * - ``t+3``, ``t+4``
+     - Masked sums and popcount
+     - Two masked sums and two masked peak counts, over two adder stages
+   * - ``t+5``
+     - Window accumulate
+     - Two accumulators (24-bit intensity, 16-bit count, both saturating)
+       alternate by window parity. A closing window's totals are frozen
+   * - ``t+6``
+     - Dual-count decision
+     - Count against the window's threshold. The count is passed on, or
+       the intensity is sent to the multiplier
+   * - ``t+7``, ``t+8``
+     - Gain multiply
+     - 24 x 16 bits, shifted right by 12 and saturated to 24 bits
+   * - ``t+9``, ``t+10``
+     - Padding
+     - Carries the value from the converter band to the vector buffer
+   * - ``t+11``
+     - Vector buffer write
+     - Address, data and enable registers at port A of the vector buffer
+   * - ``t+12``
+     -
+     - The macro writes the word
+
+A sample index of 17 bits covers 131,072 samples, which is exactly the
+4,096 cycles after which a push is cut, so the index never wraps inside a
+push. Two peaks are never adjacent, so a cycle adds at most 16 to a count
+and at most 8,160 to an intensity. A window of at least 64 samples spans at
+least two cycles, so at most one window closes per cycle. A push that ends
+(interface note, "End of a push") carries an end flag down the same stages,
+and the window then open closes with what it holds at ``t_end + 12``.
+
+Windows are read from the window memory one word at a time, in order, into
+a file of three entries (current, next and the one after), and a new word is
+read when the current window closes. A read takes three edges. Closes are
+at least two cycles apart, and the third entry covers the difference.
+Windows 0 to 2 are also held in shadow registers, loaded before a write that
+sets ``run`` completes, so that a marker that cuts a push finds them at
+once. ``BASELINE`` and ``PEAK_THRESHOLD`` are copied at
+each accepted marker.
+
+Each vector buffer half has a 128-bit mask of written words. It is cleared
+when a marker is accepted into that half, and a read of a word whose bit is
+clear returns zero. A half is in use from its marker until the sequencer's
+``vec_release``. A marker that finds both halves in use is refused and
+counted in ``OVERRUNS``.
+
+Trigger and pixel membership
+----------------------------
+
+``laser_trig`` passes a two-stage ``pxa_sync`` (first stage at edge
+``t_trig`` when it resolves at once), an edge register at ``t_trig + 2`` and
+ten delay registers. The trigger thus reaches the membership point at
+``t_trig + 12``, or ``t_trig + 13`` when the first stage resolves one cycle
+late. The push end flag reaches the same point at ``t_end + 12``. Hold-off
+(6,760 cycles, four push periods) and ``run`` are checked at the edge
+register.
+
+When a push end and a trigger reach the membership point in the same cycle,
+the push is counted first and joins the closing pixel. So a push joins the
+closing pixel for ``t_end <= t_trig``, either pixel for
+``t_end = t_trig + 1``, and the opening pixel for ``t_end >= t_trig + 2``,
+which is inside the interface note's rule. The close event is then sent in
+the cycle after that push's event.
+
+When ``run`` is cleared, markers and triggers are no longer accepted. Once
+``converting`` falls, a close event with ``event_last`` is sent for the open
+pixel, if there is one. Pushes before the run's first trigger are sent with
+``event_member`` low.
+
+MAC schedule
+------------
+
+The sequencer starts a push in the cycle after its push event, or after the
+last read of the push before it. For each group ``g`` of ``LANES`` rows it reads
+elements 0 to 127 in 128 consecutive cycles and sends each to the lanes with
+the lane word ``32g + j/4``, which runs two cycles ahead of its element.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Element ``j`` of group ``g``, issued in cycle ``c = 128g + j``
+   * - ``c``
+     - ``vec_read`` to the vector buffer
+   * - ``c+2``
+     - ``vec_element`` at the sequencer
+   * - ``c+4``
+     - Element at every lane, after two registered tree stages.
+       Coefficient word registered at the lane memory's output
+   * - ``c+5``, ``c+6``
+     - Multiply, signed Q2.14 coefficient by 24-bit element
+   * - ``c+7``
+     - 40-bit accumulate. Element 0 of a group restarts the accumulator
+   * - ``c+8``
+     - After element 127, the rounded and clamped sum enters the hold
+       register and the result chain
+
+A product is 40 bits signed. With the sum of a row's magnitudes below 2.0,
+the sum of 128 products stays below ``2 x 2^24 x 2^14 = 2^39``, so the
+accumulator cannot overflow. The groups follow each other without a gap.
+At 16 lanes a push takes 8 x 128 = 1,024 read cycles. The last sum enters
+the chain at cycle 1,031, and the chain and its channel registers add about
+20 cycles (estimate). The vector is released after read 1,023, so
+``push_cycles`` is about 1,025 against the 1,690-cycle push period. At 8
+lanes the 16 groups take 2,048 cycles against 2,080, a margin of about 30
+cycles. The bench measures the figure.
+
+The sequencer does not start a push while the tail runs a stand-alone close
+pass. That holds a push for at most one pass (about 270 cycles in the base
+revision and 520 in the final), which happens only after a break in pushes.
+At 16 lanes the held push still ends within the push period.
+
+Tail and pixel passes
+---------------------
+
+``pxa_tail`` keeps a task list of four entries in event order. Push events
+enter it, and so do close events, of which at most one is pending because
+triggers are four push periods apart. A push task takes the results of its
+push from the result chain into a 16-entry buffer (one group) and runs one
+read-modify-write of tail word ``k`` for each result ``k``.
+
+The tail memory has one port, so every isotope costs a read and a write. In
+the base revision isotope passes start every two cycles, with reads on odd
+and writes on even cycles. So 16 isotopes use 32 of a group's 128 cycles,
+and a push makes 256 tail accesses. The final revision also reads and writes word
+``128 + k``, which makes 512 accesses a push and uses 64 cycles of each
+group. At 8 lanes a group has 8 results and uses 16 or 32 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Isotope pass, base revision
+   * - 0
+     - Result taken from the buffer. Tail address and pixel port A address
+       registered
+   * - 1
+     - Tail and pixel memories read
+   * - 2
+     - ``T``, ``a``, ``b`` and the pixel word registered at the macros'
+       outputs
+   * - 3, 4
+     - ``P x b`` (only when the pass serves a close)
+   * - 5
+     - ``T = min(T + ((P x b) >> 8), 2^32 - 1)``
+   * - 6
+     - ``out = max(c - (T >> 8), 0)``. First stage of ``T x a`` and of the
+       pixel add
+   * - 7
+     - Second stage of ``T x a``. Pixel sum saturated
+   * - 8
+     - Write registers of pixel port B and queue port A
+   * - 9
+     - Tail write registers, one cycle later so that the write falls on an
+       even cycle
+   * - 10
+     - Tail memory written
+
+The pixel memory's port A reads the open pixel's word for a later push, or
+the closing pixel's total ``P`` for a push that serves a close. A first
+push writes ``out`` without reading, which leaves port A free for ``P``. A
+push with ``event_member`` low does not touch the pixel memory. ``P`` is
+forced to 0 when the closing pixel's push count is zero, because its half
+still holds an older pixel. The same ``P`` goes to the output queue slot
+taken when the pass starts, or nowhere when every slot is full.
+
+A close is served by whichever pass starts first. A push task with
+``event_first`` serves it when the close is still pending. A stand-alone
+pass starts only when the close is at the head of the task list, no push
+event follows it and ``converting`` is low. It reads the tail and ``P``,
+recharges and copies, without subtracting or decaying, in 128 isotope
+passes (256 cycles, 512 in the final revision). A task starts only after
+the previous task's last write, so the pixel totals that a close reads are
+complete.
+
+Output queue and stream
+-----------------------
+
+The queue has eight slots. Slot ``s`` keeps its header (number, push count,
+``last``, ``cut``) in registers and its totals at word ``64s + k/2`` of the
+even or odd memory. A slot is offered to the stream once its copy is
+complete, in the order of closes.
+
+Port B reads both memories at the same word and captures ``DOUT`` on the
+second edge after the macro's read edge. Port B makes no access in the cycle
+between, which a testbench assertion checks. The stream therefore offers at
+most one beat every other cycle, and a pixel takes at least 130 cycles. A
+two-entry output buffer keeps a read in flight when ``pix_ready`` falls.
+Pixels close at most every 6,760 cycles, so the stream is busy for at most
+2% of the time, and the host link can stall for about 54,000 cycles (eight
+slots) before a pixel is dropped.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 20 50
+
+   * - Macro
+     - Count
+     - Use
+     - Ports and words
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 16
+     - Matrix, one per lane
+     - Read by the lane, written from APB. Row ``r`` at word
+       ``32 (r div 16) + w``, coefficients ``4w`` to ``4w+3``
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - Windows
+     - Word ``k`` for window ``k``, words 128 to 255 unused
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+     - Tail
+     - Word ``k`` fast component. Words 128 to 255 spare in the base
+       revision, slow component in the final
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - Vector buffer
+     - A written by the converter, B read by the sequencer. Half ``h``
+       word ``k`` at ``128h + k``, value in bits 23:0
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - Pixel totals
+     - A read, B written. Half ``h`` isotope ``k`` at ``128h + k``
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2
+     - Output queue, even and odd isotopes
+     - A written on close, B read by the stream. Slot ``s`` isotope ``k``
+       at ``64s + k/2``
+
+The window, tail and matrix word layouts are those of the interface note
+("Memory windows"). At 8 lanes each lane has two matrix macros, row ``r`` at
+lane word ``32 (r div 8) + w``, and the first 256 words in the first macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 12 18 16
+
+   * - Macro
+     - Size (um)
+     - Area (mm2)
+     - Clock to output, slow
+     - Count
+   * - 256x64 single-port
+     - 784.5 x 118.8
+     - 0.093
+     - 5.2 ns
+     - 18
+   * - 256x32 two-port
+     - 702.8 x 137.0
+     - 0.096
+     - 5.3 ns
+     - 2
+   * - 512x32 two-port
+     - 685.5 x 219.8
+     - 0.151
+     - 6.6 ns
+     - 2
+
+The 22 macros take 2.17 mm2. Their signal pins lie on the bottom edge on
+Metal2, and they block Metal1 to Metal4. Supply pins are vertical Metal4
+stripes across the macro. BIST inputs are tied off, ``A_DLY`` and ``B_DLY``
+tied to 1, and inputs of a port that only reads or only writes are tied.
+
+Timing
+------
+
+Setup is closed at the slow corner (1.08 V, 125 C) with 0.23 ns of
+uncertainty and 5% derates, and hold at both corners with 0.05 ns. We take
+a capture register's setup as 0.3 ns and its clock to output as 0.5 ns at
+the slow corner (estimates for a scan flop).
+
+SRAM reads
+~~~~~~~~~~
+
+Every ``DOUT`` goes straight into a register at the macro's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Read
+     - Clock to output
+     - With 5% derate
+     - Left of 7.692 ns for wire and skew
+   * - 256x64, one cycle
+     - 5.2 ns
+     - 5.46 ns
+     - 1.70 ns
+   * - 256x32 two-port, one cycle
+     - 5.3 ns
+     - 5.57 ns
+     - 1.60 ns
+   * - 512x32 two-port, one cycle
+     - 6.6 ns
+     - 6.93 ns
+     - 0.23 ns
+   * - 512x32 two-port, two cycles
+     - 6.6 ns
+     - 6.93 ns
+     - 7.92 ns
+
+The queue therefore reads in two cycles (a multicycle path of 2, with hold
+on the first edge).
+
+SRAM hold
+~~~~~~~~~
+
+At the slow corner the macros need 0.85 to 1.4 ns of hold on the address
+and 0.9 to 1.2 ns on data and mask. The macros' clock pins are balanced
+0.1 to 0.3 ns ahead of the registers that drive them, within the skew
+budget, which also helps the reads. A local register gives about 0.45 ns of
+clock to output and wire (estimate), so with a 0.2 ns early clock and
+0.05 ns of uncertainty an address still lacks up to 0.8 ns and data up to
+0.6 ns. One ``sg13g2_dlygate4sd3_1`` (16.3 um2, 0.54 ns or more at the slow
+corner) goes on each of the about 2,850 driven macro inputs, and a second
+where one is not enough. That is about 0.05 mm2 (estimate), placed at the
+pins just outside the keep-out.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival. Port registers sit at the
+pins and are balanced to within 0.1 ns of the mean. Minimum delays are
+0 ns, and hold on the inputs is repaired by layout where the pin wire is
+too short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Port
+     - Clock
+     - Delay
+     - Left for the path inside the block
+   * - ``smp_*`` in
+     - 7.692 ns
+     - 3.5 ns
+     - 3.56 ns, pin to capture register
+   * - ``pix_ready`` in
+     - 7.692 ns
+     - 3.8 ns
+     - 3.26 ns, to the output buffer's enables
+   * - ``pix_*`` out
+     - 7.692 ns
+     - 3.1 ns
+     - 3.76 ns, output register to pin
+   * - ``apb_*`` in
+     - 20 ns
+     - 10 ns
+     - 9.37 ns
+   * - ``apb_*`` out
+     - 20 ns
+     - 9 ns
+     - 10.17 ns, from registers
+   * - ``scan_*`` (shift)
+     - 20 ns
+     - 6 ns
+     - 13.37 ns in, 13.17 ns out. ``scan_en`` reaches every flop and
+       clock gate through a buffer tree
+
+``laser_trig`` and the reset ports go only to synchronizers, with a maximum
+delay of one ``core_clk`` period to the first stage. The timing exceptions
+are these, each with its reason in the constraints:
+
+- queue port B reads, multicycle of 2
+- the APB crossing's held address, data and direction into ``core_clk``,
+  and the read data and error into ``pclk``, with a data-path maximum delay
+  of one destination period, because they are stable from the request to
+  the acknowledge
+- the request, acknowledge and in-reset levels into their synchronizers,
+  maximum delay of one destination period
+
+Clock targets
+~~~~~~~~~~~~~
+
+The ``core_clk`` insertion delay is at most 3.0 ns and the skew at most
+0.6 ns over every sink, the 26 macro clock pins included, at both corners.
+From the root at the north edge's middle, the farthest sink (the converter
+band's south-west corner) is about 3.4 mm of wire away. With about 9,500
+sinks (estimate) in clusters of 8, the tree has a trunk, a clock gate and five
+buffer levels. We expect an insertion delay near 2.5 ns at the slow corner
+(estimate). The project's own script measures insertion and skew on every
+routed run.
+
+Floorplan
+---------
+
+Data enters at the west edge and leaves at the east, so the converter sits
+at the west, the lanes fill the middle, and the tail, pixel and queue
+memories sit at the east edge.
+
+The macros stay in R0 (pins down) or MX (pins up), because their Metal2
+pins need vertical access. Two macros form a pair around a logic street,
+the lower one in MX and the upper in R0, so that both face the street. Over
+the macros only Metal5 is free for signals, and it runs horizontally, so
+vertical signals cross the macro rows only in the channels between the
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Row
+     - Column A
+     - Column B
+     - Column C
+   * - 4 (north)
+     - Lanes 4, 5
+     - Lanes 12, 13
+     - Register block and APB (rows 3 and 4 shared)
+   * - 3
+     - Lanes 2, 3
+     - Lanes 10, 11
+     - Tail (MX) and pixel (R0) memories
+   * - 2
+     - Window (MX), vector buffer (R0)
+     - Lanes 8, 9
+     - Queue, even (MX) and odd (R0)
+   * - 1 (south)
+     - Lanes 0, 1
+     - Lanes 6, 7
+     - Lanes 14, 15
+
+The operand tree starts at the vector buffer, which faces the middle of the
+converter band. The result chain runs up column A, down column B and up
+column C into the tail street, through lanes 0 to 5, 12, 13, 10, 11, 8, 9,
+6, 7, 14 and 15. Lane ``l`` is the lower
+macro of its pair for even ``l``.
+
+Streets
+~~~~~~~
+
+A street is sized from its cells' area at trial synthesis, at the block's
+utilization, so that no street is denser than the average by more than a
+few points. A lane of about 45,000 um2 (estimate) gives two lanes a street
+of 2 x 45,000 / (0.57 x 784.5) = about 200 um.
+
+The tail and pixel street is sized for the final revision:
+``(A + 0.15 mm2) / (0.62 x 0.785 mm)``, where ``A`` is the base tail and
+pixel cell area at trial synthesis and 0.15 mm2 is the slow tail component
+(about 8% of the block). With ``A`` about 0.07 mm2 (estimate) the street is
+about 450 um high. It holds about 20% of cells in the base revision and
+62% in the final. It takes its height from the register region above it,
+which keeps about 170 um, so the rows keep their heights. The CI floorplan check holds it, like every
+street, against the average in the base floorplan.
+
+The queue pair sets the height of row 2 (2 x 219.8 um plus its street of
+about 140 um, estimate). The other pairs of row 2 take the extra height
+into their streets.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Size (um)
+     - Basis
+   * - Converter band
+     - 200 wide
+     - Capture registers and converter (estimate)
+   * - Column
+     - 804.5 wide
+     - 784.5 um macro and 10 um keep-out each side
+   * - Vertical channel, two
+     - 50 wide
+     - Operand tree, result chain, clock trunks
+   * - Rows 1, 3, 4
+     - 437.6 high
+     - 2 x 118.8 um and a 200 um street
+   * - Row 2
+     - 579.6 high
+     - 2 x 219.8 um and a 140 um street
+   * - Between rows, three
+     - 20 high
+     - Back-to-back keep-outs
+   * - North and south bands
+     - 60 high
+     - Pins and their first registers
+   * - Core
+     - 2,713.5 x 2,072.4
+     - 5.62 mm2, of which 3.45 mm2 outside the macros
+
+At 57% this core holds about 1.97 mm2 of standard cells, about 105,000
+cells of 19 um2 on average (estimate). The final revision's 0.15 mm2 raises
+that to about 61.5%.
+
+Utilization is the standard-cell area (fill and decap aside) over the core
+area less the macros' area, and the project's own script gives it. The
+outline is frozen at RTL freeze from the first full pass's routed cell area,
+so that the base revision lands at 57%. The columns and the rows' macro
+heights are fixed by the macros, so the freeze moves the lane and queue
+streets, the converter band and the register region. The tail and pixel
+street keeps its final-revision height.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - West
+     - ``smp_data[255:0]``, ``smp_valid``, ``smp_push`` (258)
+     - Metal3
+     - Middle third, about 2.7 um apart
+   * - East
+     - ``pix_data[63:0]``, ``pix_valid``, ``pix_last``, ``pix_ready`` (67)
+     - Metal3
+     - Facing the queue street
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - Metal2
+     - Middle
+   * - North
+     - ``pclk``, ``presetn`` and the APB ports (87 with them)
+     - Metal2
+     - Over the register block
+   * - North
+     - ``laser_trig``
+     - Metal2
+     - Over the converter band, near the trigger unit
+   * - South
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+       (34)
+     - Metal2
+     - Spread along the edge, chain ends near their columns
+
+That makes 449 pins, fixed in the base revision and kept by the final.
+
+Keep-outs
+~~~~~~~~~
+
+- 10 um of placement keep-out around every macro.
+- No cells over macros.
+- The vertical channels and bands are open to placement, for the tree
+  registers, repeaters and clock buffers.
+
+Clocks and crossings
+--------------------
+
+``core_clk`` and ``pclk`` are asynchronous to each other. The ``core_clk``
+tree enters at the north edge's middle, runs along the north band to the
+two vertical channels and the converter band, down them, and out along the
+streets to leaf clusters of at most 8 sinks. There is one
+``pxa_clock_gate`` per lane and one each for the converter, the tail, the
+pixel unit and the output queue, 20 in all, each at the root of its
+subtree. Their enables come from flip-flops, and they are forced on in
+reset and by ``scan_en``. ``pclk`` has a small tree from the APB pins in the
+north-east corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Crossing
+     - Direction
+     - Method
+   * - APB request
+     - pclk to core
+     - Four-phase level, two-stage ``pxa_sync``
+   * - Address, write data, direction
+     - pclk to core
+     - Registers without reset, stable from the request until the
+       acknowledge returns
+   * - Acknowledge
+     - core to pclk
+     - Four-phase level, two-stage ``pxa_sync``
+   * - Read data, error
+     - core to pclk
+     - Held from the acknowledge until the request falls
+   * - In-reset state of each domain
+     - both ways
+     - Level, two-stage ``pxa_sync``
+   * - ``laser_trig``
+     - port to core
+     - Two-stage ``pxa_sync`` and edge register
+   * - ``core_rst_n``, ``presetn``
+     - port to own domain
+     - ``pxa_reset_sync``
+
+Scan
+----
+
+Every flip-flop is a scan flop (``sg13g2_sdfrbp``). Outside the reset
+synchronizers its asynchronous reset pin is tied inactive, because the
+other flops are reset synchronously. There are 16 chains: 0 to 14 on
+``core_clk``, about 620 flops each (estimate), and 15 on ``pclk``. No chain
+crosses a clock domain or ends on a synchronizer's first stage. Chains are
+stitched by location after the first global placement. ``scan_mode``
+bypasses the reset synchronizers and ``scan_en`` opens every clock gate.
+Shift runs at 20 ns on both clocks, so a load of the longest chain takes
+about 12.4 us. The project's own simulation shifts through every chain.
+
+Power
+-----
+
+- TopMetal1 stripes run vertically across the block and are its supply
+  pins.
+- Metal5 straps run horizontally over the macro rows and cross the
+  macros' Metal4 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``), at
+  least two pairs over each macro.
+- Metal1 rails follow the rows and reach TopMetal1 through via stacks in
+  the streets, bands and channels.
+- TopMetal2 is left to the chip.
+
+The static IR drop must stay under 3% per rail. In a hierarchy the levels'
+drops add and share that limit. Here the block is one level, so the 3% is
+its own, from the TopMetal1 pins to the rails. Sign-off measures it with the
+workload run's activity.
+
+Revisions
+---------
+
+The final RTL drop adds a slow exponential component to the tail, with its
+state and coefficients in tail words 128 to 255. It is a patch in ``eco/``
+applied by make to a copy of the base RTL, so the base RTL and scripts stay
+as frozen. It is built into the base outline with the same pins, pin order
+and macro placement, and its sign-off variant (``final``) keeps them in a
+``[frozen]`` table. It doubles the tail accesses to 512 a push, which still
+fit in 64 of each group's 128 cycles, and adds about 0.15 mm2 of cells
+(estimate) in the tail and pixel street, for a utilization near 62%.
+``CONFIG`` reads revision 1.
