@@ -164,9 +164,11 @@ the interface note or the design plan. No requirement was eased.
        but the two-cycle queue read of R7 gives one 64-bit beat every other
        cycle.
      - Serious
-     - The interface now allows ``pix_valid`` to drop between any two
-       beats, and a pixel takes 130 cycles with ``pix_ready`` high.
-       Interface, "Pixel stream".
+     - The queue alternates its reads between the two ports of each
+       memory, so each port is still read every other cycle and captured
+       on the second edge while beats can follow each other. The interface
+       also allows ``pix_valid`` to drop between any two beats. Interface,
+       "Pixel stream". Plan, "Output queue and stream".
      - ``+test=queue``, ``+test=workload``
    * - S8
      - A refused marker did not end the push in progress, so the refused

@@ -249,11 +249,10 @@ free. Otherwise it is dropped and counted in ``PIXELS_DROPPED``, and its
 number is skipped. Its recharge happens either way. Pixels leave in the
 order in which they were closed.
 
-A pixel is sent as 65 beats, at most one every other cycle, because each
-beat is read from the queue memories in two cycles. ``pix_valid`` may
-therefore drop between any two beats, and with ``pix_ready`` held high a
-pixel takes 130 cycles. While ``pix_valid`` is high and ``pix_ready`` low,
-``pix_data`` and ``pix_last`` hold.
+A pixel is sent as 65 beats. ``pix_valid`` may drop between any two beats
+and between pixels, so the host link must not count cycles. While
+``pix_valid`` is high and ``pix_ready`` low, ``pix_data`` and ``pix_last``
+hold.
 
 .. list-table::
    :header-rows: 1

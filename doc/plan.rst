@@ -368,11 +368,15 @@ The queue has eight slots. Slot ``s`` keeps its header (number, push count,
 even or odd memory. A slot is offered to the stream once its copy is
 complete, in the order of closes.
 
-Port B reads both memories at the same word and captures ``DOUT`` on the
-second edge after the macro's read edge. Port B makes no access in the cycle
-between, which a testbench assertion checks. The stream therefore offers at
-most one beat every other cycle, and a pixel takes at least 130 cycles. A
-two-entry output buffer keeps a read in flight when ``pix_ready`` falls.
+Beats are read alternately on port A and port B. Each read takes both
+memories at the same word, and its ``DOUT`` is captured on the second edge
+after the macro's read edge, with no access on that port in the cycle
+between (a testbench assertion checks this for both ports). Alternating the
+ports lets beats follow each other in consecutive cycles. The copy of a
+closing pixel writes on port A through a one-entry holding register, and
+takes a read slot of that port when it comes, so ``pix_valid`` can drop for
+a cycle inside a frame. ``pix_ready`` reaches the read-issue logic directly,
+inside its 3.8 ns input budget.
 Pixels close at most every 6,760 cycles, so the stream is busy for at most
 2% of the time, and the host link can stall for about 54,000 cycles (eight
 slots) before a pixel is dropped.

@@ -1,0 +1,84 @@
+{
+  "top": "pxa",
+  "files": [
+    "rtl/pxa_sync.sv",
+    "rtl/pxa_reset_sync.sv",
+    "rtl/pxa_clock_gate.sv",
+    "rtl/pxa_sram_sp256x64.sv",
+    "rtl/pxa_sram_dp256x32.sv",
+    "rtl/pxa_sram_dp512x32.sv",
+    "rtl/pxa_apb.sv",
+    "rtl/pxa_regs.sv",
+    "rtl/pxa_conv.sv",
+    "rtl/pxa_vecbuf.sv",
+    "rtl/pxa_trigger.sv",
+    "rtl/pxa_seq.sv",
+    "rtl/pxa_lane.sv",
+    "rtl/pxa_mac_array.sv",
+    "rtl/pxa_tail.sv",
+    "rtl/pxa_pixel.sv",
+    "rtl/pxa_outq.sv",
+    "rtl/pxa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pxa_tb",
+    "files": [
+      "tb/pxa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pxa_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pxa/settings.mk",
+    "sdc": [
+      "constraints/pxa_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_push_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
