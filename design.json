@@ -56,8 +56,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=spacing",
+      "+test=membership",
+      "+test=cut",
+      "+test=queue",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=apb",
+      "+test=limits"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/pxa_model.py",
