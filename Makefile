@@ -1,0 +1,86 @@
+THREADS ?= 8
+RUN ?= base
+BUILD_DIR ?= build/flow/$(RUN)
+SYNTH_DIR = $(BUILD_DIR)/synth
+
+include tools/tools.mk
+include flow/pxa/settings.mk
+
+export
+unexport RUN
+
+FLOW_TCL = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/memories.tcl flow/pxa/setup.tcl
+STAGES = floorplan pdn place cts route eco
+
+.PHONY: all synth $(STAGES) check-floorplan clean-flow shell-script FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# STAGE SIGNATURES
+# A stage reruns when the content of its inputs or of its settings changes,
+# not when a file is only touched or rebuilt alike.
+define signature
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/synth.sig: $(RTL_FILES) $(SYNTH_SDC) constraints/pxa_common.sdc $(SYNTH_SCRIPT) FORCE
+	$(call signature,TOP TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS MACRO_SLOW_LIBS DONT_USE SYNTH_DONT_USE SYNTH_EFFORT)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.sig
+	@test -n "$(RTL_FILES)" || { echo "no RTL files found"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs
+	$(SYNTH_CMD) > $(BUILD_DIR)/logs/0_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/0_synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(BUILD_DIR)/logs/0_synth.log || true
+
+# PLACE AND ROUTE
+# stage, its script, the stage before it, and the settings that it reads
+define stage
+$(1): $(BUILD_DIR)/$(2).odb
+
+$(BUILD_DIR)/$(1).sig: $(3) flow/pxa/$(1).tcl $(FLOW_TCL) $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_common.sdc $(5) FORCE
+	$$(call signature,$(4))
+
+$(BUILD_DIR)/$(2).odb: $(BUILD_DIR)/$(1).sig
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	STAGE=$(1) $(PNR_CMD) -log $(BUILD_DIR)/logs/$(2).log flow/pxa/$(1).tcl > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/logs/$(2).log; exit 1; }
+	@tail -4 $(BUILD_DIR)/reports/$(2).summary 2>/dev/null || true
+endef
+
+KIT_SETTINGS = TECH_LEF CELL_LEF SLOW_LIBS FAST_LIBS MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS LAYER_RC DONT_USE
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) UTILIZATION DIE_MARGIN CONVERTER_BAND CHANNEL EAST_BAND NORTH_BAND SOUTH_BAND MIN_STREET \
+  TAIL_STREET MACRO_HALO PLACE_GROWTH SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS SCAN_SWAP
+PDN_SETTINGS = $(KIT_SETTINGS) RAIL_WIDTH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
+  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY MAX_WIRE_LENGTH RESET_REGISTERS HOLD_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_APB_CHAIN SYNC_FIRST_STAGE
+CTS_SETTINGS = $(KIT_SETTINGS) MAX_WIRE_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUFFERS CLOCK_TRUNK_LAYERS HOLD_MARGIN SETUP_MARGIN
+ROUTE_SETTINGS = $(KIT_SETTINGS) MAX_WIRE_LENGTH CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENTS SIGNAL_LAYERS HOLD_MARGIN RCX_RULES
+ECO_SETTINGS = $(KIT_SETTINGS) HOLD_MARGIN RCX_RULES
+
+$(eval $(call stage,floorplan,1_floorplan,$(SYNTH_DIR)/$(TOP).v,$(FLOORPLAN_SETTINGS),$(MACRO_TABLE)))
+$(eval $(call stage,pdn,2_pdn,$(BUILD_DIR)/1_floorplan.odb,$(PDN_SETTINGS)))
+$(eval $(call stage,place,3_place,$(BUILD_DIR)/2_pdn.odb,$(PLACE_SETTINGS)))
+$(eval $(call stage,cts,4_cts,$(BUILD_DIR)/3_place.odb,$(CTS_SETTINGS)))
+$(eval $(call stage,route,5_route,$(BUILD_DIR)/4_cts.odb,$(ROUTE_SETTINGS)))
+$(eval $(call stage,eco,6_eco,$(BUILD_DIR)/5_route.odb,$(ECO_SETTINGS)))
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --settings flow/pxa/settings.mk \
+	  --macros $(MACRO_TABLE) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# A script of one's own in the flow's settings, for queries on a stage's database
+shell-script:
+	STAGE=$${STAGE:-script} $(PNR_CMD) $(SCRIPT)
+
+include checks.mk

@@ -1,0 +1,193 @@
+# SETTINGS
+proc setting {name} {
+  return $::env($name)
+}
+
+proc stage_file {name} {
+  return [file join $::env(BUILD_DIR) $name]
+}
+
+# HOOKS
+# Hooks hold what only one tool offers. A missing hook is skipped.
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[llength [info commands hook_$name]]} {
+    hook_$name
+  }
+}
+
+# KIT
+proc read_kit {} {
+  read_lef [setting TECH_LEF]
+  read_lef [setting CELL_LEF]
+  foreach lef [setting MACRO_LEFS] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat [setting SLOW_LIBS] [setting MACRO_SLOW_LIBS]] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [setting FAST_LIBS] [setting MACRO_FAST_LIBS]] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_constraints {} {
+  read_sdc constraints/pxa_func.sdc
+  source [setting LAYER_RC]
+  set_dont_use [setting DONT_USE]
+  memory_hold_margin
+}
+
+# The SRAMs' hold times are long and move with their clock pins' arrival, so
+# the flow asks for extra hold slack at their clock pins. This margin is the
+# flow's own and is not part of the constraints.
+proc memory_hold_margin {} {
+  set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+  set clocks [get_pins -of_objects $memories -filter "name =~ ?_CLK"]
+  set_clock_uncertainty -hold [expr {0.05 + [setting HOLD_MARGIN]}] $clocks
+}
+
+# STAGES
+proc load_stage {db} {
+  read_kit
+  read_db [stage_file $db]
+  read_constraints
+  set_routing_layers -signal [setting SIGNAL_LAYERS] -clock [setting CLOCK_TRUNK_LAYERS]
+  run_hook after_load
+}
+
+proc save_stage {name {def 0}} {
+  write_db [stage_file $name.odb]
+  if {$def} {
+    write_def [stage_file $name.def]
+  }
+}
+
+# FENCES
+# Repair and clock cells are made outside the streets' groups, and repairs
+# move some members out of their street, so the legalizer would drag cells a
+# long way. Before it runs, every cell takes the group of the street in which
+# it stands, or of the halo beside it, and a cell outside every street leaves
+# its group.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set reach [dbu [expr {[setting MACRO_HALO] + 10}]]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}] $group]
+    }
+  }
+  set joined 0
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    set found NULL
+    foreach box $boxes {
+      lassign $box x_min y_min x_max y_max group
+      if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+        set found $group
+        break
+      }
+    }
+    set current [$inst getGroup]
+    if {$current eq $found} continue
+    if {$current ne "NULL"} {
+      $current removeInst $inst
+      incr left
+    }
+    if {$found ne "NULL"} {
+      $found addInst $inst
+      incr joined
+    }
+  }
+  puts "fences: $joined cells joined a street, $left left one"
+}
+
+# RESET TREES
+# Most units reset synchronously, so each synchronized reset is a data net to
+# thousands of registers. Its buffer tree from repair_design meets the period,
+# but setup repair rebuilds it into long chains of inverters, so the tree's
+# nets are kept as they are once it is built.
+proc keep_reset_trees {pattern} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [plain_name $inst]]} continue
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      $net setDoNotTouch 1
+      incr kept
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isSequential] || [$master isBlock]} continue
+        if {![regexp {^sg13g2_(buf|inv|mux2)_} [$master getName]]} continue
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  puts "resets: $kept nets of the reset trees kept"
+}
+
+# REPORTS
+proc report_stage {name} {
+  set reports [stage_file reports]
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/$name.setup
+  report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/$name.hold
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.drv
+  set summary [open $reports/$name.summary w]
+  foreach corner {slow fast} {
+    puts $summary [format "%-5s setup wns %8.3f tns %10.2f  hold wns %8.3f tns %10.2f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  puts $summary [format "cell area %.0f um2, %d instances" [cell_area] [llength [[ord::get_db_block] getInsts]]]
+  close $summary
+}
+
+# DICTIONARIES
+proc dict_value {dictionary key default} {
+  if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }
+  return $default
+}
+
+# GEOMETRY
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Instance names keep the RTL hierarchy, with escaped brackets in the database.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$area / double($micron * $micron)}]
+}

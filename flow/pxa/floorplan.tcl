@@ -1,0 +1,402 @@
+source flow/pxa/setup.tcl
+
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+# The swap comes first, so that the streets are sized for the scan netlist.
+swap_scan_flops [setting SCAN_SWAP]
+
+# MACRO TABLE
+set table {}
+set file [open [setting MACRO_TABLE]]
+foreach line [split [read $file] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  lassign [split $line \t] column row side instance units
+  dict set table $instance [dict create column $column row $row side $side units $units]
+}
+close $file
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [plain_name $inst]
+  if {![dict exists $table $name]} {
+    error "floorplan: macro $name ([[$inst getMaster] getName]) has no place in [setting MACRO_TABLE]"
+  }
+  dict set macros $name $inst
+}
+foreach name [dict keys $table] {
+  if {![dict exists $macros $name]} {
+    error "floorplan: [setting MACRO_TABLE] names $name, which the netlist lacks"
+  }
+}
+
+# UNITS
+# Registers, clock gates and macros keep their RTL path, such as
+# u_mac.g_lane[3].u_lane.product[7]. Synthesis names its own gates freely, so
+# each gate joins the unit of everything it drives, found from the registers
+# backwards. A gate that drives several units is shared and belongs to none.
+proc unit_of {name} {
+  if {[regexp {^(u_mac\.g_lane\[\d+\]\.)} $name -> unit] || [regexp {^(u_[a-z_]+\.)} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+set unit {}
+set pending {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || ![string match _*_ $name]} {
+    dict set unit $name [unit_of [plain_name $inst]]
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend loads [[$load getInst] getName] }
+    }
+    if {[llength [$net getBTerms]]} { lappend loads "" }
+  }
+  dict set pending $name [lsort -unique $loads]
+}
+while {[dict size $pending]} {
+  set progress 0
+  dict for {name loads} $pending {
+    set found {}
+    set known 1
+    foreach load $loads {
+      if {$load eq ""} {
+        lappend found top
+      } elseif {[dict exists $unit $load]} {
+        lappend found [dict get $unit $load]
+      } else {
+        set known 0
+        break
+      }
+    }
+    if {!$known} continue
+    set found [lsort -unique $found]
+    dict set unit $name [expr {[llength $found] == 1 ? [lindex $found 0] : "shared"}]
+    dict unset pending $name
+    set progress 1
+  }
+  # Loops through gates alone cannot be ordered, so what is left is shared.
+  if {!$progress} {
+    dict for {name loads} $pending { dict set unit $name shared }
+    break
+  }
+}
+
+# CELL AREA BY UNIT
+set unit_area {}
+set unit_cells {}
+set total_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set owner [dict get $unit [$inst getName]]
+  dict incr unit_cells $owner
+  dict set unit_area $owner [expr {[dict_value $unit_area $owner 0.0] + $area}]
+  set total_area [expr {$total_area + $area}]
+}
+set report [open [stage_file reports/unit_cells.txt] w]
+puts $report [format "%-22s %8s %12s" unit cells area_um2]
+foreach owner [lsort -dictionary [dict keys $unit_cells]] {
+  puts $report [format "%-22s %8d %12.0f" $owner [dict get $unit_cells $owner] [dict get $unit_area $owner]]
+}
+puts $report [format "%-22s %8d %12.0f" total [tcl::mathop::+ {*}[dict values $unit_cells]] $total_area]
+close $report
+
+# COLUMNS AND ROWS
+set halo [setting MACRO_HALO]
+set columns [lsort -unique [lmap {name place} $table { dict get $place column }]]
+set rows [lsort -integer -unique [lmap {name place} $table { dict get $place row }]]
+set column_width {}
+set macro_height {}
+set street_area {}
+foreach {name place} $table {
+  set master [[dict get $macros $name] getMaster]
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  set column [dict get $place column]
+  set key [dict get $place row],[dict get $place side]
+  dict set column_width $column [expr {max([dict_value $column_width $column 0.0], $width)}]
+  dict set macro_height $key [expr {max([dict_value $macro_height $key 0.0], $height)}]
+  set street [dict get $place column],[dict get $place row]
+  foreach member [split [dict get $place units] ,] {
+    if {$member ne "-"} {
+      dict set street_area $street [expr {[dict_value $street_area $street 0.0] + [dict_value $unit_area $member 0.0]}]
+    }
+  }
+}
+set macro_area 0.0
+dict for {name inst} $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Streets hold their lanes' cells, grown by what repair, hold cells and the
+# tree add, at the target utilization, and the converter band holds the
+# converter's alike.
+set row_gap [expr {2 * $halo}]
+set channel [setting CHANNEL]
+set target [expr {[setting UTILIZATION] / 100.0}]
+proc street_heights {density} {
+  upvar column_width column_width street_area street_area rows rows columns columns
+  set heights {}
+  foreach row $rows {
+    set need [setting MIN_STREET]
+    foreach column $columns {
+      set area [dict_value $street_area $column,$row 0.0]
+      set need [expr {max($need, [setting PLACE_GROWTH] * $area / ($density * [dict get $column_width $column]))}]
+    }
+    dict set heights $row $need
+  }
+  return $heights
+}
+proc outline {density} {
+  upvar column_width column_width street_area street_area rows rows columns columns macro_height macro_height \
+    row_gap row_gap channel channel unit_area unit_area table table
+  set heights [street_heights $density]
+  foreach {name place} $table {
+    if {[dict get $place column] eq "C" && [dict get $place units] eq "u_tail."} {
+      set row [dict get $place row]
+      dict set heights $row [expr {max([dict get $heights $row], [setting TAIL_STREET])}]
+    }
+  }
+  set height [expr {[setting SOUTH_BAND] + [setting NORTH_BAND] + $row_gap * ([llength $rows] - 1)}]
+  foreach row $rows {
+    set height [expr {$height + [dict get $macro_height $row,lower] + [dict get $heights $row] + [dict get $macro_height $row,upper]}]
+  }
+  set band [expr {max([setting CONVERTER_BAND], [setting PLACE_GROWTH] * [dict_value $unit_area u_conv. 0.0] / ($density * $height))}]
+  set width [expr {$band + $channel * ([llength $columns] - 1) + [setting EAST_BAND]}]
+  foreach column $columns {
+    set width [expr {$width + [dict get $column_width $column]}]
+  }
+  return [list $heights $band $width $height]
+}
+set density $target
+lassign [outline $density] heights band core_width core_height
+set utilization [expr {[setting PLACE_GROWTH] * $total_area / ($core_width * $core_height - $macro_area)}]
+
+# DIE AND ROWS
+set site_width 0.48
+set row_height 3.78
+set margin [setting DIE_MARGIN]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site [setting SITE] -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# TRACKS
+# Metal1 to Metal5 follow the cells' grid (0.48 um across, 0.42 um along the rows).
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal [setting SIGNAL_LAYERS]
+
+# MACROS
+# Each pair faces its street: the lower macro mirrored at the bottom of its
+# row (pins up), the upper one upright at the top (pins down). A pair of
+# shorter macros gets a taller street, so that no cells sit behind a macro,
+# away from its pins.
+set x $margin
+set x [expr {$x + $band}]
+foreach column $columns {
+  dict set column_x $column $x
+  set x [expr {$x + [dict get $column_width $column] + $channel}]
+}
+set y [expr {$margin + [setting SOUTH_BAND]}]
+foreach row $rows {
+  set row_height [expr {[dict get $macro_height $row,lower] + [dict get $heights $row] + [dict get $macro_height $row,upper]}]
+  dict set row_span $row [list $y [expr {$y + $row_height}]]
+  set y [expr {$y + $row_height + $row_gap}]
+}
+set placement [open [stage_file reports/macro_placement.txt] w]
+foreach {name place} $table {
+  set inst [dict get $macros $name]
+  set master [$inst getMaster]
+  set height [microns [$master getHeight]]
+  lassign [dict get $row_span [dict get $place row]] row_bottom row_top
+  set macro_x [snap [dict get $column_x [dict get $place column]] $site_width]
+  set street [dict get $place column],[dict get $place row]
+  if {[dict get $place side] eq "lower"} {
+    set macro_y [snap $row_bottom 0.01]
+    set orientation MX
+    dict set street_bottom $street [expr {$macro_y + $height}]
+  } else {
+    set macro_y [snap [expr {$row_top - $height}] 0.01]
+    set orientation R0
+    dict set street_top $street $macro_y
+  }
+  place_macro -macro_name [$inst getName] -location [list $macro_x $macro_y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts $placement [format "%-45s %s %s %-5s %s %9.2f %9.2f" $name [dict get $place column] [dict get $place row] \
+    [dict get $place side] $orientation $macro_x $macro_y]
+}
+close $placement
+
+# KEEP-OUTS
+# Rows stop a halo short of every macro, and a hard blockage covers the same
+# ring, so that the pin edges stay free for their Metal2 access. The bands
+# behind the outer rows' macros are blocked too: a cell there would reach its
+# macro's pins only around the macro.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set core [$block getCoreArea]
+set first_row [lindex $rows 0]
+set last_row [lindex $rows end]
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - [dbu $halo]}]
+  set x_max [expr {[$box xMax] + [dbu $halo]}]
+  odb::dbBlockage_create $block $x_min [expr {[$box yMin] - [dbu $halo]}] $x_max [expr {[$box yMax] + [dbu $halo]}]
+  set place [dict get $table $name]
+  if {[dict get $place row] == $first_row && [dict get $place side] eq "lower"} {
+    odb::dbBlockage_create $block $x_min [$core yMin] $x_max [$box yMin]
+  }
+  if {[dict get $place row] == $last_row && [dict get $place side] eq "upper"} {
+    odb::dbBlockage_create $block $x_min [$box yMax] $x_max [$core yMax]
+  }
+}
+
+# A macro narrower than its column leaves a pocket beside it, outside the
+# street. Cells there reach the street only around the macro, so the whole
+# span of each row outside its streets is blocked.
+foreach street [dict keys $street_bottom] {
+  lassign [split $street ,] column row
+  lassign [dict get $row_span $row] row_bottom row_top
+  set x_min [dbu [dict get $column_x $column]]
+  set x_max [expr {$x_min + [dbu [dict get $column_width $column]]}]
+  odb::dbBlockage_create $block $x_min [dbu $row_bottom] $x_max [dbu [dict get $street_bottom $street]]
+  odb::dbBlockage_create $block $x_min [dbu [dict get $street_top $street]] $x_max [dbu $row_top]
+}
+
+# FENCES
+# Each street is a region for the units at its macros' pins, because the
+# placer does not see that a macro blocks the routes across it: a lane's
+# cell on the far side of its macro would reach the pins only around it. The
+# converter's region also spans the converter band. Repair and clock cells
+# join no region.
+set street_units {}
+foreach {name place} $table {
+  set street [dict get $place column],[dict get $place row]
+  set units [split [dict get $place units] ,]
+  lappend units "[lindex [split $name .] 0]."
+  foreach member $units {
+    if {$member ne "-" && [lsearch -exact [dict_value $street_units $street {}] $member] < 0} {
+      dict lappend street_units $street $member
+    }
+  }
+}
+set core [$block getCoreArea]
+set fence_members {}
+dict for {street units} $street_units {
+  lassign [split $street ,] column row
+  set x_min [dbu [dict get $column_x $column]]
+  set x_max [expr {$x_min + [dbu [dict get $column_width $column]]}]
+  set y_min [dbu [expr {[dict get $street_bottom $street] + $halo}]]
+  set y_max [dbu [expr {[dict get $street_top $street] - $halo}]]
+  set region [odb::dbRegion_create $block "street_$column$row"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min $y_min $x_max $y_max
+  if {"u_conv." in $units} {
+    odb::dbBox_create $region [$core xMin] [$core yMin] [dbu [expr {$margin + $band - $halo}]] [$core yMax]
+  }
+  set group [odb::dbGroup_create $region "street_$column$row"]
+  foreach member $units {
+    dict set fence_members $member $group
+  }
+}
+set fenced 0
+foreach inst [$block getInsts] {
+  set owner [dict get $unit [$inst getName]]
+  if {[dict exists $fence_members $owner] && ![[$inst getMaster] isBlock]} {
+    [dict get $fence_members $owner] addInst $inst
+    incr fenced
+  }
+}
+puts "fences: $fenced cells in the streets' regions"
+
+# PINS
+# Ports are found by name and spread along their edge: samples over the
+# middle third of the west edge, the pixel stream at the queue street, clock
+# and reset at the north middle, APB at the north-east, scan at the south.
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+proc spread_pins {names edge from to} {
+  upvar die_width die_width die_height die_height
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$count > 1 ? $from + $index * $step : ($from + $to) / 2}]
+    switch -- $edge {
+      west  { set layer [setting PIN_LAYER_HORIZONTAL]; set location [list 0 [snap $along 0.42]] }
+      east  { set layer [setting PIN_LAYER_HORIZONTAL]; set location [list $die_width [snap $along 0.42]] }
+      north { set layer [setting PIN_LAYER_VERTICAL]; set location [list [snap $along 0.48] $die_height] }
+      south { set layer [setting PIN_LAYER_VERTICAL]; set location [list [snap $along 0.48] 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+set samples [ports_like {smp_data*}]
+set samples [concat [lrange $samples 0 127] smp_valid smp_push [lrange $samples 128 end]]
+spread_pins $samples west [expr {$die_height / 3}] [expr {2 * $die_height / 3}]
+
+set queue_street [lindex $columns end],2
+set queue_bottom [dict get $street_bottom $queue_street]
+set queue_top [dict get $street_top $queue_street]
+set pixel_ports [concat [ports_like {pix_data*}] pix_valid pix_last pix_ready]
+set queue_middle [expr {($queue_bottom + $queue_top) / 2}]
+set pixel_reach [expr {max(($queue_top - $queue_bottom) / 2 - 10, 1.5 * [llength $pixel_ports])}]
+spread_pins $pixel_ports east [expr {$queue_middle - $pixel_reach}] [expr {$queue_middle + $pixel_reach}]
+
+set middle [expr {$die_width / 2}]
+spread_pins {core_clk core_rst_n} north [expr {$middle - 3}] [expr {$middle + 3}]
+set east_column [lindex $columns end]
+set east_x [dict get $column_x $east_column]
+spread_pins laser_trig north [expr {$east_x + 20}] [expr {$east_x + 20}]
+set apb_ports [concat pclk presetn apb_psel apb_penable apb_pwrite [ports_like {apb_paddr*}] [ports_like {apb_pwdata*}] \
+  [ports_like {apb_prdata*}] apb_pready apb_pslverr]
+spread_pins $apb_ports north [expr {$east_x + 0.35 * [dict get $column_width $east_column]}] [expr {$die_width - $margin - 20}]
+
+set strip [expr {$core_width / ([setting SCAN_CHAINS] - 1)}]
+for {set chain 0} {$chain < [setting SCAN_CHAINS] - 1} {incr chain} {
+  set strip_x [expr {$margin + $chain * $strip}]
+  spread_pins [list "scan_in\[$chain\]"] south [expr {$strip_x + 0.25 * $strip}] [expr {$strip_x + 0.25 * $strip}]
+  spread_pins [list "scan_out\[$chain\]"] south [expr {$strip_x + 0.75 * $strip}] [expr {$strip_x + 0.75 * $strip}]
+}
+set apb_chain [setting SCAN_APB_CHAIN]
+spread_pins [list "scan_in\[$apb_chain\]" "scan_out\[$apb_chain\]"] south [expr {$die_width - $margin - 60}] [expr {$die_width - $margin - 40}]
+spread_pins {scan_en scan_mode} south [expr {$middle + 0.5 * $strip - 3}] [expr {$middle + 0.5 * $strip + 3}]
+
+# SUMMARY
+set summary [open [stage_file reports/floorplan.txt] w]
+puts $summary [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts $summary [format "converter band %.1f um, street density %.3f, planned utilization after growth %.3f" $band $density $utilization]
+foreach street [lsort [dict keys $street_bottom]] {
+  set bottom [dict get $street_bottom $street]
+  set top [dict get $street_top $street]
+  puts $summary [format "street %s %.1f um high (y %.1f to %.1f), logic %.0f um2" $street [expr {$top - $bottom}] \
+    $bottom $top [dict_value $street_area $street 0.0]]
+}
+close $summary
+
+save_stage 1_floorplan

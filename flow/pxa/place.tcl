@@ -1,0 +1,33 @@
+source flow/pxa/setup.tcl
+
+# FIRST PLACEMENT
+global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
+
+# SCAN CHAINS
+stitch_scan_chains [setting SCAN_CHAINS] [setting SCAN_APB_CHAIN] [setting SYNC_FIRST_STAGE] sg13g2_buf_2 \
+  [stage_file reports/scan_chains.txt]
+
+# PLACEMENT
+set held [hold_read_registers]
+global_placement -timing_driven -routability_driven -incremental -density [setting PLACE_DENSITY]
+release_read_registers $held
+
+# REPAIR
+# Hold into the SRAMs comes first: its delay cells are many, and legalizing
+# them after setup repair costs the late paths near the SRAMs their slack.
+estimate_parasitics -placement
+buffer_ports
+repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
+keep_reset_trees [setting RESET_REGISTERS]
+repair_timing -hold
+join_fences
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+repair_timing -hold
+join_fences
+detailed_placement
+check_placement
+
+report_stage 3_place
+save_stage 3_place 1

@@ -1,0 +1,74 @@
+# DESIGN
+TOP = pxa
+RTL_FILES ?= $(sort $(wildcard rtl/pxa*.sv))
+
+# KIT
+# The flow's platform copies of the kit's views come first, because sign-off
+# reads the layout with them. The two-port SRAMs exist only in the kit.
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_FLOW_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_view = $(firstword $(wildcard $(KIT_FLOW_DIR)/$(1)) $(KIT_DIR)/$(2))
+TECH_LEF = $(KIT_FLOW_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT_FLOW_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIBS = $(KIT_FLOW_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIBS = $(KIT_FLOW_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+MACRO_LEFS = $(foreach macro,$(MACROS),$(call kit_view,lef/$(macro).lef,sg13g2_sram/lef/$(macro).lef))
+MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib))
+MACRO_FAST_LIBS = $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
+LAYER_RC = $(KIT_FLOW_DIR)/setRC.tcl
+RCX_RULES = $(KIT_FLOW_DIR)/rcx_patterns.rules
+SITE = CoreSite
+DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+
+# SYNTHESIS
+# Scan flops come in after the floorplan, and delay cells only from hold repair.
+SYNTH_SDC = constraints/pxa_func.sdc
+SYNTH_EFFORT = medium
+SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+
+# FLOORPLAN
+UTILIZATION = 57
+DIE_MARGIN = 10
+CONVERTER_BAND = 200
+CHANNEL = 50
+EAST_BAND = 20
+NORTH_BAND = 60
+SOUTH_BAND = 60
+MIN_STREET = 120
+TAIL_STREET = 330
+MACRO_HALO = 4
+MACRO_TABLE = flow/pxa/macros.tsv
+PLACE_GROWTH = 1.15
+SIGNAL_LAYERS = Metal2-Metal5
+PIN_LAYER_HORIZONTAL = Metal3
+PIN_LAYER_VERTICAL = Metal2
+
+# POWER GRID
+RAIL_WIDTH = 0.44
+TOP_STRAP_WIDTH = 2.2
+TOP_STRAP_PITCH = 75.6
+MACRO_STRAP_WIDTH = 2.0
+MACRO_STRAP_PITCH = 12.0
+
+# SCAN
+SCAN_CHAINS = 16
+SCAN_APB_CHAIN = 15
+SCAN_SWAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+SYNC_FIRST_STAGE = *.stage0* *.meta*
+
+# PLACEMENT
+PLACE_DENSITY = 0.65
+MAX_WIRE_LENGTH = 500
+RESET_REGISTERS = *_reset.stage1*
+HOLD_MARGIN = 0.1
+SETUP_MARGIN = 0.0
+
+# CLOCK TREE
+CTS_CLUSTER_SIZE = 8
+CTS_MAX_SKEW = 0.3
+CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
+CLOCK_TRUNK_LAYERS = Metal4-Metal5
+
+# ROUTING
+ROUTE_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15

@@ -1,0 +1,21 @@
+run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_fast_ns,overflow,cell_area_um2,instances,worst_paths
+001,first placement of the RTL; setup repair then hold repair,place,-0.500,-2.57,0.031,0.00,,1442978,96128,tail recharge product (u_pixel.total_value to u_tail.charge_low)
+002,hold repair ahead of setup repair,place,0.062,0.00,0.023,0.00,,1456468,97488,met
+002,hold repair ahead of setup repair,cts,0.025,0.00,0.025,0.00,,1530336,101959,met; latency 2.08 to 3.90 ns; tree skew 1.82 ns
+003,street density held to the block average,floorplan,,,,,,,,rejected: die 2834.72 x 4332.98 um at 15% utilization
+004,streets sized on placed area (growth 1.15),place,0.056,0.00,0.019,0.00,,1454038,97160,met
+004,streets sized on placed area (growth 1.15),cts,-1.513,-5.75,0.009,0.00,,1498644,99017,lane 3 matrix read (A_DOUT to coefficient_word 750 um away); vector buffer read
+004,streets sized on placed area (growth 1.15),global route,,,,,15% of die,,,1881 nets into street C1 against 1241 tracks
+005,SRAM read registers held at their pins,place,0.070,0.00,0.021,0.00,,1452055,97302,met
+005,SRAM read registers held at their pins,cts,0.033,0.00,0.029,0.00,,1506502,100292,met; latency 2.40 to 3.33 ns; tree skew 0.93 ns
+005,SRAM read registers held at their pins,global route,,,,,19% of die,,,over the SRAM rows 1 and 2 and channel B-C
+006,flow platform LEF and Liberty (as sign-off reads),place,-0.917,-31.82,0.029,0.00,,1453128,97328,core reset (u_core_reset.stage1 to 10400 registers)
+006,flow platform LEF and Liberty (as sign-off reads),cts,-1.137,-62.71,0.000,0.00,,1506992,100491,core reset
+007,placement copies of reset registers (tool option),place,-0.936,-32.55,0.029,0.00,,1453128,97328,core reset; no copy made; reverted
+007,placement copies of reset registers (tool option),cts,-2.080,-192.44,-0.006,-0.01,,1516214,100995,core reset; reverted
+008,port buffers; wire length cap 500 um; scan_en buffered,place,-0.197,-0.47,0.020,0.00,,1471518,99913,core reset
+008,clock trunks on Metal4 and Metal5,cts,-0.125,-3.30,0.025,0.00,,1554152,105317,queue read on port A; latency 1.90 to 2.61 ns; tree skew 0.71 ns
+009,reset trees kept after repair_design,place,0.078,0.00,0.002,0.00,,1470832,100333,met (queue reads lead)
+010,port budgets by mode; queue two-cycle read on both ports,place,0.514,0.00,0.015,0.00,,1475082,100829,met
+010,port budgets by mode; queue two-cycle read on both ports,cts,0.100,0.00,0.024,0.00,,1546751,104155,met; latency 1.92 to 2.80 ns; tree skew 0.88 ns
+010,port budgets by mode; queue two-cycle read on both ports,global route,,,,,24% of die,,,2095 nets into street C1 against 1242 tracks; east gap beside the queue macros
