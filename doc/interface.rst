@@ -214,7 +214,8 @@ Pixels
 the ``core_clk`` edge ``t_trig``. While ``run`` is set, a rising edge opens
 a new pixel and closes the open one. An edge less than 6,760 cycles (four
 push periods) after the last accepted one is ignored and counted in
-``TRIGGERS_IGNORED``. An edge while ``run`` is clear is ignored and not
+``TRIGGERS_IGNORED``. The hold-off also spans the end of a run and the
+start of the next. An edge while ``run`` is clear is ignored and not
 counted.
 
 A push belongs to the pixel that is open at its end cycle:
@@ -238,7 +239,7 @@ subtraction of every push that ends after the close.
 Clearing ``run`` stops the acceptance of markers and triggers. The push in
 progress, if any, is completed and joins the open pixel. The open pixel is
 then closed and sent with the flag ``last``, and ``STATUS.idle`` is set once
-its recharge is done. The pixel numbers and counters start again from 0
+its recharge is done. If no pixel is open, nothing is sent. The pixel numbers and counters start again from 0
 when ``run`` is next set.
 
 Pixel stream
@@ -321,7 +322,7 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
    * - 0x0010
      - ``PIXELS_CLOSED``
      - RO
-     - Pixels closed in this run, 32 bits
+     - Pixels closed in this run, dropped ones included, 32 bits
    * - 0x0014
      - ``PUSHES``
      - RO
@@ -453,13 +454,13 @@ least 8 ``pclk`` cycles (160 ns, 21 ``core_clk`` cycles).
   zero, ``BASELINE`` and ``PEAK_THRESHOLD`` zero) and the output queue is
   emptied. Memory contents are kept. A memory access in flight when the
   reset is asserted either completes to its own word or does not happen.
-- ``pix_valid`` falls at a ``core_clk`` edge and stays low. A pixel cut
-  short is lost. The host link is reset with ``core_rst_n``, so it never
+- ``pix_valid`` falls at the first ``core_clk`` edge after the reset is
+  asserted and stays low. A pixel cut short is lost. The host link is reset with ``core_rst_n``, so it never
   merges a cut pixel with the next one.
 - Samples, markers and triggers are ignored from the reset until 3
   ``core_clk`` cycles after it ends.
 - An APB transfer that finds the core in reset ends with ``PSLVERR`` within
-  4 ``pclk`` cycles and has no effect. A transfer that was under way when
+  4 ``pclk`` cycles of its setup phase and has no effect. A transfer that was under way when
   the reset was asserted ends with ``PSLVERR`` or normally. If it was a
   write, it took effect completely or not at all, and a normal end means
   that it took effect. Transfers whose setup phase begins 6 or more
