@@ -8,9 +8,9 @@ KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(mac
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: ci test-model cases-check signoff-function signoff-early reset-check
+.PHONY: ci test-model cases-check signoff-function signoff-early reset-check check-slack
 
-ci: test-model cases-check reset-check signoff-function place check-floorplan signoff-early
+ci: test-model cases-check reset-check signoff-function cts check-slack check-floorplan signoff-early
 
 # MODEL AND GENERATED CASES
 test-model:
@@ -29,7 +29,12 @@ reset-check:
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 signoff-early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+
+# FLOW GATES
+check-slack: $(BUILD_DIR)/4_cts.odb
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/3_place.summary --stage place --pending signoff/pending
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending signoff/pending

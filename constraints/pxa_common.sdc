@@ -19,6 +19,19 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival pclk]
 
+# SCAN PORT GROUPS
+# Chains 0 to 14 shift on core_clk and chain 15 on pclk.
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+  lappend scan_core_out "scan_out\[$chain\]"
+}
+set scan_core_in [get_ports $scan_core_in]
+set scan_core_out [get_ports $scan_core_out]
+set scan_apb_in [get_ports {scan_in[15]}]
+set scan_apb_out [get_ports {scan_out[15]}]
+
 # ASYNCHRONOUS INPUTS
 set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n laser_trig}]
 set_input_delay -clock pclk 0.0 [get_ports presetn]

@@ -38,10 +38,10 @@ set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # SCAN PORTS
-set_input_delay -clock core_clk 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk 0.0 [get_ports {scan_out[*]}]
-set_input_delay -clock pclk 0.0 [get_ports {scan_in[15]}]
-set_output_delay -clock pclk 0.0 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk 0.0 $scan_core_in
+set_output_delay -clock core_clk 0.0 $scan_core_out
+set_input_delay -clock pclk 0.0 $scan_apb_in
+set_output_delay -clock pclk 0.0 $scan_apb_out
 # The chains stand still in functional mode, so their ports carry no data and
 # keep only a bound of one core period on their wires.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {scan_in[*]}]

@@ -18,21 +18,14 @@ set crossing_bound 20.0
 source [file join [file dirname [info script]] pxa_common.sdc]
 
 # SCAN PORTS
-# Chains 0 to 14 shift on core_clk and chain 15 on pclk.
-set scan_core_in {}
-set scan_core_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend scan_core_in "scan_in\[$chain\]"
-  lappend scan_core_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$core_outside -max 6.0 [get_ports $scan_core_in]
-set_input_delay {*}$core_outside -min 0.0 [get_ports $scan_core_in]
-set_output_delay {*}$core_outside -max 6.0 [get_ports $scan_core_out]
-set_output_delay {*}$core_outside -min 0.0 [get_ports $scan_core_out]
-set_input_delay {*}$apb_outside -max 6.0 [get_ports {scan_in[15]}]
-set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_outside -max 6.0 [get_ports {scan_out[15]}]
-set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 6.0 $scan_core_in
+set_input_delay {*}$core_outside -min 0.0 $scan_core_in
+set_output_delay {*}$core_outside -max 6.0 $scan_core_out
+set_output_delay {*}$core_outside -min 0.0 $scan_core_out
+set_input_delay {*}$apb_outside -max 6.0 $scan_apb_in
+set_input_delay {*}$apb_outside -min 0.0 $scan_apb_in
+set_output_delay {*}$apb_outside -max 6.0 $scan_apb_out
+set_output_delay {*}$apb_outside -min 0.0 $scan_apb_out
 
 # FUNCTIONAL PORTS
 set idle_inputs [get_ports {smp_data[*] smp_valid smp_push pix_ready}]

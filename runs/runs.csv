@@ -19,3 +19,9 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 010,port budgets by mode; queue two-cycle read on both ports,place,0.514,0.00,0.015,0.00,,1475082,100829,met
 010,port budgets by mode; queue two-cycle read on both ports,cts,0.100,0.00,0.024,0.00,,1546751,104155,met; latency 1.92 to 2.80 ns; tree skew 0.88 ns
 010,port budgets by mode; queue two-cycle read on both ports,global route,,,,,24% of die,,,2095 nets into street C1 against 1242 tracks; east gap beside the queue macros
+011,blocked pockets beside narrow macros; routability-driven placement; macro straps at 24 um,place,0.336,0.00,0.015,0.00,,1488817,102802,lane multiplier (u_mac.g_lane[3] operand to partial_high); tail charge product; register read-back
+011,blocked pockets beside narrow macros; routability-driven placement; macro straps at 24 um,cts,0.322,0.00,0.025,0.00,,1525985,102717,lane multiplier (lane 10); pix_ready; converter gain product; tail decay; latency 1.86 to 2.67 ns; tree skew 0.81 ns
+011,blocked pockets beside narrow macros; routability-driven placement; macro straps at 24 um,global route,,,,,12% of die,,,1636 nets across the row 1 to row 2 boundary against 871 tracks
+012,as 011 with 100 um channels and a 40 um east band,place,0.379,0.00,0.001,0.00,,1492827,103335,met
+012,as 011 with 100 um channels and a 40 um east band,cts,0.354,0.00,0.023,0.00,,1524522,102534,met
+012,as 011 with 100 um channels and a 40 um east band,global route,,,,,6% of die,,,1579 nets across the row 1 to row 2 boundary against 1194 tracks

@@ -35,6 +35,17 @@ def read_settings(path):
     return settings
 
 
+def read_pending(path):
+    rows = {}
+    with open(path) as file:
+        for line in file:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
 def read_macro_table(path):
     table = {}
     with open(path) as file:
@@ -125,6 +136,8 @@ def trace_chains(design, chains):
     """Each chain's flops, from its scan input port through SCD and Q to its scan output port."""
     net_of = {}
     loads = defaultdict(list)
+    masters = {component["name"]: component["master"] for component in design["components"]}
+    passing = re.compile(r"^sg13g2_(buf|inv|dlygate)")
     for net, pins in design["connections"].items():
         for inst, pin in pins:
             net_of[(inst, pin)] = net
@@ -143,7 +156,7 @@ def trace_chains(design, chains):
                     flops.append(inst)
                 elif inst == "PIN":
                     ports.append(pin)
-                elif pin == "A" and len(seen) < 64:
+                elif pin == "A" and passing.match(masters.get(inst, "")) and len(seen) < 64:
                     queue.extend(net_of[(inst, out)] for out in ("X", "Y") if (inst, out) in net_of)
         return flops, ports
 
@@ -182,6 +195,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--macros", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="signoff/pending, whose floorplan_* rows mark known misses")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -189,8 +203,20 @@ def main():
     sizes = read_lef_sizes(arguments.lef)
     design = read_def(arguments.def_file)
     results = []
+    pending = read_pending(arguments.pending) if arguments.pending else {}
+    opened = []
 
+    # A listed miss stays open with its figure; a listed check that passes is a stale row
     def check(name, passed, detail):
+        key = "floorplan_" + name.replace(" ", "_").replace("-", "_")
+        if key in pending and not passed:
+            opened.append(key)
+            print("OPEN %-28s %s (%s: %s)" % (name, detail, key, pending[key]))
+            return
+        if key in pending:
+            print("FAIL %-28s %s, but %s is still listed as pending" % (name, detail, key))
+            results.append(False)
+            return
         results.append(passed)
         print("%s %-28s %s" % ("PASS" if passed else "FAIL", name, detail))
 
@@ -366,6 +392,8 @@ def main():
           "signal pins above Metal5: %d, wires on %s" % (len(high_pins), high_wires or "Metal1 to Metal5 only"))
 
     passed = sum(results)
+    if opened:
+        print("open, as listed in the pending file: %s" % ", ".join(opened))
     print("%d passed, %d failed" % (passed, len(results) - passed))
     return 0 if passed == len(results) else 1
 

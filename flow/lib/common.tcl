@@ -75,7 +75,7 @@ proc save_stage {name {def 0}} {
 # its group.
 proc join_fences {} {
   set block [ord::get_db_block]
-  set reach [dbu [expr {[setting MACRO_HALO] + 10}]]
+  set reach [dbu [setting FENCE_REACH]]
   set boxes {}
   foreach region [$block getRegions] {
     set group [$block findGroup [$region getName]]

@@ -163,7 +163,7 @@ proc outline {density} {
     row_gap row_gap channel channel unit_area unit_area table table
   set heights [street_heights $density]
   foreach {name place} $table {
-    if {[dict get $place column] eq "C" && [dict get $place units] eq "u_tail."} {
+    if {"u_tail." in [split [dict get $place units] ,]} {
       set row [dict get $place row]
       dict set heights $row [expr {max([dict get $heights $row], [setting TAIL_STREET])}]
     }
@@ -208,8 +208,7 @@ set_routing_layers -signal [setting SIGNAL_LAYERS]
 # row (pins up), the upper one upright at the top (pins down). A pair of
 # shorter macros gets a taller street, so that no cells sit behind a macro,
 # away from its pins.
-set x $margin
-set x [expr {$x + $band}]
+set x [expr {$margin + $band}]
 foreach column $columns {
   dict set column_x $column $x
   set x [expr {$x + [dict get $column_width $column] + $channel}]
@@ -284,7 +283,7 @@ foreach street [dict keys $street_bottom] {
 # placer does not see that a macro blocks the routes across it: a lane's
 # cell on the far side of its macro would reach the pins only around it. The
 # converter's region also spans the converter band. Repair and clock cells
-# join no region.
+# join the street where they stand, before each legalization.
 set street_units {}
 foreach {name place} $table {
   set street [dict get $place column],[dict get $place row]
@@ -296,7 +295,6 @@ foreach {name place} $table {
     }
   }
 }
-set core [$block getCoreArea]
 set fence_members {}
 dict for {street units} $street_units {
   lassign [split $street ,] column row

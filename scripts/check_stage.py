@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+SUMMARY_LINE = re.compile(r"^(slow|fast)\s+setup wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)$")
+AREA_LINE = re.compile(r"^cell area \d+ um2, \d+ instances$")
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as file:
+        for line in file:
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fail a flow stage on negative slack that the pending file does not list.")
+    parser.add_argument("--summary", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--pending", required=True)
+    arguments = parser.parse_args()
+    pending = read_pending(arguments.pending)
+
+    # Every line must parse, and both corners must be there
+    corners = {}
+    with open(arguments.summary) as file:
+        for line in file:
+            line = line.strip()
+            match = SUMMARY_LINE.match(line)
+            if match:
+                corners[match.group(1)] = [float(value) for value in match.groups()[1:]]
+            elif not AREA_LINE.match(line):
+                print("FAIL unreadable summary line: %r" % line)
+                return 1
+    if set(corners) != {"slow", "fast"}:
+        print("FAIL summary lacks a corner: found %s" % sorted(corners))
+        return 1
+
+    failed = 0
+    for corner, (setup_wns, setup_tns, hold_wns, hold_tns) in sorted(corners.items()):
+        for kind, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
+            key = "flow_%s_%s" % (arguments.stage, kind)
+            if wns >= 0:
+                print("PASS %s %s %s wns %.3f ns" % (arguments.stage, corner, kind, wns))
+            elif key in pending:
+                print("OPEN %s %s %s wns %.3f ns, tns %.2f ns (%s: %s)" % (arguments.stage, corner, kind, wns, tns, key, pending[key]))
+            else:
+                print("FAIL %s %s %s wns %.3f ns, tns %.2f ns" % (arguments.stage, corner, kind, wns, tns))
+                failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
