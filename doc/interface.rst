@@ -439,7 +439,7 @@ APB transfers
 ~~~~~~~~~~~~~
 
 Each transfer crosses to ``core_clk`` and back, so it takes wait states,
-usually 6 to 10 ``pclk`` cycles. The order of two transfers is the order in
+usually 6 to 10 ``pclk`` cycles for a register and up to 16 for a matrix word. The order of two transfers is the order in
 which they were issued.
 
 Resets

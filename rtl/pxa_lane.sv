@@ -17,8 +17,11 @@ module pxa_lane (
   input  logic [7:0]  cfg_word,
   input  logic        cfg_high,
   input  logic [31:0] cfg_wdata,
-  output logic        cfg_done,
-  output logic [31:0] cfg_rdata,
+
+  input  logic        readback_valid_in,
+  input  logic [31:0] readback_in,
+  output logic        readback_valid_out,
+  output logic [31:0] readback_out,
 
   input  logic        chain_shift,
   input  logic [23:0] chain_in,
@@ -46,6 +49,7 @@ module pxa_lane (
   logic               cfg_high1;
   logic               cfg_high2;
   logic               cfg_high3;
+  logic               answer_held;
 
   logic signed [15:0] coefficient;
   logic signed [12:0] operand_low;
@@ -78,7 +82,9 @@ module pxa_lane (
                       || product_valid
                       || cfg_stage1
                       || cfg_stage2
-                      || cfg_stage3;
+                      || cfg_stage3
+                      || readback_valid_in
+                      || readback_valid_out;
 
   pxa_clock_gate u_clock_gate (
     .clk         (clk),
@@ -149,10 +155,26 @@ module pxa_lane (
     end
   end
 
-  assign cfg_done  = cfg_stage3;
-  assign cfg_rdata = !cfg_stage3 ? 32'd0
-                   : cfg_high3   ? coefficient_word[63:32]
-                   :               coefficient_word[31:0];
+  // READ-BACK CHAIN
+  // The addressed lane holds its answer until the strobe from the head of the
+  // chain reaches it, and the other lanes pass on the previous lane's word as
+  // the strobe goes by. The answer so leaves the last lane at a fixed time,
+  // whichever lane holds the row.
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      answer_held        <= 1'b0;
+      readback_valid_out <= 1'b0;
+      readback_out       <= 32'd0;
+    end else begin
+      answer_held        <= (answer_held || cfg_stage3) && !readback_valid_in;
+      readback_valid_out <= readback_valid_in;
+      if (cfg_stage3) begin
+        readback_out <= cfg_high3 ? coefficient_word[63:32] : coefficient_word[31:0];
+      end else if (readback_valid_in && !answer_held) begin
+        readback_out <= readback_in;
+      end
+    end
+  end
 
   // MULTIPLIER
   // The element is split in two 12-bit halves so that each stage holds one
@@ -224,6 +246,7 @@ module pxa_lane (
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && cfg_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && answer_held));
   assert property (@(posedge lane_clk) disable iff (!rst_n) !(product_valid && product_last && chain_shift));
 
 endmodule

@@ -33,6 +33,9 @@ module pxa_mac_array (
   localparam int BRANCHES = 4;
   localparam logic [1:0] TARGET_MATRIX = 2'd3;
 
+  // Read-back chain position of each lane, up column A, down column B, up column C
+  localparam int READBACK_POSITION [LANES] = '{0, 1, 2, 3, 4, 5, 12, 13, 10, 11, 8, 9, 6, 7, 14, 15};
+
   // CLEAR
   logic       clear_active;
   logic [7:0] clear_word;
@@ -100,9 +103,9 @@ module pxa_mac_array (
   logic [7:0]       lane_cfg_word;
   logic             lane_cfg_high;
   logic [31:0]      lane_cfg_wdata;
-  logic [LANES-1:0] lane_cfg_done;
-  logic [31:0]      lane_cfg_rdata [LANES];
-  logic [31:0]      cfg_rdata_any;
+  logic [2:0]       readback_start;
+  logic             readback_valid [LANES+1];
+  logic [31:0]      readback       [LANES+1];
 
   // Row r sits in lane r mod 16 at lane word 32 (r div 16) + w
   always_ff @(posedge clk) begin
@@ -121,22 +124,20 @@ module pxa_mac_array (
     end
   end
 
-  always_comb begin
-    cfg_rdata_any = 32'd0;
-    for (int l = 0; l < LANES; l++) begin
-      cfg_rdata_any = cfg_rdata_any | lane_cfg_rdata[l];
+  // The strobe enters the head of the read-back chain in the cycle in which
+  // the addressed lane has its answer, three cycles after the lane's request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readback_start <= 3'd0;
+    end else begin
+      readback_start <= {readback_start[1:0], |lane_cfg_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      matrix_cfg_done  <= 1'b0;
-      matrix_cfg_rdata <= 32'd0;
-    end else begin
-      matrix_cfg_done  <= |lane_cfg_done;
-      matrix_cfg_rdata <= cfg_rdata_any;
-    end
-  end
+  assign readback_valid[0] = readback_start[2];
+  assign readback[0]       = 32'd0;
+  assign matrix_cfg_done   = readback_valid[LANES];
+  assign matrix_cfg_rdata  = readback[LANES];
 
   // RESULT CHAIN CONTROL
   // A row reaches the hold registers five cycles after its last element
@@ -218,25 +219,27 @@ module pxa_mac_array (
     end
 
     pxa_lane u_lane (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .command_valid  (command_valid),
-      .command_write  (command_write),
-      .command_word   (command_word),
-      .operand_valid  (operand_valid),
-      .operand        (operand),
-      .operand_last   (operand_last),
-      .cfg_valid      (lane_cfg_valid[l]),
-      .cfg_write      (lane_cfg_write),
-      .cfg_word       (lane_cfg_word),
-      .cfg_high       (lane_cfg_high),
-      .cfg_wdata      (lane_cfg_wdata),
-      .cfg_done       (lane_cfg_done[l]),
-      .cfg_rdata      (lane_cfg_rdata[l]),
-      .chain_shift    (chain_shift),
-      .chain_in       (chain[l]),
-      .chain_out      (chain[l+1])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .command_valid      (command_valid),
+      .command_write      (command_write),
+      .command_word       (command_word),
+      .operand_valid      (operand_valid),
+      .operand            (operand),
+      .operand_last       (operand_last),
+      .cfg_valid          (lane_cfg_valid[l]),
+      .cfg_write          (lane_cfg_write),
+      .cfg_word           (lane_cfg_word),
+      .cfg_high           (lane_cfg_high),
+      .cfg_wdata          (lane_cfg_wdata),
+      .readback_valid_in  (readback_valid[READBACK_POSITION[l]]),
+      .readback_in        (readback[READBACK_POSITION[l]]),
+      .readback_valid_out (readback_valid[READBACK_POSITION[l]+1]),
+      .readback_out       (readback[READBACK_POSITION[l]+1]),
+      .chain_shift        (chain_shift),
+      .chain_in           (chain[l]),
+      .chain_out          (chain[l+1])
     );
   end
 
