@@ -1,5 +1,7 @@
 // MAC lane: its matrix rows, a two-stage multiplier, the accumulator and rounding.
-module pxa_lane (
+module pxa_lane #(
+  parameter logic [3:0] LANE = 4'd0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -12,7 +14,8 @@ module pxa_lane (
   input  logic [23:0] operand,
   input  logic        operand_last,
 
-  input  logic        cfg_valid,
+  input  logic        cfg_valid,       // matrix access to lane cfg_lane
+  input  logic [3:0]  cfg_lane,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_word,
   input  logic        cfg_high,
@@ -33,6 +36,9 @@ module pxa_lane (
 
   logic lane_clk;
   logic clock_enable;
+  logic cfg_access;
+
+  assign cfg_access = cfg_valid && cfg_lane == LANE;
 
   logic        memory_enable;
   logic        memory_write;
@@ -74,7 +80,7 @@ module pxa_lane (
   assign clock_enable = !rst_n
                       || command_valid
                       || operand_valid
-                      || cfg_valid
+                      || cfg_access
                       || chain_shift
                       || memory_enable
                       || read_in_flight
@@ -99,7 +105,7 @@ module pxa_lane (
       memory_enable <= 1'b0;
       memory_write  <= 1'b0;
     end else begin
-      memory_enable <= command_valid || cfg_valid;
+      memory_enable <= command_valid || cfg_access;
       memory_write  <= command_valid ? command_write : cfg_write;
     end
   end
@@ -146,7 +152,7 @@ module pxa_lane (
       cfg_high2  <= 1'b0;
       cfg_high3  <= 1'b0;
     end else begin
-      cfg_stage1 <= cfg_valid && !command_valid;
+      cfg_stage1 <= cfg_access && !command_valid;
       cfg_stage2 <= cfg_stage1;
       cfg_stage3 <= cfg_stage2;
       cfg_high1  <= cfg_high;
@@ -245,8 +251,8 @@ module pxa_lane (
   assign chain_out = hold;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && cfg_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && answer_held));
+  assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && cfg_access));
+  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_access && answer_held));
   assert property (@(posedge lane_clk) disable iff (!rst_n) !(product_valid && product_last && chain_shift));
 
 endmodule

@@ -33,8 +33,22 @@ module pxa_mac_array (
   localparam int BRANCHES = 4;
   localparam logic [1:0] TARGET_MATRIX = 2'd3;
 
-  // Read-back chain position of each lane, up column A, down column B, up column C
-  localparam int READBACK_POSITION [LANES] = '{0, 1, 2, 3, 4, 5, 12, 13, 10, 11, 8, 9, 6, 7, 14, 15};
+  // Lanes in chain order, up column A, down column B, up column C
+  localparam int CHAIN_LANE [LANES] = '{0, 1, 2, 3, 4, 5, 12, 13, 10, 11, 8, 9, 6, 7, 14, 15};
+
+  // Tree branch of each lane, by street: A1 and A3, A4 and B4, B2 and B3, B1 and C1
+  localparam int BRANCH [LANES] = '{0, 0, 0, 0, 1, 1, 3, 3, 2, 2, 2, 2, 1, 1, 3, 3};
+
+  function automatic int chain_position(input int lane);
+    int position;
+    position = 0;
+    for (int p = 0; p < LANES; p++) begin
+      if (CHAIN_LANE[p] == lane) begin
+        position = p;
+      end
+    end
+    return position;
+  endfunction
 
   // CLEAR
   logic       clear_active;
@@ -70,35 +84,36 @@ module pxa_mac_array (
   assign command_write_in = clear_active;
   assign command_word_in  = clear_active ? clear_word : read_word;
 
-  logic        branch_operand_valid  [BRANCHES];
-  logic [23:0] branch_operand        [BRANCHES];
-  logic        branch_operand_last   [BRANCHES];
-  logic        branch_command_valid  [BRANCHES];
-  logic        branch_command_write  [BRANCHES];
-  logic [7:0]  branch_command_word   [BRANCHES];
-
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    logic        operand_valid;
+    logic [23:0] operand;
+    logic        operand_last;
+    logic        command_valid;
+    logic        command_write;
+    logic [7:0]  command_word;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        branch_operand_valid[b]  <= 1'b0;
-        branch_operand[b]        <= 24'd0;
-        branch_operand_last[b]   <= 1'b0;
-        branch_command_valid[b]  <= 1'b0;
-        branch_command_write[b]  <= 1'b0;
-        branch_command_word[b]   <= 8'd0;
+        operand_valid  <= 1'b0;
+        operand        <= 24'd0;
+        operand_last   <= 1'b0;
+        command_valid  <= 1'b0;
+        command_write  <= 1'b0;
+        command_word   <= 8'd0;
       end else begin
-        branch_operand_valid[b]  <= element_valid;
-        branch_operand[b]        <= element_value;
-        branch_operand_last[b]   <= element_last;
-        branch_command_valid[b]  <= command_valid_in;
-        branch_command_write[b]  <= command_write_in;
-        branch_command_word[b]   <= command_word_in;
+        operand_valid  <= element_valid;
+        operand        <= element_value;
+        operand_last   <= element_last;
+        command_valid  <= command_valid_in;
+        command_write  <= command_write_in;
+        command_word   <= command_word_in;
       end
     end
   end
 
   // REGISTER ACCESS
-  logic [LANES-1:0] lane_cfg_valid;
+  logic             lane_cfg_valid;
+  logic [3:0]       lane_cfg_lane;
   logic             lane_cfg_write;
   logic [7:0]       lane_cfg_word;
   logic             lane_cfg_high;
@@ -110,13 +125,15 @@ module pxa_mac_array (
   // Row r sits in lane r mod 16 at lane word 32 (r div 16) + w
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_cfg_valid <= '0;
+      lane_cfg_valid <= 1'b0;
+      lane_cfg_lane  <= 4'd0;
       lane_cfg_write <= 1'b0;
       lane_cfg_word  <= 8'd0;
       lane_cfg_high  <= 1'b0;
       lane_cfg_wdata <= 32'd0;
     end else begin
-      lane_cfg_valid <= (cfg_valid && cfg_target == TARGET_MATRIX) ? LANES'(1) << cfg_word[8:5] : '0;
+      lane_cfg_valid <= cfg_valid && cfg_target == TARGET_MATRIX;
+      lane_cfg_lane  <= cfg_word[8:5];
       lane_cfg_write <= cfg_write;
       lane_cfg_word  <= {cfg_word[11:9], cfg_word[4:0]};
       lane_cfg_high  <= cfg_high;
@@ -130,7 +147,7 @@ module pxa_mac_array (
     if (!rst_n) begin
       readback_start <= 3'd0;
     end else begin
-      readback_start <= {readback_start[1:0], |lane_cfg_valid};
+      readback_start <= {readback_start[1:0], lane_cfg_valid};
     end
   end
 
@@ -143,7 +160,8 @@ module pxa_mac_array (
   // A row reaches the hold registers five cycles after its last element
   // leaves the sequencer, through two tree stages and three lane stages. The
   // chain then moves one lane every other cycle, which leaves the tail memory
-  // a free cycle for each write-back.
+  // a free cycle for each write-back. The last chain position leaves first,
+  // so each result's lane is looked up from the positions still to come.
   logic [3:0] last_delay;
   logic [2:0] pending_group;
   logic       chain_shift;
@@ -172,7 +190,7 @@ module pxa_mac_array (
       remaining    <= 4'd0;
     end else if (last_delay[3]) begin
       result_valid <= 1'b1;
-      result_index <= {pending_group, 4'd15};
+      result_index <= {pending_group, 4'(CHAIN_LANE[LANES-1])};
       chain_shift  <= 1'b0;
       draining     <= 1'b1;
       remaining    <= 4'd15;
@@ -182,7 +200,7 @@ module pxa_mac_array (
       draining     <= remaining != 4'd0;
     end else if (chain_shift) begin
       result_valid <= 1'b1;
-      result_index <= result_index - 7'd1;
+      result_index <= {result_index[6:4], 4'(CHAIN_LANE[remaining - 4'd1])};
       chain_shift  <= 1'b0;
       remaining    <= remaining - 4'd1;
     end
@@ -193,6 +211,8 @@ module pxa_mac_array (
 
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int POSITION = chain_position(l);
+
     logic        operand_valid;
     logic [23:0] operand;
     logic        operand_last;
@@ -209,16 +229,18 @@ module pxa_mac_array (
         command_write  <= 1'b0;
         command_word   <= 8'd0;
       end else begin
-        operand_valid  <= branch_operand_valid[l/4];
-        operand        <= branch_operand[l/4];
-        operand_last   <= branch_operand_last[l/4];
-        command_valid  <= branch_command_valid[l/4];
-        command_write  <= branch_command_write[l/4];
-        command_word   <= branch_command_word[l/4];
+        operand_valid  <= g_branch[BRANCH[l]].operand_valid;
+        operand        <= g_branch[BRANCH[l]].operand;
+        operand_last   <= g_branch[BRANCH[l]].operand_last;
+        command_valid  <= g_branch[BRANCH[l]].command_valid;
+        command_write  <= g_branch[BRANCH[l]].command_write;
+        command_word   <= g_branch[BRANCH[l]].command_word;
       end
     end
 
-    pxa_lane u_lane (
+    pxa_lane #(
+      .LANE (4'(l))
+    ) u_lane (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
@@ -228,18 +250,19 @@ module pxa_mac_array (
       .operand_valid      (operand_valid),
       .operand            (operand),
       .operand_last       (operand_last),
-      .cfg_valid          (lane_cfg_valid[l]),
+      .cfg_valid          (lane_cfg_valid),
+      .cfg_lane           (lane_cfg_lane),
       .cfg_write          (lane_cfg_write),
       .cfg_word           (lane_cfg_word),
       .cfg_high           (lane_cfg_high),
       .cfg_wdata          (lane_cfg_wdata),
-      .readback_valid_in  (readback_valid[READBACK_POSITION[l]]),
-      .readback_in        (readback[READBACK_POSITION[l]]),
-      .readback_valid_out (readback_valid[READBACK_POSITION[l]+1]),
-      .readback_out       (readback[READBACK_POSITION[l]+1]),
+      .readback_valid_in  (readback_valid[POSITION]),
+      .readback_in        (readback[POSITION]),
+      .readback_valid_out (readback_valid[POSITION+1]),
+      .readback_out       (readback[POSITION+1]),
       .chain_shift        (chain_shift),
-      .chain_in           (chain[l]),
-      .chain_out          (chain[l+1])
+      .chain_in           (chain[POSITION]),
+      .chain_out          (chain[POSITION+1])
     );
   end
 
