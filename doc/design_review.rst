@@ -40,7 +40,7 @@ the interface note or the design plan. No requirement was eased.
      - Four-phase handshake, no domain clears the other's flops, foreign
        resets enter as synchronized levels, held address and data without
        reset. Plan, "Clocks and crossings". Interface, "Resets".
-     - ``+test=resets``, ``+test=apb``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_sweep``, ``+test=apb``
    * - R4
      - ``core_rst_n`` falls 0.3 ns before a matrix write edge and clears the
        address and enable registers inside the macro's hold window, so
@@ -49,7 +49,7 @@ the interface note or the design plan. No requirement was eased.
      - SRAM address, data and mask registers without reset, enables and
        ``pix_valid`` cleared synchronously, clocks run during reset. Plan,
        "Resets inside the block".
-     - ``+test=resets``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_sweep``
    * - R5
      - The slow tail component adds about 0.14 mm2 at the tail memory, 186%
        of a 130-um street that already holds the base tail logic.
@@ -64,7 +64,7 @@ the interface note or the design plan. No requirement was eased.
      - Converter latency exactly 12 cycles, padded, and the trigger delayed
        to match. Plan, "Converter pipeline" and "Trigger and pixel
        membership".
-     - ``+test=boundary``
+     - ``+test=membership``
    * - R7
      - The stated reason for the queue's two-cycle read was false. A
        one-cycle read of the 512x32 leaves about 0.2 ns for wire, skew and
@@ -93,7 +93,7 @@ the interface note or the design plan. No requirement was eased.
        ``pix_last``.
      - Minor
      - The host link is reset with ``core_rst_n``. Interface, "Resets".
-     - ``+test=resets``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_sweep``
    * - R11
      - The locked cell figure allows 315,000 synthesized cells, more than
        one level fits on this machine.
@@ -118,7 +118,7 @@ the interface note or the design plan. No requirement was eased.
      - Only the reset synchronizer sees the reset port. Every other flop is
        reset synchronously from its output, and clock gates are forced
        open in reset. Plan, "Resets inside the block".
-     - ``+test=resets``
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_sweep``
    * - S2
      - A stand-alone close pass started by a timer can overlap the first
        push of the next pixel, and the tail is recharged twice.
@@ -127,14 +127,14 @@ the interface note or the design plan. No requirement was eased.
        stand-alone pass starts only with the close at the head of the task
        list, no push event after it and no push converting. Interface,
        "Pixels". Plan, "Signals between units" and "Tail and pixel passes".
-     - ``+test=runclear``, ``+test=random``
+     - ``+test=cut``, ``+test=random``
    * - S3
      - A pixel without pushes sends the older totals left in its pixel
        memory half and recharges the tail with them.
      - Serious
      - ``P`` is 0 when the push count is zero. Interface, "Pixels". Plan,
        "Tail and pixel passes".
-     - ``+test=empty``
+     - ``+test=queue``
    * - S4
      - A push that never reaches window 127 and gets no further marker never
        completes, so the engine never becomes idle and the memory windows
@@ -158,7 +158,7 @@ the interface note or the design plan. No requirement was eased.
      - Clearing ``run`` closes it after its last push with the flag
        ``last``, and pushes before a run's first trigger join no pixel.
        Interface, "Pixels".
-     - ``+test=runclear``
+     - ``+test=cut``
    * - S7
      - The stream was specified to keep ``pix_valid`` high through a pixel,
        but the two-cycle queue read of R7 gives one 64-bit beat every other
@@ -190,4 +190,4 @@ the interface note or the design plan. No requirement was eased.
        word or does not happen. A fully synchronous assertion would depart
        from the plan's reset scheme and is listed here as the known
        weakness.
-     - ``+test=resets`` (functional only; metastability is not simulated)
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_sweep`` (functional only; metastability is not simulated)

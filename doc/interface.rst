@@ -468,8 +468,9 @@ least 8 ``pclk`` cycles (160 ns, 21 ``core_clk`` cycles).
 
 ``presetn`` alone:
 
-- The APB side returns to idle. A transfer under way is abandoned, and a
-  write that it carried takes effect completely or not at all.
+- The APB side returns to idle, and ``apb_pready`` stays low while
+  ``presetn`` is low. A transfer under way is abandoned, and a write that
+  it carried takes effect completely or not at all.
 - The core goes on: ``run``, the registers, the stream and the memories are
   not disturbed.
 - The first transfer after ``presetn`` rises is served normally, possibly

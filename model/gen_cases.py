@@ -596,6 +596,35 @@ def cut(program, rng):
     outcome = program.session(session)
     assert outcome.records[-1].cut and outcome.records[-1].last
     program.counters()
+
+    # Markers that cut a push inside an open window, while window 0 starts
+    # in the first cycle of every push. The new push's window 0 must open in
+    # the same cycle in which the old window closes.
+    _, end, gain, threshold = program.chip.windows()[0]
+    program.write_word(program.chip.window, m.WINDOW_BASE, 0, m.window_word(7, end, gain, threshold))
+    windows = program.chip.windows()
+    session = Session()
+    session.pushes = push_train(rng, 8, level=(10, 30))
+    start = FIRST_MARKER
+    for push in session.pushes[:-1]:
+        length = rng.randint(1400, 1650)
+        while not any(first + 64 <= 32 * length and 32 * length + 64 <= last for first, last, _, _ in windows):
+            length += 1
+        push.start = start
+        push.cycles = length
+        start += length
+    session.pushes[-1].start = start
+    run_clear = start + m.PUSH_PERIOD + 200
+    session.ops = run_ops(run_clear)
+    settle(program, session, rng)
+    ends = push_ends(program, session)
+    session.triggers = [(150, 2), (place(ends[4] + 300, ends), 2)]
+    session.ready = [(0, READY_RANDOM, 200)]
+    session.end = session_end(session)
+    outcome = program.session(session)
+    assert outcome.counters["pushes_cut"] == 7 and outcome.counters["pixels_closed"] == 2
+    assert all(conversion.vector[0] for _, conversion in outcome.conversions)
+    program.counters()
     program.drain()
 
 
@@ -779,6 +808,16 @@ def apb(program, rng):
         program.read(addr ^ 4, 0)
     for n, addr in enumerate(words):
         program.read(addr)
+
+    # a word in the rows of every lane, so that every place in the matrix
+    # read-back chain answers once, with halves that differ
+    words = [m.matrix_address(lane + m.LANES * (lane % 8), (5 * lane) % 32) for lane in range(m.LANES)]
+    for n, addr in enumerate(words):
+        program.write(addr, (0x13579BDF * (2 * n + 1)) & m.MAX32)
+        program.write(addr + 4, (0x2468ACE1 * (2 * n + 2)) & m.MAX32)
+    for addr in words:
+        program.read(addr)
+        program.read(addr + 4)
 
     # a short run with transfers at each state of the engine
     program.clear()

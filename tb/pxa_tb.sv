@@ -340,7 +340,8 @@ module pxa_tb;
 
   // STREAM MONITOR
   // Beats are judged at the rising edge from the values before it. While the
-  // core is in reset the bench's host link is in reset too and takes nothing.
+  // core is in reset the bench's host link is in reset too and takes nothing,
+  // and pix_valid must be low from the first edge in reset on.
   int expect_queue [$];
   int beat = 0;
   logic [63:0] record [BEATS];
@@ -405,7 +406,7 @@ module pxa_tb;
       if (core_rst_n !== 1'b1) begin
         reset_edges++;
         beat = 0;
-        if (reset_edges > 3 && pix_valid !== 1'b0)
+        if (reset_edges > 1 && pix_valid !== 1'b0)
           fail("pix_valid high while the core is in reset");
         previous_valid = 1'b0;
       end else begin
@@ -417,8 +418,6 @@ module pxa_tb;
         if (previous_valid && !previous_ready
             && (pix_valid !== 1'b1 || pix_data !== previous_data || pix_last !== previous_last))
           fail("pix_valid, pix_data or pix_last changed while pix_ready was low");
-        if (previous_valid && previous_ready && !previous_last && pix_valid !== 1'b1)
-          fail("pix_valid dropped inside a pixel");
         if (pix_valid && pix_ready) begin
           if (beat == 0 && pix_data[63:50] != 0)
             fail("header bits 63:50 not zero");
@@ -437,6 +436,21 @@ module pxa_tb;
         previous_last = pix_last;
         previous_data = pix_data;
       end
+    end
+  end
+
+  // APB MONITOR
+  // From the first pclk edge in presetn, the APB side is idle and answers
+  // nothing, not even a transfer that was under way when presetn fell.
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      if (apb_reset_edges > 0 && apb_pready !== 1'b0)
+        fail("apb_pready not low while presetn is low");
+      apb_reset_edges++;
+    end else begin
+      apb_reset_edges = 0;
     end
   end
 
@@ -657,6 +671,25 @@ module pxa_tb;
 
   int sweep_outcomes [5];  // normal end, PSLVERR, abandoned, write not taken, write taken
 
+  // First transfer after a reset of the sweep, in the pclk cycle after it
+  // ends. It may still find the core in reset, and must then end with PSLVERR
+  // within 4 cycles.
+  task automatic first_read(input int kind, input logic [7:0] expected);
+    logic [31:0] rdata;
+    bit error;
+    int status;
+    int length;
+    apb_transfer(1'b0, BASELINE, 0, 1'b0, rdata, error, status, length);
+    if (status != APB_DONE)
+      fail("the first transfer after a reset did not end");
+    else if (error && (kind == RESET_APB || length > 4))
+      fail($sformatf("the first read after reset %0d ended with PSLVERR after %0d cycles", kind, length));
+    else if (error && rdata != 0)
+      fail($sformatf("the first read after reset %0d returned %h with PSLVERR", kind, rdata));
+    else if (!error && rdata != {24'd0, expected})
+      fail($sformatf("the first read of BASELINE after reset %0d gave %h, not %h", kind, rdata, expected));
+  endtask
+
   // A reset asserted at one cycle of a transfer to a memory window. The word
   // and its neighbours are checked afterwards: a write took effect completely
   // or not at all, and a normal end means that it did.
@@ -700,6 +733,7 @@ module pxa_tb;
     join
     if (status == APB_HUNG)
       return;
+    first_read(kind, (kind & RESET_CORE) ? 8'h00 : 8'h55);
     repeat (8) @(posedge pclk);
     wait_idle();
     apb_read(addr, data);
@@ -746,7 +780,7 @@ module pxa_tb;
     if (beat < 3)
       fail("no pixel on the stream when the core reset was due");
     if (records_checked == 0)
-      fail("no pixel was checked saved_baseline the core reset");
+      fail("no pixel was checked before the core reset");
     phase = real'(random32() % 19000) / 1000.0 + 0.5;
     fork
       apb_transfer(1'b0, STATUS, 0, 1'b0, rdata, error, status, length);
@@ -788,7 +822,7 @@ module pxa_tb;
       end
     join
     if (status == APB_DONE && (error || rdata[7:0] != baseline_shadow))
-      fail($sformatf("read of BASELINE saved_baseline presetn gave %h, PSLVERR %b", rdata, error));
+      fail($sformatf("read of BASELINE before presetn gave %h, PSLVERR %b", rdata, error));
     wait (presetn === 1'b0);
     #(RESET_LENGTH);
     @(negedge pclk);
@@ -1056,12 +1090,11 @@ module pxa_tb;
     $readmemh(path, program_words);
     $display("%s: %s, seed %0d, core_clk %0.3f ns", test_name, path, seed, core_period);
 
-    // Both resets fall before the first clock edge, so that the reset
-    // synchronizers clear from any start state, and no output is judged
-    // before they act.
+    // Both resets fall before the first clock edge and are held for their
+    // minimum length only, so that everything must clear from any start state
+    // in that time. No output is judged before they act.
     assert_resets(RESET_CORE | RESET_APB);
-    repeat (20) @(posedge pclk);
-    repeat (2) @(posedge core_clk);
+    repeat (8) @(posedge pclk);
     @(negedge pclk);
     release_resets(RESET_CORE | RESET_APB);
     repeat (4) @(posedge core_clk);

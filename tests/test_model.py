@@ -53,6 +53,11 @@ def test_cut_and_timeout():
     conversion = m.convert(push, {}, windows, 0, 0)
     assert conversion.cut and conversion.end == m.PUSH_TIMEOUT
 
+    # a marker inside window 50 closes it with the 32 samples that it holds
+    conversion = m.convert(Push(0, level=1, cycles=101), {}, windows, 0, 0, next_marker=101)
+    assert conversion.cut and conversion.end == 101
+    assert conversion.vector[49:52] == [64, 32, 0]
+
 
 def test_compensation_rounding_and_clamp():
     assert m.compensate([100], [{0: 0x4000}]) == [100]
