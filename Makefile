@@ -12,7 +12,7 @@ unexport RUN
 FLOW_TCL = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/memories.tcl flow/pxa/setup.tcl
 STAGES = floorplan pdn place cts route eco
 
-.PHONY: all synth $(STAGES) check-floorplan clean-flow shell-script FORCE
+.PHONY: all synth $(STAGES) gds check-floorplan clean-flow shell-script FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,8 +59,9 @@ PDN_SETTINGS = $(KIT_SETTINGS) RAIL_WIDTH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
   MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY FENCE_REACH MAX_WIRE_LENGTH RESET_REGISTERS HOLD_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_APB_CHAIN SYNC_FIRST_STAGE
 CTS_SETTINGS = $(KIT_SETTINGS) FENCE_REACH MAX_WIRE_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUFFERS CLOCK_TRUNK_LAYERS HOLD_MARGIN SETUP_MARGIN
-ROUTE_SETTINGS = $(KIT_SETTINGS) FENCE_REACH MAX_WIRE_LENGTH CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENTS SIGNAL_LAYERS HOLD_MARGIN RCX_RULES
-ECO_SETTINGS = $(KIT_SETTINGS) FENCE_REACH HOLD_MARGIN RCX_RULES
+ROUTE_SETTINGS = $(KIT_SETTINGS) FENCE_REACH MAX_WIRE_LENGTH CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENTS SIGNAL_LAYERS HOLD_MARGIN RCX_RULES \
+  ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+ECO_SETTINGS = $(KIT_SETTINGS) FENCE_REACH HOLD_MARGIN RCX_RULES FILL_CELLS
 
 $(eval $(call stage,floorplan,1_floorplan,$(SYNTH_DIR)/$(TOP).v,$(FLOORPLAN_SETTINGS),$(MACRO_TABLE)))
 $(eval $(call stage,pdn,2_pdn,$(BUILD_DIR)/1_floorplan.odb,$(PDN_SETTINGS)))
@@ -68,6 +69,14 @@ $(eval $(call stage,place,3_place,$(BUILD_DIR)/2_pdn.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage,cts,4_cts,$(BUILD_DIR)/3_place.odb,$(CTS_SETTINGS)))
 $(eval $(call stage,route,5_route,$(BUILD_DIR)/4_cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call stage,eco,6_eco,$(BUILD_DIR)/5_route.odb,$(ECO_SETTINGS)))
+
+# GDS
+# The routed DEF of the last stage, merged with the kit's cell and SRAM layouts
+gds: $(BUILD_DIR)/final/$(TOP).gds
+
+$(BUILD_DIR)/final/$(TOP).gds: $(BUILD_DIR)/6_eco.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD_DIR)/final/$(TOP).def --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(LAYER_MAP) --out $@
 
 # CHECKS
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -84,3 +93,4 @@ shell-script:
 	STAGE=$${STAGE:-script} $(PNR_CMD) $(SCRIPT)
 
 include checks.mk
+include checks_physical.mk

@@ -25,3 +25,18 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 012,as 011 with 100 um channels and a 40 um east band,place,0.379,0.00,0.001,0.00,,1492827,103335,met
 012,as 011 with 100 um channels and a 40 um east band,cts,0.354,0.00,0.023,0.00,,1524522,102534,met
 012,as 011 with 100 um channels and a 40 um east band,global route,,,,,6% of die,,,1579 nets across the row 1 to row 2 boundary against 1194 tracks
+013,MAC array logic left to the placer; matrix read-back as a chain (RTL),place,0.441,0.00,0.003,0.00,,1536514,105047,met
+013,MAC array logic left to the placer; matrix read-back as a chain (RTL),cts,0.739,0.00,0.030,0.00,,1583489,105259,met; latency 0.81 to 2.89 ns; tree skew 2.07 ns
+013,MAC array logic left to the placer; matrix read-back as a chain (RTL),global route,,,,,4% of die,,,1789 nets across the row 3 to row 4 boundary against 1070 tracks; 409 across rows 1 to 2 (was 1212)
+014,sequencer and MAC array logic fenced in street A2 (rejected),place,0.136,0.00,0.002,0.00,,1538201,105119,met
+014,sequencer and MAC array logic fenced in street A2 (rejected),cts,-0.869,-15.28,0.033,0.00,,1628629,110570,converter peak sums (u_conv.threshold_shadow to peaks_sum); tail recharge; lane configuration
+014,sequencer and MAC array logic fenced in street A2 (rejected),global route,,,,,12% of die,,,1657 nets across the row 2 to row 3 boundary against 859 tracks
+015,100 um channels; 40 um east band; half of Metal2 kept for global routes,place,0.532,0.00,0.011,0.00,,1533672,104257,met
+015,100 um channels; 40 um east band; half of Metal2 kept for global routes,cts,0.364,0.00,0.025,0.00,,1579058,104759,met; latency 0.82 to 2.75 ns; tree skew 1.93 ns
+015,100 um channels; 40 um east band; half of Metal2 kept for global routes,global route,0.014,0.00,-0.166,-4.32,0,1579058,104759,no overflow; 2783 gcell edges into the detailed router's share (channel B-C)
+015,100 um channels; 40 um east band; half of Metal2 kept for global routes,route,0.515,0.00,0.015,0.00,0,1624131,110099,extracted; 0 router violations; 0 antenna violations; utilization 35.3%
+016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,place,0.594,0.00,0.016,0.00,,1520973,102732,met
+016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,cts,0.650,0.00,0.026,0.00,,1567692,103435,met; latency 0.84 to 2.95 ns; tree skew 2.12 ns
+016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,global route,-2.164,-3.67,-0.193,-11.44,0,1567692,103435,no overflow; register block idle gather (u_regs.run to idle_seen) on a detour; repaired before detailed routing
+016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,route,0.667,0.00,0.025,0.00,0,1613515,108827,extracted; 0 router violations; 0 antenna violations; utilization 35.1%
+016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,eco,0.667,0.00,0.025,0.00,0,1613579,108847,slew at 8 SRAM inputs repaired (20 buffers; 35 cells resized); 0 router violations; 0 antenna violations

@@ -25,6 +25,7 @@ STREET_EXCESS = 4.0  # points a street may stand above the block average
 FINAL_TAIL_LOGIC = 150000.0  # um2 that the final revision adds at the tail memory
 FINAL_STREET_LIMIT = 65.0  # percent: the final revision's 62% and three points
 ORIENTATIONS = {"lower": "FS", "upper": "N"}  # DEF names of MX and R0
+LINK_NETS = 1024  # nets searched behind a flop for the next one in its chain
 
 
 def read_settings(path):
@@ -147,6 +148,8 @@ def trace_chains(design, chains):
 
     def reach(net):
         # Hold and repair buffers may stand between a flop and the next one.
+        # Setup repair can hang the scan input behind a pair of inverters in
+        # the functional fanout, so the search reaches well into that tree.
         flops, ports, seen, queue = [], [], set(), [net]
         while queue:
             current = queue.pop()
@@ -158,7 +161,7 @@ def trace_chains(design, chains):
                     flops.append(inst)
                 elif inst == "PIN":
                     ports.append(pin)
-                elif pin == "A" and passing.match(masters.get(inst, "")) and len(seen) < 64:
+                elif pin == "A" and passing.match(masters.get(inst, "")) and len(seen) < LINK_NETS:
                     queue.extend(net_of[(inst, out)] for out in ("X", "Y") if (inst, out) in net_of)
         return flops, ports
 

@@ -157,6 +157,24 @@ proc report_stage {name} {
   close $summary
 }
 
+proc count_router_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $file
+  }
+  return $count
+}
+
+proc note_route_checks {name router_violations antenna_violations} {
+  set summary [open [stage_file reports/$name.summary] a]
+  puts $summary "router violations $router_violations, antenna violations $antenna_violations"
+  close $summary
+}
+
 # DICTIONARIES
 proc dict_value {dictionary key default} {
   if {[dict exists $dictionary $key]} { return [dict get $dictionary $key] }

@@ -1,27 +1,51 @@
 source flow/pxa/setup.tcl
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file [setting RCX_RULES]
+# The routing stage's extraction is read back. Extracting again here would
+# drop the router's patches from the database that this stage writes.
+read_spef [stage_file 5_route.spef]
 report_stage 6_eco_before
 
-# HOLD AND SETUP ROUND
-# Fill gives way to the new cells, and only the nets that the round touches
-# are routed again.
-remove_fillers
-global_route -start_incremental
-repair_timing -hold
-repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-join_fences
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc [stage_file reports/6_eco.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+# SLEW, SETUP AND HOLD ROUND
+# Only a check that fails is repaired, so that a clean route stays as it
+# is. Slew comes first: the hold cells that the earlier stages add last can
+# leave an SRAM input over its limit, and its repair can cost setup. Fill
+# gives way to the new cells, and only the nets that the round touches are
+# routed again.
+set router_violations [count_router_violations [stage_file reports/5_route.drc]]
+if {[sta::max_slew_violation_count] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  remove_fillers
+  global_route -start_incremental
+  # Without a wire length cap here: cutting the routed long wires again cost
+  # the register block's cross-die paths 0.75 ns at sign-off.
+  if {[sta::max_slew_violation_count] > 0} {
+    repair_design -case_ports
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+  }
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold
+  }
+  join_fences
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc [stage_file reports/6_eco.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  set router_violations [count_router_violations [stage_file reports/6_eco.drc]]
+  filler_placement [setting FILL_CELLS]
+  global_connect
+}
+set antenna_violations [check_antennas -report_file [stage_file reports/6_eco.antenna]]
 
 # FINAL
-extract_parasitics -ext_model_file [setting RCX_RULES]
-report_stage 6_eco
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
 save_stage 6_eco 1
 file mkdir [stage_file final]
 write_def [stage_file final/[setting TOP].def]
 write_verilog [stage_file final/[setting TOP].v]
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef [stage_file final/[setting TOP].spef]
+read_spef [stage_file final/[setting TOP].spef]
+report_stage 6_eco
+note_route_checks 6_eco $router_violations $antenna_violations

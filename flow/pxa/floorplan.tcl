@@ -284,17 +284,31 @@ foreach street [dict keys $street_bottom] {
 # cell on the far side of its macro would reach the pins only around it. The
 # converter's region also spans the converter band. Repair and clock cells
 # join the street where they stand, before each legalization.
+#
+# A unit that the table names at a street's macros is fenced there. A unit
+# that owns macros in several streets, such as the lanes' MAC array, and is
+# named at none serves all of them and is left to the placer.
 set street_units {}
+set named_units {}
+set owner_streets {}
 foreach {name place} $table {
   set street [dict get $place column],[dict get $place row]
-  set units [split [dict get $place units] ,]
-  lappend units "[lindex [split $name .] 0]."
-  foreach member $units {
-    if {$member ne "-" && [lsearch -exact [dict_value $street_units $street {}] $member] < 0} {
+  foreach member [split [dict get $place units] ,] {
+    if {$member ne "-"} {
       dict lappend street_units $street $member
+      dict set named_units $member $street
     }
   }
+  dict lappend owner_streets "[lindex [split $name .] 0]." $street
 }
+dict for {owner streets} $owner_streets {
+  if {[dict exists $named_units $owner] || [llength [lsort -unique $streets]] > 1} continue
+  dict lappend street_units [lindex $streets 0] $owner
+}
+dict for {street units} $street_units {
+  dict set street_units $street [lsort -unique $units]
+}
+
 set fence_members {}
 dict for {street units} $street_units {
   lassign [split $street ,] column row

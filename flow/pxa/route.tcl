@@ -1,8 +1,7 @@
 source flow/pxa/setup.tcl
 
 # GLOBAL ROUTE
-# Metal2 carries the SRAM pins and most cell pins, so it gets the largest
-# reserve.
+# Capacity held back for the detailed router, by layer
 foreach adjustment [setting ROUTE_ADJUSTMENTS] {
   lassign [split $adjustment :] layer value
   set_global_routing_layer_adjustment $layer $value
@@ -12,6 +11,7 @@ global_route -congestion_report_file [stage_file reports/5_route.congestion]
 # REPAIR ON ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
+report_stage 5_route_global
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
 repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold
@@ -20,19 +20,31 @@ detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
-repair_antennas -iterations 5
-check_antennas
+# The diodes keep a margin below the allowed ratios, because the detailed
+# routes come out longer than the global ones.
+repair_antennas [setting ANTENNA_DIODE] -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]
+check_antennas -report_file [stage_file reports/5_route_global.antenna]
 
 # DETAILED ROUTE
 detailed_route -output_drc [stage_file reports/5_route.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
+set antenna_violations [check_antennas -report_file [stage_file reports/5_route.antenna]]
+set router_violations [count_router_violations [stage_file reports/5_route.drc]]
 
 # FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Plain fill cells only: decap cells break the Metal1 spacing rule beside
+# the rails.
+filler_placement [setting FILL_CELLS]
 global_connect
 check_placement
 
-# EXTRACTION
-extract_parasitics -ext_model_file [setting RCX_RULES]
-report_stage 5_route
-write_spef [stage_file 5_route.spef]
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
 save_stage 5_route 1
+
+# EXTRACTION
+# Timing reads the extracted wires back from the SPEF, as sign-off does.
+extract_parasitics -ext_model_file [setting RCX_RULES]
+write_spef [stage_file 5_route.spef]
+read_spef [stage_file 5_route.spef]
+report_stage 5_route
+note_route_checks 5_route $router_violations $antenna_violations

@@ -16,6 +16,9 @@ MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPS
 MACRO_LEFS = $(foreach macro,$(MACROS),$(call kit_view,lef/$(macro).lef,sg13g2_sram/lef/$(macro).lef))
 MACRO_SLOW_LIBS = $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_slow_1p08V_125C.lib,sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib))
 MACRO_FAST_LIBS = $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_fast_1p32V_m55C.lib,sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib))
+CELL_GDS = $(call kit_view,gds/sg13g2_stdcell.gds,sg13g2_stdcell/gds/sg13g2_stdcell.gds)
+MACRO_GDS = $(foreach macro,$(MACROS),$(call kit_view,gds/$(macro).gds,sg13g2_sram/gds/$(macro).gds))
+LAYER_MAP = $(KIT_FLOW_DIR)/sg13g2.map
 LAYER_RC = $(KIT_FLOW_DIR)/setRC.tcl
 RCX_RULES = $(KIT_FLOW_DIR)/rcx_patterns.rules
 SITE = CoreSite
@@ -31,8 +34,10 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_anten
 UTILIZATION = 57
 DIE_MARGIN = 10
 CONVERTER_BAND = 200
-CHANNEL = 50
-EAST_BAND = 20
+# Vertical wires cross the macro rows only in the converter band, the
+# channels and the east band, so the channels are sized for that traffic.
+CHANNEL = 100
+EAST_BAND = 40
 NORTH_BAND = 60
 SOUTH_BAND = 60
 MIN_STREET = 120
@@ -72,4 +77,13 @@ CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
 CLOCK_TRUNK_LAYERS = Metal4-Metal5
 
 # ROUTING
-ROUTE_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# Metal2 carries the SRAM and cell pins, but it is also one of the two
+# vertical layers that cross the macro rows, so global routing may use half
+# of its tracks.
+ROUTE_ADJUSTMENTS = Metal2:0.5 Metal3:0.5 Metal4:0.15 Metal5:0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 30
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+PYTHON_EXE ?= python3
