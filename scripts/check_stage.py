@@ -5,6 +5,7 @@ import sys
 
 SUMMARY_LINE = re.compile(r"^(slow|fast)\s+setup wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)$")
 AREA_LINE = re.compile(r"^cell area \d+ um2, \d+ instances$")
+ROUTE_LINE = re.compile(r"^router violations (\d+), antenna violations (\d+)$")
 
 
 def read_pending(path):
@@ -22,17 +23,22 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--routed", action="store_true", help="the summary must carry the router's counts")
     arguments = parser.parse_args()
     pending = read_pending(arguments.pending)
 
     # Every line must parse, and both corners must be there
     corners = {}
+    routed = None
     with open(arguments.summary) as file:
         for line in file:
             line = line.strip()
             match = SUMMARY_LINE.match(line)
+            route = ROUTE_LINE.match(line)
             if match:
                 corners[match.group(1)] = [float(value) for value in match.groups()[1:]]
+            elif route:
+                routed = (int(route.group(1)), int(route.group(2)))
             elif not AREA_LINE.match(line):
                 print("FAIL unreadable summary line: %r" % line)
                 return 1
@@ -41,6 +47,19 @@ def main():
         return 1
 
     failed = 0
+    if arguments.routed and routed is None:
+        print("FAIL %s summary has no router line" % arguments.stage)
+        failed += 1
+    if routed is not None:
+        for kind, count in (("router violations", routed[0]), ("antenna violations", routed[1])):
+            key = "flow_%s_%s" % (arguments.stage, kind.split()[0])
+            if count == 0:
+                print("PASS %s %s 0" % (arguments.stage, kind))
+            elif key in pending:
+                print("OPEN %s %s %d (%s: %s)" % (arguments.stage, kind, count, key, pending[key]))
+            else:
+                print("FAIL %s %s %d" % (arguments.stage, kind, count))
+                failed += 1
     for corner, (setup_wns, setup_tns, hold_wns, hold_tns) in sorted(corners.items()):
         for kind, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
             key = "flow_%s_%s" % (arguments.stage, kind)

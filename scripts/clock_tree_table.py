@@ -91,22 +91,22 @@ def main():
         macro_pins = int(figures["macro_clock_pins"][0])
         missing = int(figures["macro_clock_pins"][2])
         unclocked = int(figures["unclocked"][0])
-        check("clock_sinks", sinks > 0 and macro_pins == MACRO_CLOCK_PINS and missing == 0 and unclocked == 0,
+        check("clock_sinks_" + corner, sinks > 0 and macro_pins == MACRO_CLOCK_PINS and missing == 0 and unclocked == 0,
               "%s: %d sinks, %d of %d macro clock pins on the tree, %d sinks without the clock"
               % (corner, sinks, macro_pins - missing, MACRO_CLOCK_PINS, unclocked))
         bare = int(figures["unannotated"][0])
-        check("clock_parasitics", bare == 0, "%s: %d drivers of the tree without parasitics" % (corner, bare))
+        check("clock_parasitics_" + corner, bare == 0, "%s: %d drivers of the tree without parasitics" % (corner, bare))
         latest = float(figures["latest"][0])
         skew = latest - float(figures["earliest"][0])
-        check("clock_insertion", latest <= INSERTION_LIMIT,
+        check("clock_insertion_" + corner, latest <= INSERTION_LIMIT,
               "%s: insertion delay %.3f ns, limit %.1f ns" % (corner, latest, INSERTION_LIMIT))
-        check("clock_skew", skew <= SKEW_LIMIT, "%s: skew %.3f ns, limit %.1f ns" % (corner, skew, SKEW_LIMIT))
+        check("clock_skew_" + corner, skew <= SKEW_LIMIT, "%s: skew %.3f ns, limit %.1f ns" % (corner, skew, SKEW_LIMIT))
         limit = figures["slew_limit"][0]
         slew = float(figures["slew_max"][0])
         if limit == "none":
             print("PASS %s: slowest clock slew %.3f ns, the constraints set no clock-path limit" % (corner, slew))
         else:
-            check("clock_slew", slew <= float(limit),
+            check("clock_slew_" + corner, slew <= float(limit),
                   "%s: slowest clock slew %.3f ns, clock-path limit %s ns" % (corner, slew, limit))
 
     passed = sum(results)
