@@ -659,7 +659,7 @@ Outline
      - 804.5 wide
      - 784.5 um macro and 10 um keep-out each side
    * - Vertical channel, two
-     - 50 wide
+     - 50 wide (100 as built)
      - Operand tree, result chain, clock trunks
    * - Rows 1, 3, 4
      - 437.6 high
@@ -688,6 +688,24 @@ so that the base revision lands at 57%. The columns and the rows' macro
 heights are fixed by the macros, so the freeze moves the lane and queue
 streets, the converter band and the register region. The tail and pixel
 street keeps its final-revision height.
+
+As built
+~~~~~~~~
+
+The first routed pass (flow run 016) differs from the estimate above in
+three ways.
+
+- The cells are smaller than estimated: 1.61 mm2 routed, with the lanes at
+  about 45,000 um2 each as planned but the converter, tail and queue
+  smaller.
+- Global routing overflowed with 50 um channels (12% of the die in run
+  011), because every vertical wire between streets must cross a macro
+  row. The channels are 100 um and the east band 40 um since run 015,
+  which routes with no overflow.
+- The core is 2,807.5 x 2,411.6 um, and utilization is 35.1%. With these
+  channels and bands the column arrangement cannot reach 57%, and the
+  outline is not frozen yet. The tail street holds 0.152 mm2 in 0.272 mm2,
+  too little for the final revision.
 
 Pins
 ~~~~
