@@ -8,7 +8,7 @@ KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(mac
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: ci test-model cases-check signoff-function signoff-early reset-check check-slack picture
+.PHONY: signoff ci test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
 ci: test-model cases-check reset-check signoff-function gds check-slack check-floorplan signoff-early check-physical
 
@@ -47,3 +47,9 @@ LAYOUT_DEF ?= $(BUILD_DIR)/3_place.def
 
 picture: $(LAYOUT_DEF)
 	python3 scripts/layout_picture.py --def $(LAYOUT_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --png doc/layout.png
+
+# WHOLE SIGN-OFF
+# Rebuilds the run of record to GDS, runs the project's own checks, then the
+# whole sign-off command on that run.
+signoff: gds reset-check check-slack check-floorplan check-physical
+	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) --out $(SIGNOFF_DIR)/whole-$(RUN)
