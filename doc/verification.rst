@@ -87,8 +87,12 @@ the sign-off run in ``build/signoff/vbench``. All twelve together take about
      - Triggers at and one cycle inside the hold-off of four push periods,
        ignored triggers counted, recharge at the shortest trigger spacing,
        the pixel memory window, and markers refused while both vector
-       buffer halves are in use
-     - 1.3
+       buffer halves are in use. Closes one cycle after a push's end with
+       every recharge coefficient non-zero, served by the next push at the
+       push period, by a pass of their own after three push periods without
+       a marker, and with the marker from 20 cycles before to 20 after the
+       pass would start, then every tail word read back
+     - 2.7
    * - ``membership``
      - Triggers from two cycles before to one cycle after a push's end
        cycle, with either membership accepted where the note allows it

@@ -517,7 +517,51 @@ def spacing(program, rng):
     assert outcome.counters["overruns"] == 2 and outcome.counters["pushes"] == 8
     program.counters()
     program.tail_states(range(0, m.ISOTOPES, 5))
+    close_service(program, rng)
     program.drain()
+
+
+# Every push of these sessions ends when window 127 closes, 1,600 cycles
+# after its marker. A close that is pending then gets a pass of its own
+# 1,087 cycles after that end, unless the next marker has come by then.
+PUSH_END = 1600
+CLOSE_PASS_MARKER = 1087
+
+
+def close_service(program, rng):
+    """Closes one cycle after a push's end, served by the next push or by a pass of their own."""
+    windows = [(start, end, gain, 0) for start, end, gain, _ in program.chip.windows()]
+    end = 32 * PUSH_END + rng.randrange(32)
+    windows[-1] = (end - 95, end, windows[-1][2], 0)
+    states = rng.sample(range(1 << 8, 1 << 18), m.ISOTOPES)
+    tails = [(state, rng.randint(0xC000, 0xF800), rng.randint(0x0800, 0x2000)) for state in states]
+    program.configure(windows, tails=tails)
+
+    # In the first part the next marker comes at the push period, 90 cycles
+    # after the close. In the second no marker comes for three push periods,
+    # and then the markers fall around the cycle in which the pass starts, so
+    # that both ways are taken, as is a pass that starts just after its marker.
+    usual = m.PUSH_PERIOD - PUSH_END
+    around = [CLOSE_PASS_MARKER + d for d in (-20, -2, -1, 0, 1, 2, 20)]
+    for part, delays in enumerate([[usual] * 2, [3 * m.PUSH_PERIOD] + around]):
+        session = Session()
+        start = FIRST_MARKER
+        for delay in delays + [usual]:
+            train = push_train(rng, 4, start=start, level=(8, 30))
+            session.pushes += train
+            start = train[-1].start + PUSH_END + delay
+        session.ops = run_ops(start + 200)
+        settle(program, session, rng)
+        ends = push_ends(program, session)
+        assert all(end == push.start + PUSH_END for end, push in zip(ends, session.pushes))
+        session.triggers = [(FIRST_MARKER - 100, 2)] + [(ends[4 * n + 3] + 1, 2) for n in range(len(delays))]
+        session.ready = [(0, READY_RANDOM, 200)]
+        session.end = session_end(session)
+        outcome = program.session(session)
+        assert outcome.counters["pixels_closed"] == len(delays) + 1
+        assert outcome.counters["triggers_ignored"] == 0
+        program.counters()
+        program.tail_states(high=part == 1)
 
 
 def membership(program, rng):
