@@ -61,8 +61,9 @@ Runs
 ----
 
 Times are the wall time of each run's simulation alone, on one thread, from
-the sign-off run in ``build/signoff/vbench``. All twelve together take about
-10 s, against the 40 s allowed.
+the sign-off run in ``build/signoff/vbench``, except the spacing run, which
+was timed again after its close-service part was added. All twelve together
+take about 12 s, against the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
