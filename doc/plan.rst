@@ -707,6 +707,18 @@ three ways.
   outline is not frozen yet. The tail street holds 0.152 mm2 in 0.272 mm2,
   too little for the final revision.
 
+Four further outlines were tried (runs 030 to 033). Stacked columns, in
+which each column's pairs close up on each other instead of lining up with
+the other columns' rows, with 120 um channels, streets of at least 160 um
+and the register block at the top of a column, route with no overflow at
+41.5% in a 2,855.5 x 2,139.5 um core (run 033), with room for the final
+revision's tail growth at 58.8%. The narrower outlines overflowed. At 57%
+the 1.61 mm2 of cells leave 2.83 mm2 outside the macros, of which the tail
+street's final-revision room, the keep-outs beside the narrower macros,
+routable channels and the register region take about 1.5 mm2, so the rest
+of the logic would need more than 100% density. The run of record keeps
+the row-aligned columns until the stacked outline has been signed off.
+
 Pins
 ~~~~
 

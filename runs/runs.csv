@@ -40,3 +40,29 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,global route,-2.164,-3.67,-0.193,-11.44,0,1567692,103435,no overflow; register block idle gather (u_regs.run to idle_seen) on a detour; repaired before detailed routing
 016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,route,0.667,0.00,0.025,0.00,0,1613515,108827,extracted; 0 router violations; 0 antenna violations; utilization 35.1%
 016,full flow to GDS on run 015's floorplan; routing and ECO stages time on the extracted SPEF,eco,0.667,0.00,0.025,0.00,0,1613579,108847,slew at 8 SRAM inputs repaired (20 buffers; 35 cells resized); 0 router violations; 0 antenna violations
+017,leaf buffers back at their registers; tree without skew on purpose; shift mode timed in every stage,place,0.423,0.00,0.027,0.00,,1521046,102627,met
+017,leaf buffers back at their registers; tree without skew on purpose; shift mode timed in every stage,cts,-0.323,-0.49,0.029,0.00,,1577325,104443,SRAM read (lane 2 A_DOUT[25] through a 0.16 pF buffer) and lane multiplier after leaf legalization moved cells up to 335 um; latency 1.95 to 2.37 ns; skew 0.42 ns over every sink
+017,leaf buffers back at their registers; tree without skew on purpose; shift mode timed in every stage,route,-0.048,-0.13,0.035,0.00,0,1644471,342796,pix_ready to u_outq.pix_data; 0 router violations; shift hold 0.129 ns slow and 0.016 ns fast
+017,leaf buffers back at their registers; tree without skew on purpose; shift mode timed in every stage,eco,0.003,0.00,0.035,0.00,0,1644995,342721,sign-off: setup -0.175 ns (u_tail.tail_word to charge_low); 3 SRAM DOUT pins over 64 fF; shift hold met; clock-pin slew 94 ps at typical; skew 0.563 ns slow
+018,as 017 with other cells locked while the leaf buffers are legalized; setup margin 0.2 ns on global routes; ECO repairs capacitance,place,0.423,0.00,0.027,0.00,,1521046,102627,met
+018,as 017 with other cells locked while the leaf buffers are legalized; setup margin 0.2 ns on global routes; ECO repairs capacitance,cts,0.661,0.00,0.028,0.00,,1581221,104659,met; skew 0.42 ns over every sink on the placement
+018,as 017 with other cells locked while the leaf buffers are legalized; setup margin 0.2 ns on global routes; ECO repairs capacitance,route,0.812,0.00,-0.011,-0.01,0,1625358,345851,lane 6 operand_last to accumulator (hold); 0 router violations
+018,as 017 with other cells locked while the leaf buffers are legalized; setup margin 0.2 ns on global routes; ECO repairs capacitance,eco,0.812,0.00,0.002,0.00,0,1625579,345836,sign-off: setup 0.424 ns; electrical passes; hold -0.018 ns typical and -0.038 ns fast (lane 7 command_word[0] to memory_address[0]); skew 0.557 ns slow
+019,ECO stage of run 018 again with a hold margin of 0.06 ns,eco,0.813,0.00,0.059,0.00,0,1627608,345908,sign-off: setup 0.419 ns; hold 0.161 / 0.080 / 0.023 ns (slow / typical / fast) in both modes; electrical passes; skew 0.558 ns slow and 0.281 ns fast; no GDS
+020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,place,0.423,0.00,0.027,0.00,,,,met
+020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,cts,0.661,0.00,0.028,0.00,,1581221,104659,met
+020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,route,0.724,0.00,0.019,0.00,0,1630489,346047,0 router violations; 0 antenna violations
+020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,eco,0.724,0.00,0.063,0.00,0,1631826,346053,insertion 2.368 ns and skew 0.541 ns at slow over every sink; utilization 35.5%
+030,stacked columns; lane streets at 62%; tail street for the final revision; no north or south band; 80 um channels,place,-0.006,-0.01,0.004,0.00,,1523697,103904,tail memory read (u_tail.u_tail_mem to tail_word[20]); utilization 45.6%
+030,stacked columns; lane streets at 62%; tail street for the final revision; no north or south band; 80 um channels,cts,0.216,0.00,0.031,0.00,,1579524,105668,met; utilization 47.2%
+030,stacked columns; lane streets at 62%; tail street for the final revision; no north or south band; 80 um channels,global route,,,,,7% of die,,,46238 over capacity; 1599 nets out of the register region against 1115 tracks; channel A-B and street A2
+031,two stacks around one 120 um channel (rejected),place,-0.064,-0.12,0.002,0.00,,1521491,103384,lane 13 matrix read; vector buffer read; utilization 43.6%
+031,two stacks around one 120 um channel (rejected),cts,0.128,0.00,0.033,0.00,,1583808,105508,met; utilization 45.4%
+031,two stacks around one 120 um channel (rejected),global route,,,,,14% of die,,,88866 over capacity; 1608 nets across the register region's edge against 938 tracks; the channel over its whole height
+032,stacked columns as 030 with 100 um channels and a 300 um register region,place,-0.146,-0.15,0.002,0.00,,1515690,102736,lane 3 matrix read; utilization 40.5%
+032,stacked columns as 030 with 100 um channels and a 300 um register region,cts,0.009,0.00,0.015,0.00,,1577423,104983,met; utilization 42.1%
+032,stacked columns as 030 with 100 um channels and a 300 um register region,global route,-3.832,-292.79,-0.588,-79.22,10% of die,1577423,104983,first pass closed with 22994 tracks into the reserve; register read-back on detours; 9216 repair buffers; then 62483 over capacity in the north-west corner
+033,stacked columns as 032 with 120 um channels and streets of 160 um or more,place,0.012,0.00,-0.001,-0.00,,1515294,102427,met; utilization 38.5%
+033,stacked columns as 032 with 120 um channels and streets of 160 um or more,cts,0.403,0.00,0.024,0.00,,1581652,104763,met
+033,stacked columns as 032 with 120 um channels and streets of 160 um or more,global route,-0.076,-0.08,-0.290,-45.63,0,1581652,104763,no overflow; 2162 gcell edges into the detailed router's share after repair (run 016: 2463)
+033,stacked columns as 032 with 120 um channels and streets of 160 um or more,route,0.040,0.00,-0.029,-0.06,0,1636126,314710,extracted; 0 router violations; 0 antenna violations; utilization 41.5%; final tail street 58.8%; hold at 6 sample inputs

@@ -35,11 +35,29 @@ proc read_kit {} {
   }
 }
 
+# Both modes are timed in every stage, each at both corners, so that hold
+# repair also covers the scan paths, which the functional constraints leave
+# untimed. The first mode named takes over the corners' scenes.
 proc read_constraints {} {
+  set_mode func
   read_sdc constraints/pxa_func.sdc
+  memory_hold_margin
+  set_mode shift
+  read_sdc constraints/pxa_shift.sdc
+  memory_hold_margin
+  foreach corner {slow fast} {
+    if {"shift_$corner" ni [scene_names]} {
+      define_scene shift_$corner -mode shift -liberty [concat [setting [string toupper $corner]_LIBS] \
+        [setting MACRO_[string toupper $corner]_LIBS]]
+    }
+  }
+  set_mode func
   source [setting LAYER_RC]
   set_dont_use [setting DONT_USE]
-  memory_hold_margin
+}
+
+proc scene_names {} {
+  return [lmap scene [sta::scenes] { $scene name }]
 }
 
 # The SRAMs' hold times are long and move with their clock pins' arrival, so
@@ -155,6 +173,14 @@ proc report_stage {name} {
   }
   puts $summary [format "cell area %.0f um2, %d instances" [cell_area] [llength [[ord::get_db_block] getInsts]]]
   close $summary
+  set shift [open $reports/$name.shift w]
+  foreach corner {slow fast} {
+    puts $shift [format "shift %-5s setup wns %8.3f  hold wns %8.3f tns %10.2f" $corner \
+      [worst_slack -max -scene shift_$corner] [worst_slack -min -scene shift_$corner] \
+      [total_negative_slack -min -scene shift_$corner]]
+  }
+  close $shift
+  report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 10 -digits 3 > $reports/$name.shift_hold
 }
 
 proc count_router_violations {report} {

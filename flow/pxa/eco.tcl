@@ -4,28 +4,33 @@ source flow/pxa/setup.tcl
 # The routing stage's extraction is read back. Extracting again here would
 # drop the router's patches from the database that this stage writes.
 read_spef [stage_file 5_route.spef]
+# The port delays' reference register is picked again on the extracted
+# clock tree, as sign-off picks it.
+read_constraints
 report_stage 6_eco_before
 
 # SLEW, SETUP AND HOLD ROUND
 # Only a check that fails is repaired, so that a clean route stays as it
-# is. Slew comes first: the hold cells that the earlier stages add last can
-# leave an SRAM input over its limit, and its repair can cost setup. Fill
-# gives way to the new cells, and only the nets that the round touches are
-# routed again.
+# is. Slew and capacitance come first: the hold cells that the earlier
+# stages add last can leave an SRAM input over its limit, and its repair can
+# cost setup. Fill gives way to the new cells, and only the nets that the
+# round touches are routed again.
 set router_violations [count_router_violations [stage_file reports/5_route.drc]]
-if {[sta::max_slew_violation_count] > 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_margin [setting ROUTE_HOLD_MARGIN]
+if {$electrical > 0 || [worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   # Without a wire length cap here: cutting the routed long wires again cost
   # the register block's cross-die paths 0.75 ns at sign-off.
-  if {[sta::max_slew_violation_count] > 0} {
+  if {$electrical > 0} {
     repair_design -case_ports
   }
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin [setting SETUP_MARGIN]
   }
-  if {[worst_slack -min] < 0} {
-    repair_timing -hold
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
   }
   join_fences
   detailed_placement

@@ -126,6 +126,7 @@ foreach {name place} $table {
   set key [dict get $place row],[dict get $place side]
   dict set column_width $column [expr {max([dict_value $column_width $column 0.0], $width)}]
   dict set macro_height $key [expr {max([dict_value $macro_height $key 0.0], $height)}]
+  dict set pair_height $column,$key $height
   set street [dict get $place column],[dict get $place row]
   foreach member [split [dict get $place units] ,] {
     if {$member ne "-"} {
@@ -179,8 +180,64 @@ proc outline {density} {
   }
   return [list $heights $band $width $height]
 }
-set density $target
-lassign [outline $density] heights band core_width core_height
+
+# In stacked columns each column piles up its own pairs, so that a tall pair
+# pads no street of another column. The tail street is sized for the final
+# revision's growth at its own density, and the register block takes the
+# top of its column.
+proc stacked_outline {density} {
+  upvar column_width column_width street_area street_area columns columns pair_height pair_height \
+    row_gap row_gap channel channel unit_area unit_area table table halo halo
+  set pairs {}
+  set tail_pair ""
+  foreach {name place} $table {
+    set street [dict get $place column],[dict get $place row]
+    dict set pairs $street 1
+    if {"u_tail." in [split [dict get $place units] ,]} { set tail_pair $street }
+  }
+  set column_height {}
+  set heights {}
+  foreach street [lsort -dictionary [dict keys $pairs]] {
+    lassign [split $street ,] column row
+    set area [dict_value $street_area $street 0.0]
+    set need [expr {max([setting MIN_STREET], [setting PLACE_GROWTH] * $area / ($density * [dict get $column_width $column]))}]
+    if {$street eq $tail_pair} {
+      set final [expr {([setting PLACE_GROWTH] * $area + [setting FINAL_TAIL_GROWTH]) \
+        / ([setting FINAL_TAIL_DENSITY] / 100.0 * [dict get $column_width $column]) + 2 * $halo}]
+      set need [expr {max($need, [setting TAIL_STREET], $final)}]
+    }
+    dict set heights $street $need
+    set pair [expr {[dict get $pair_height $street,lower] + $need + [dict get $pair_height $street,upper]}]
+    if {[dict exists $column_height $column]} { set pair [expr {$pair + $row_gap}] }
+    dict set column_height $column [expr {[dict_value $column_height $column 0.0] + $pair}]
+  }
+  dict set column_height [setting REGISTER_COLUMN] \
+    [expr {[dict get $column_height [setting REGISTER_COLUMN]] + [setting REGISTER_HEIGHT]}]
+  set height [expr {[setting SOUTH_BAND] + [setting NORTH_BAND] + [tcl::mathfunc::max {*}[dict values $column_height]]}]
+
+  # A column shorter than the tallest spreads the difference over its
+  # streets.
+  foreach column $columns {
+    set streets [lsearch -all -inline -glob [dict keys $heights] $column,*]
+    set spare [expr {$height - [setting SOUTH_BAND] - [setting NORTH_BAND] - [dict get $column_height $column]}]
+    foreach street $streets {
+      dict set heights $street [expr {[dict get $heights $street] + $spare / [llength $streets]}]
+    }
+  }
+  set band [expr {max([setting CONVERTER_BAND], [setting PLACE_GROWTH] * [dict_value $unit_area u_conv. 0.0] / ($density * $height))}]
+  set width [expr {$band + $channel * ([llength $columns] - 1) + [setting EAST_BAND]}]
+  foreach column $columns {
+    set width [expr {$width + [dict get $column_width $column]}]
+  }
+  return [list $heights $band $width $height]
+}
+
+set density [expr {[setting STREET_DENSITY] / 100.0}]
+if {[setting STACKING] eq "columns"} {
+  lassign [stacked_outline $density] heights band core_width core_height
+} else {
+  lassign [outline $density] heights band core_width core_height
+}
 set utilization [expr {[setting PLACE_GROWTH] * $total_area / ($core_width * $core_height - $macro_area)}]
 
 # DIE AND ROWS
@@ -189,6 +246,10 @@ set row_height 3.78
 set margin [setting DIE_MARGIN]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The rows start on the site grid above the margin, which costs one row.
+if {[setting STACKING] eq "columns"} {
+  set core_height [expr {$core_height + $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site [setting SITE] -die_area [list 0 0 $die_width $die_height] \
@@ -213,18 +274,31 @@ foreach column $columns {
   dict set column_x $column $x
   set x [expr {$x + [dict get $column_width $column] + $channel}]
 }
-set y [expr {$margin + [setting SOUTH_BAND]}]
-foreach row $rows {
-  set row_height [expr {[dict get $macro_height $row,lower] + [dict get $heights $row] + [dict get $macro_height $row,upper]}]
-  dict set row_span $row [list $y [expr {$y + $row_height}]]
-  set y [expr {$y + $row_height + $row_gap}]
+if {[setting STACKING] eq "columns"} {
+  foreach column $columns {
+    set y [expr {[microns [[$block getCoreArea] yMin]] + [setting SOUTH_BAND]}]
+    foreach street [lsort -dictionary [lsearch -all -inline -glob [dict keys $heights] $column,*]] {
+      set pair [expr {[dict get $pair_height $street,lower] + [dict get $heights $street] + [dict get $pair_height $street,upper]}]
+      dict set pair_span $street [list $y [expr {$y + $pair}]]
+      set y [expr {$y + $pair + $row_gap}]
+    }
+  }
+} else {
+  set y [expr {$margin + [setting SOUTH_BAND]}]
+  foreach row $rows {
+    set row_height [expr {[dict get $macro_height $row,lower] + [dict get $heights $row] + [dict get $macro_height $row,upper]}]
+    foreach column $columns {
+      dict set pair_span $column,$row [list $y [expr {$y + $row_height}]]
+    }
+    set y [expr {$y + $row_height + $row_gap}]
+  }
 }
 set placement [open [stage_file reports/macro_placement.txt] w]
 foreach {name place} $table {
   set inst [dict get $macros $name]
   set master [$inst getMaster]
   set height [microns [$master getHeight]]
-  lassign [dict get $row_span [dict get $place row]] row_bottom row_top
+  lassign [dict get $pair_span [dict get $place column],[dict get $place row]] row_bottom row_top
   set macro_x [snap [dict get $column_x [dict get $place column]] $site_width]
   set street [dict get $place column],[dict get $place row]
   if {[dict get $place side] eq "lower"} {
@@ -250,18 +324,18 @@ close $placement
 # macro's pins only around the macro.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set core [$block getCoreArea]
-set first_row [lindex $rows 0]
-set last_row [lindex $rows end]
 dict for {name inst} $macros {
   set box [$inst getBBox]
   set x_min [expr {[$box xMin] - [dbu $halo]}]
   set x_max [expr {[$box xMax] + [dbu $halo]}]
   odb::dbBlockage_create $block $x_min [expr {[$box yMin] - [dbu $halo]}] $x_max [expr {[$box yMax] + [dbu $halo]}]
   set place [dict get $table $name]
-  if {[dict get $place row] == $first_row && [dict get $place side] eq "lower"} {
+  set below [expr {[$box yMin] - [$core yMin]}]
+  set above [expr {[$core yMax] - [$box yMax]}]
+  if {[dict get $place side] eq "lower" && $below > 0 && $below <= [dbu [expr {[setting SOUTH_BAND] + 1}]]} {
     odb::dbBlockage_create $block $x_min [$core yMin] $x_max [$box yMin]
   }
-  if {[dict get $place row] == $last_row && [dict get $place side] eq "upper"} {
+  if {[dict get $place side] eq "upper" && $above > 0 && $above <= [dbu [expr {[setting NORTH_BAND] + 1}]]} {
     odb::dbBlockage_create $block $x_min [$box yMax] $x_max [$core yMax]
   }
 }
@@ -271,7 +345,7 @@ dict for {name inst} $macros {
 # span of each row outside its streets is blocked.
 foreach street [dict keys $street_bottom] {
   lassign [split $street ,] column row
-  lassign [dict get $row_span $row] row_bottom row_top
+  lassign [dict get $pair_span $street] row_bottom row_top
   set x_min [dbu [dict get $column_x $column]]
   set x_max [expr {$x_min + [dbu [dict get $column_width $column]]}]
   odb::dbBlockage_create $block $x_min [dbu $row_bottom] $x_max [dbu [dict get $street_bottom $street]]
@@ -351,28 +425,101 @@ proc ports_like {patterns} {
   return [lsort -dictionary $names]
 }
 proc spread_pins {names edge from to} {
-  upvar die_width die_width die_height die_height
   set count [llength $names]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
   set index 0
   foreach name $names {
     set along [expr {$count > 1 ? $from + $index * $step : ($from + $to) / 2}]
-    switch -- $edge {
-      west  { set layer [setting PIN_LAYER_HORIZONTAL]; set location [list 0 [snap $along 0.42]] }
-      east  { set layer [setting PIN_LAYER_HORIZONTAL]; set location [list $die_width [snap $along 0.42]] }
-      north { set layer [setting PIN_LAYER_VERTICAL]; set location [list [snap $along 0.48] $die_height] }
-      south { set layer [setting PIN_LAYER_VERTICAL]; set location [list [snap $along 0.48] 0] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    dict lappend ::pin_plan $edge [list $name $along]
     incr index
   }
 }
 
+# Where a macro stands at the north or south edge of the core with no band
+# behind it, its pins' edge is closed to a wire from the pin. Pins planned
+# there move into the nearest open span (band, channel or street end), and
+# each span that takes pins spreads all of its own evenly.
+proc open_spans {edge} {
+  upvar macros macros halo halo margin margin core_width core_width
+  set core [[ord::get_db_block] getCoreArea]
+  set closed {}
+  dict for {name inst} $macros {
+    set box [$inst getBBox]
+    set gap [expr {$edge eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+    if {$gap <= [dbu [expr {$halo + 1}]]} {
+      lappend closed [list [expr {[microns [$box xMin]] - $halo - 2}] [expr {[microns [$box xMax]] + $halo + 2}]]
+    }
+  }
+  set spans {}
+  set x $margin
+  foreach interval [lsort -real -index 0 $closed] {
+    lassign $interval low high
+    if {$low > $x + 4} { lappend spans [list $x $low] }
+    set x [expr {max($x, $high)}]
+  }
+  if {$margin + $core_width > $x + 4} { lappend spans [list $x [expr {$margin + $core_width}]] }
+  return $spans
+}
+proc place_planned_pins {} {
+  upvar die_width die_width die_height die_height macros macros halo halo margin margin core_width core_width
+  dict for {edge plan} $::pin_plan {
+    set band [dict get {north NORTH_BAND south SOUTH_BAND west CONVERTER_BAND east EAST_BAND} $edge]
+    if {$edge in {north south} && [setting $band] < 1} {
+      set spans [open_spans $edge]
+      set members {}
+      set moved {}
+      foreach item $plan {
+        lassign $item name along
+        set best 0
+        set distance inf
+        set index 0
+        foreach span $spans {
+          lassign $span low high
+          set away [expr {$along < $low ? $low - $along : ($along > $high ? $along - $high : 0)}]
+          if {$away < $distance} { set distance $away; set best $index }
+          incr index
+        }
+        dict lappend members $best $item
+        if {$distance > 0} { dict set moved $best 1 }
+      }
+      set plan {}
+      dict for {index items} $members {
+        if {![dict exists $moved $index]} {
+          lappend plan {*}$items
+          continue
+        }
+        lassign [lindex $spans $index] low high
+        set items [lsort -real -index 1 $items]
+        set count [llength $items]
+        set step [expr {($high - $low) / ($count + 1)}]
+        set position 1
+        foreach item $items {
+          lappend plan [list [lindex $item 0] [expr {$low + $position * $step}]]
+          incr position
+        }
+      }
+    }
+    foreach item $plan {
+      lassign $item name along
+      switch -- $edge {
+        west  { set layer [setting PIN_LAYER_HORIZONTAL]; set location [list 0 [snap $along 0.42]] }
+        east  { set layer [setting PIN_LAYER_HORIZONTAL]; set location [list $die_width [snap $along 0.42]] }
+        north { set layer [setting PIN_LAYER_VERTICAL]; set location [list [snap $along 0.48] $die_height] }
+        south { set layer [setting PIN_LAYER_VERTICAL]; set location [list [snap $along 0.48] 0] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    }
+  }
+}
+
+set pin_plan {}
 set samples [ports_like {smp_data*}]
 set samples [concat [lrange $samples 0 127] smp_valid smp_push [lrange $samples 128 end]]
 spread_pins $samples west [expr {$die_height / 3}] [expr {2 * $die_height / 3}]
 
-set queue_street [lindex $columns end],2
+foreach {name place} $table {
+  if {"u_outq." in [split [dict get $place units] ,]} { set queue_street [dict get $place column],[dict get $place row] }
+}
 set queue_bottom [dict get $street_bottom $queue_street]
 set queue_top [dict get $street_top $queue_street]
 set pixel_ports [concat [ports_like {pix_data*}] pix_valid pix_last pix_ready]
@@ -382,12 +529,13 @@ spread_pins $pixel_ports east [expr {$queue_middle - $pixel_reach}] [expr {$queu
 
 set middle [expr {$die_width / 2}]
 spread_pins {core_clk core_rst_n} north [expr {$middle - 3}] [expr {$middle + 3}]
-set east_column [lindex $columns end]
+set east_column [setting REGISTER_COLUMN]
 set east_x [dict get $column_x $east_column]
 spread_pins laser_trig north [expr {$east_x + 20}] [expr {$east_x + 20}]
 set apb_ports [concat pclk presetn apb_psel apb_penable apb_pwrite [ports_like {apb_paddr*}] [ports_like {apb_pwdata*}] \
   [ports_like {apb_prdata*}] apb_pready apb_pslverr]
-spread_pins $apb_ports north [expr {$east_x + 0.35 * [dict get $column_width $east_column]}] [expr {$die_width - $margin - 20}]
+set apb_end [expr {$east_column eq [lindex $columns end] ? $die_width - $margin - 20 : $east_x + [dict get $column_width $east_column] - 20}]
+spread_pins $apb_ports north [expr {$east_x + 0.35 * [dict get $column_width $east_column]}] $apb_end
 
 set strip [expr {$core_width / ([setting SCAN_CHAINS] - 1)}]
 for {set chain 0} {$chain < [setting SCAN_CHAINS] - 1} {incr chain} {
@@ -398,11 +546,13 @@ for {set chain 0} {$chain < [setting SCAN_CHAINS] - 1} {incr chain} {
 set apb_chain [setting SCAN_APB_CHAIN]
 spread_pins [list "scan_in\[$apb_chain\]" "scan_out\[$apb_chain\]"] south [expr {$die_width - $margin - 60}] [expr {$die_width - $margin - 40}]
 spread_pins {scan_en scan_mode} south [expr {$middle + 0.5 * $strip - 3}] [expr {$middle + 0.5 * $strip + 3}]
+place_planned_pins
 
 # SUMMARY
 set summary [open [stage_file reports/floorplan.txt] w]
 puts $summary [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts $summary [format "converter band %.1f um, street density %.3f, planned utilization after growth %.3f" $band $density $utilization]
+puts $summary [format "stacking %s, channels %.1f um, east band %.1f um" [setting STACKING] $channel [setting EAST_BAND]]
 foreach street [lsort [dict keys $street_bottom]] {
   set bottom [dict get $street_bottom $street]
   set top [dict get $street_top $street]

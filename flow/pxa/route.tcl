@@ -13,8 +13,8 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage 5_route_global
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
-repair_timing -setup -setup_margin [setting SETUP_MARGIN]
-repair_timing -hold
+repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN]
+repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
 join_fences
 detailed_placement
 global_route -end_incremental
@@ -46,5 +46,6 @@ save_stage 5_route 1
 extract_parasitics -ext_model_file [setting RCX_RULES]
 write_spef [stage_file 5_route.spef]
 read_spef [stage_file 5_route.spef]
+read_constraints
 report_stage 5_route
 note_route_checks 5_route $router_violations $antenna_violations

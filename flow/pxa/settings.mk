@@ -44,6 +44,17 @@ MIN_STREET = 120
 TAIL_STREET = 330
 MACRO_HALO = 4
 MACRO_TABLE = flow/pxa/macros.tsv
+# Pairs stand in rows across the columns (rows), or each column stacks its
+# own pairs (columns).
+STACKING = rows
+STREET_DENSITY = $(UTILIZATION)
+REGISTER_COLUMN = C
+# Region for the register block above its column's top pair, in um
+REGISTER_HEIGHT = 0
+# The final revision's tail logic in um2, and the density that sizes the
+# tail street for it, below the floorplan check's 65%.
+FINAL_TAIL_GROWTH = 0
+FINAL_TAIL_DENSITY = 63
 PLACE_GROWTH = 1.15
 SIGNAL_LAYERS = Metal2-Metal5
 PIN_LAYER_HORIZONTAL = Metal3
@@ -72,7 +83,8 @@ SETUP_MARGIN = 0.0
 
 # CLOCK TREE
 CTS_CLUSTER_SIZE = 8
-CTS_MAX_SKEW = 0.3
+CTS_CLUSTER_DIAMETER = 100
+CTS_MAX_SKEW = 0.15
 CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
 CLOCK_TRUNK_LAYERS = Metal4-Metal5
 
@@ -81,6 +93,12 @@ CLOCK_TRUNK_LAYERS = Metal4-Metal5
 # vertical layers that cross the macro rows, so global routing may use half
 # of its tracks.
 ROUTE_ADJUSTMENTS = Metal2:0.5 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# Sign-off extracts the slow corner at maximum RC, which reads 0.2 to 0.3 ns
+# worse on setup than the flow's nominal extraction.
+ROUTE_SETUP_MARGIN = 0.2
+# Sign-off's fast corner reads minimum RC, 0.04 ns worse on hold than the
+# flow, and its typical corner is not timed in the flow at all.
+ROUTE_HOLD_MARGIN = 0.06
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 30
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
