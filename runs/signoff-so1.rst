@@ -55,3 +55,53 @@ markers lie on the edges of the rows beside the macros and are not traced
 yet. All four misses stand in ``signoff/pending``. The project's own
 clock check measures 0.856 ns of skew over every sink at the slow corner,
 macro clock pins included, against the specification's 0.6 ns.
+
+Partial run on flow run 020
+---------------------------
+
+Flow run 020 moved the clock tree's leaf buffers back to their registers
+and timed the shift mode in every stage. A partial sign-off on a frozen
+copy (folder ``so2``, ``--only slack,clocks,electrical,drc,routing,antenna``)
+then gave:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        36 of 37 items passed
+         fail pending/hold/shift/*: nothing fails under the pending row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row
+   PASS  routing      6 of 6 items passed
+   OPEN  drc          3 of 4 items passed
+         fail rule/M1.e: 14 of '5.16. M1.e Min. space of Metal1 lines ...'
+         at (518.27, 682.74) in pxa, (429.60, 682.74) in pxa, ...
+   figures: setup_slack_ns=0.53443 hold_slack_ns=0.034282
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 016 (so1)
+     - Run 020 (so2)
+   * - Worst setup slack
+     - +0.399 ns
+     - +0.534 ns
+   * - Worst hold slack
+     - -0.122 ns (shift)
+     - +0.034 ns
+   * - Register clock pins over 150 ps at typical
+     - 59
+     - 0
+   * - Skew over every sink at slow, project's script
+     - 0.856 ns
+     - 0.541 ns
+   * - M1.e markers
+     - 4
+     - 14
+
+The two stale rows were removed. The M1.e markers all lie 0.2 um from the
+top or bottom edge of an SRAM macro: a Metal1 wire runs along the edge, and
+the kit's deck counts it as too close to the macro's own Metal1. The router
+does not flag them, so the fix is a Metal1 keep-out along the macro edges
+before routing, which has not been tried yet.
