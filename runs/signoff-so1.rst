@@ -100,8 +100,9 @@ then gave:
      - 4
      - 14
 
-The two stale rows were removed. The M1.e markers all lie 0.2 um from the
-top or bottom edge of an SRAM macro: a Metal1 wire runs along the edge, and
-the kit's deck counts it as too close to the macro's own Metal1. The router
-does not flag them, so the fix is a Metal1 keep-out along the macro edges
-before routing, which has not been tried yet.
+The two stale rows were removed. Each M1.e marker pairs an SRAM macro's
+Metal1 at its top or bottom edge with a shape 0.2 um outside the macro. The
+DEF has no signal wire or Metal1 rail at those places (the nearest rails
+run in the channels), so the outer shape is not identified yet, and the
+router's own check does not flag it. Tracing it in the GDS is the next
+step.
