@@ -101,8 +101,8 @@ then gave:
      - 14
 
 The two stale rows were removed. Each M1.e marker pairs an SRAM macro's
-Metal1 at its top or bottom edge with a shape 0.2 um outside the macro. The
-DEF has no signal wire or Metal1 rail at those places (the nearest rails
-run in the channels), so the outer shape is not identified yet, and the
-router's own check does not flag it. Tracing it in the GDS is the next
-step.
+Metal1 at its top or bottom edge with a 0.16 um Metal1 line 0.2 um outside
+the macro, for example from (510.64, 682.84) to (611.60, 683.00). That line
+lies in the GDS's top cell, but the DEF has no wire or rail there, so the
+GDS merge adds it. Finding which DEF or LEF item the merge turns into that
+line is the next step.
