@@ -100,9 +100,10 @@ then gave:
      - 4
      - 14
 
-The two stale rows were removed. Each M1.e marker pairs an SRAM macro's
-Metal1 at its top or bottom edge with a 0.16 um Metal1 line 0.2 um outside
-the macro, for example from (510.64, 682.84) to (611.60, 683.00). That line
-lies in the GDS's top cell, but the DEF has no wire or rail there, so the
-GDS merge adds it. Finding which DEF or LEF item the merge turns into that
-line is the next step.
+The two stale rows were removed. Each M1.e marker lies between an SRAM
+macro's Metal1 at its top or bottom edge and a signal wire that the router
+ran on Metal1 0.2 um outside the macro, for example net49721 from
+(510.72, 682.92) to (611.52, 682.92) on its way into the window memory's
+``A_ADDR[1]``. The router's own check passes these wires, so the fix is a
+Metal1 keep-out along the macro edges before routing, which has not been
+tried yet.
