@@ -53,6 +53,8 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,cts,0.661,0.00,0.028,0.00,,1581221,104659,met
 020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,route,0.724,0.00,0.019,0.00,0,1630489,346047,0 router violations; 0 antenna violations
 020,run of record: runs 017 to 019 and the floorplan options at their defaults on the current RTL,eco,0.724,0.00,0.063,0.00,0,1631826,346053,insertion 2.368 ns and skew 0.541 ns at slow over every sink; utilization 35.5%
+021,Metal1 obstruction 0.3 um around each SRAM before routing,route,0.733,0.00,0.061,0.00,0,,,0 router violations; 0 antenna violations; no Metal1 wire within 0.22 um of an SRAM edge (11 on run 020)
+021,Metal1 obstruction 0.3 um around each SRAM before routing,eco,0.733,0.00,0.061,0.00,0,1631799,346052,insertion 2.371 ns and skew 0.541 ns at slow; scan shift and equivalence pass
 030,stacked columns; lane streets at 62%; tail street for the final revision; no north or south band; 80 um channels,place,-0.006,-0.01,0.004,0.00,,1523697,103904,tail memory read (u_tail.u_tail_mem to tail_word[20]); utilization 45.6%
 030,stacked columns; lane streets at 62%; tail street for the final revision; no north or south band; 80 um channels,cts,0.216,0.00,0.031,0.00,,1579524,105668,met; utilization 47.2%
 030,stacked columns; lane streets at 62%; tail street for the final revision; no north or south band; 80 um channels,global route,,,,,7% of die,,,46238 over capacity; 1599 nets out of the register region against 1115 tracks; channel A-B and street A2

@@ -1,5 +1,18 @@
 source flow/pxa/setup.tcl
 
+# METAL1 ALONG THE MACROS
+# The kit's deck wants 0.22 um between Metal1 lines wider than 0.15 um, but
+# the router kept 0.2 um from the SRAMs' edge Metal1, so a thin Metal1
+# obstruction lines each macro's outline.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set margin [dbu [setting MACRO_METAL1_MARGIN]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $metal1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # GLOBAL ROUTE
 # Capacity held back for the detailed router, by layer
 foreach adjustment [setting ROUTE_ADJUSTMENTS] {

@@ -95,6 +95,7 @@ CLOCK_TRUNK_LAYERS = Metal4-Metal5
 ROUTE_ADJUSTMENTS = Metal2:0.5 Metal3:0.5 Metal4:0.15 Metal5:0.15
 # Sign-off extracts the slow corner at maximum RC, which reads 0.2 to 0.3 ns
 # worse on setup than the flow's nominal extraction.
+MACRO_METAL1_MARGIN = 0.3
 ROUTE_SETUP_MARGIN = 0.2
 # Sign-off's fast corner reads minimum RC, 0.04 ns worse on hold than the
 # flow, and its typical corner is not timed in the flow at all.
