@@ -33,27 +33,27 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_anten
 # FLOORPLAN
 UTILIZATION = 57
 DIE_MARGIN = 10
-CONVERTER_BAND = 200
+CONVERTER_BAND = 150
 # Vertical wires cross the macro rows only in the converter band, the
 # channels and the east band, so the channels are sized for that traffic.
-CHANNEL = 100
+CHANNEL = 120
 EAST_BAND = 40
-NORTH_BAND = 60
-SOUTH_BAND = 60
-MIN_STREET = 120
+NORTH_BAND = 0
+SOUTH_BAND = 0
+MIN_STREET = 160
 TAIL_STREET = 330
 MACRO_HALO = 4
 MACRO_TABLE = flow/pxa/macros.tsv
 # Pairs stand in rows across the columns (rows), or each column stacks its
 # own pairs (columns).
-STACKING = rows
-STREET_DENSITY = $(UTILIZATION)
-REGISTER_COLUMN = C
+STACKING = columns
+STREET_DENSITY = 62
+REGISTER_COLUMN = A
 # Region for the register block above its column's top pair, in um
-REGISTER_HEIGHT = 0
+REGISTER_HEIGHT = 300
 # The final revision's tail logic in um2, and the density that sizes the
 # tail street for it, below the floorplan check's 65%.
-FINAL_TAIL_GROWTH = 0
+FINAL_TAIL_GROWTH = 150000
 FINAL_TAIL_DENSITY = 63
 PLACE_GROWTH = 1.15
 SIGNAL_LAYERS = Metal2-Metal5
