@@ -86,11 +86,12 @@ proc save_stage {name {def 0}} {
 }
 
 # FENCES
-# Repair and clock cells are made outside the streets' groups, and repairs
-# move some members out of their street, so the legalizer would drag cells a
-# long way. Before it runs, every cell takes the group of the street in which
-# it stands, or of the halo beside it, and a cell outside every street leaves
-# its group.
+# Repair and clock cells are made outside the streets' groups. Before the
+# legalizer runs, each of them takes the group of the street in which it
+# stands, or of the halo beside it, and one outside every street leaves its
+# group. A unit's own cells keep the street that the floorplan gave them:
+# when they joined the street where they stood, converter cells at the edge
+# of the converter band and its clock gate moved into lane streets (run 034).
 proc join_fences {} {
   set block [ord::get_db_block]
   set reach [dbu [setting FENCE_REACH]]
@@ -106,6 +107,9 @@ proc join_fences {} {
   set left 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    # A unit's own cell stays in its street even where the global placer
+    # left it outside: the legalizer brings it back.
+    if {[odb::dbBoolProperty_find $inst unit_fence] ne "NULL"} continue
     lassign [$inst getLocation] x y
     set found NULL
     foreach box $boxes {

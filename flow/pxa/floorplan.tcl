@@ -406,6 +406,9 @@ foreach inst [$block getInsts] {
   set owner [dict get $unit [$inst getName]]
   if {[dict exists $fence_members $owner] && ![[$inst getMaster] isBlock]} {
     [dict get $fence_members $owner] addInst $inst
+    # A unit's own cell keeps its street for good: the later stages move
+    # only repair and clock cells between streets.
+    odb::dbBoolProperty_create $inst unit_fence 1
     incr fenced
   }
 }
