@@ -12,37 +12,138 @@ clock_tree_synthesis -sink_clustering_size [setting CTS_CLUSTER_SIZE] \
   -max_skew [setting CTS_MAX_SKEW] -may_skew 0 -useful_skew 0 \
   -buf_list [setting CTS_BUFFERS] -root_buf [lindex [setting CTS_BUFFERS] 0]
 
-# LEAF BUFFERS
-# The builder leaves most leaf buffers in the channels outside the streets'
-# regions, up to 400 um from their registers, and those long leaf wires give
-# the slow clock edges and most of the skew. Each leaf buffer goes back to
-# the middle of its registers and is legalized in that street. Every other
-# cell is locked meanwhile, because legalizing 1,600 buffers at once moved
-# cells by up to 335 um, SRAM read registers among them.
-set block [ord::get_db_block]
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} continue
-  set driver NULL
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+# TREE CELLS AT THEIR LOADS
+# The builder leaves most buffers, and the first buffer of each gated
+# subtree, in the channels outside the streets, up to 800 um from their
+# loads, and those long wires gave the slow clock edges and most of the skew
+# (run 034: 1.48 ns at the slow corner, 0.96 ns of slew behind lane 4's
+# gate). From the leaves upwards, each buffer of the tree goes to the middle
+# of its loads' pins. The cells that the clock ports drive stay at the pins.
+# Every other cell is locked meanwhile, because legalizing 1,600 buffers at
+# once moved cells by up to 335 um, SRAM read registers among them.
+proc clock_tree_depths {ports} {
+  set block [ord::get_db_block]
+  set depth {}
+  set nets {}
+  foreach port $ports {
+    lappend nets [list [[$block findBTerm $port] getNet] 0]
+  }
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} continue
+      if {[dict exists $depth [$inst getName]]} continue
+      dict set depth [$inst getName] [expr {$level + 1}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$level + 1}]]
+        }
+      }
     }
   }
-  if {$driver eq "NULL" || ![llength $xs]} continue
-  $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  dict set leaf_buffers [$driver getName] 1
+  return $depth
 }
+proc output_loads {inst} {
+  set loads {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+  }
+  return $loads
+}
+proc load_middle {inst} {
+  set xs {}
+  set ys {}
+  foreach load [output_loads $inst] {
+    lassign [$load getAvgXY] found x y
+    if {!$found} { lassign [[$load getInst] getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} { return {} }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+# The nearest point of the given regions' boxes (all regions when none is
+# given).
+proc into_region {x y {regions {}}} {
+  if {![llength $regions]} { set regions [[ord::get_db_block] getRegions] }
+  set inset [dbu 2]
+  set best {}
+  set distance inf
+  foreach region $regions {
+    foreach box [$region getBoundaries] {
+      set near_x [expr {min(max($x, [$box xMin] + $inset), [$box xMax] - $inset)}]
+      set near_y [expr {min(max($y, [$box yMin] + $inset), [$box yMax] - $inset)}]
+      set away [expr {hypot($near_x - $x, $near_y - $y)}]
+      if {$away < $distance} {
+        set distance $away
+        set best [list $near_x $near_y]
+      }
+    }
+  }
+  return $best
+}
+# A cell outside every street's region is legalized into the channels,
+# however far they are: in run 036 the converter's first gated buffer went
+# from over the vector buffer to channel A-B, 720 um from its gate. A middle
+# over a macro or its keep-out therefore moves to the nearest street.
+proc over_macro {x y} {
+  set halo [dbu [setting MACRO_HALO]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+proc place_centered {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+# A clock gate drives its subtree's first buffer with a weak output, so the
+# two stand together, at the point of the gate's own street nearest to where
+# that buffer's loads would put it.
+set block [ord::get_db_block]
+set depth [clock_tree_depths {core_clk pclk}]
+set tree_cells {}
+foreach {name level} [lsort -stride 2 -index 1 -integer -decreasing $depth] {
+  if {$level < 2} continue
+  set inst [$block findInst $name]
+  set gate [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+  set loads [output_loads $inst]
+  if {$gate && [llength $loads] == 1} {
+    set first [[lindex $loads 0] getInst]
+    set middle [load_middle $first]
+    if {![llength $middle]} continue
+    set group [$inst getGroup]
+    set regions [expr {$group eq "NULL" ? {} : [list [$group getRegion]]}]
+    lassign [into_region {*}$middle $regions] x y
+    place_centered $inst $x $y
+    place_centered $first $x $y
+    dict set tree_cells $name 1
+    continue
+  }
+  set middle [load_middle $inst]
+  if {![llength $middle]} continue
+  lassign $middle x y
+  if {[over_macro $x $y]} {
+    lassign [into_region $x $y] x y
+  }
+  place_centered $inst $x $y
+  dict set tree_cells $name 1
+}
+puts "clock tree: [dict size $tree_cells] buffers and gates moved to their loads"
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $leaf_buffers [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $tree_cells [$inst getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
