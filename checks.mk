@@ -1,6 +1,9 @@
 # CHECKS OUTSIDE THE FLOW
 SIGNOFF_CONFIG = signoff/pxa.toml
 SIGNOFF_DIR = build/signoff
+# Cores for the whole sign-off, and its own options (--record writes runs/signoff.csv)
+SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
@@ -52,4 +55,4 @@ picture: $(LAYOUT_DEF)
 # Rebuilds the run of record to GDS, runs the project's own checks, then the
 # whole sign-off command on that run.
 signoff: gds reset-check check-slack check-floorplan check-physical
-	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) --out $(SIGNOFF_DIR)/whole-$(RUN)
+	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
