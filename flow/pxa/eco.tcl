@@ -15,19 +15,25 @@ report_stage 6_eco_before
 # stages add last can leave an SRAM input over its limit, and its repair can
 # cost setup. Fill gives way to the new cells, and only the nets that the
 # round touches are routed again.
+#
+# Sign-off extracts the slow corner at maximum RC, 1.12 times this
+# extraction's capacitance, so a check counts as failed within a margin of
+# its limit. On run 038 a 329 fF load (294 fF here) and a converter-to-register
+# path over 2 mm of wire (-0.126 ns at sign-off, +0.38 ns here) passed this
+# stage's own checks.
 set router_violations [count_router_violations [stage_file reports/5_route.drc]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set setup_margin [setting ECO_SETUP_MARGIN]
 set hold_margin [setting ROUTE_HOLD_MARGIN]
-if {$electrical > 0 || [worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
+set electrical_margin [setting ECO_ELECTRICAL_MARGIN]
+if {$electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   # Without a wire length cap here: cutting the routed long wires again cost
   # the register block's cross-die paths 0.75 ns at sign-off.
-  if {$electrical > 0} {
-    repair_design -case_ports
-  }
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin [setting SETUP_MARGIN]
+  repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
   if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin

@@ -100,6 +100,12 @@ ROUTE_SETUP_MARGIN = 0.2
 # Sign-off's fast corner reads minimum RC, 0.04 ns worse on hold than the
 # flow, and its typical corner is not timed in the flow at all.
 ROUTE_HOLD_MARGIN = 0.06
+# The ECO stage on the extracted layout repairs setup within this margin and
+# slew and capacitance within this percentage of their limits, because
+# sign-off's maximum-RC extraction read long-wire paths up to 0.5 ns worse
+# and loads 12% higher (run 038).
+ECO_SETUP_MARGIN = 0.5
+ECO_ELECTRICAL_MARGIN = 15
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 30
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
