@@ -149,9 +149,12 @@ the interface note or the design plan. No requirement was eased.
      - Serious
      - Street sized from the base tail and pixel area at trial synthesis
        plus 0.15 mm2, at 62% (about 450 um), and checked in the base
-       floorplan. Plan, "Floorplan".
-     - First placement, per-street density in runs/, and final revision
-       placement
+       floorplan. Plan, "Floorplan". As built, row-aligned streets still
+       left it at 111% with the final growth (run 021), so the columns
+       stack their own pairs and street C3 is 687.6 um high: 57.3% with the
+       final growth (run 038). Plan, "As built".
+     - Floorplan check ``final tail street`` on every placed run (CI), and
+       final revision placement (not built yet)
    * - S6
      - The fate of the pixel open when ``run`` is cleared was undefined.
      - Minor

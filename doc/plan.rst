@@ -659,7 +659,7 @@ Outline
      - 804.5 wide
      - 784.5 um macro and 10 um keep-out each side
    * - Vertical channel, two
-     - 50 wide (100 as built)
+     - 50 wide (120 as built)
      - Operand tree, result chain, clock trunks
    * - Rows 1, 3, 4
      - 437.6 high
@@ -692,7 +692,7 @@ street keeps its final-revision height.
 As built
 ~~~~~~~~
 
-The first routed pass (flow run 016) differs from the estimate above in
+The first routed pass (flow run 016) differed from the estimate above in
 three ways.
 
 - The cells are smaller than estimated: 1.61 mm2 routed, with the lanes at
@@ -702,22 +702,98 @@ three ways.
   011), because every vertical wire between streets must cross a macro
   row. The channels are 100 um and the east band 40 um since run 015,
   which routes with no overflow.
-- The core is 2,807.5 x 2,411.6 um, and utilization is 35.1%. With these
-  channels and bands the column arrangement cannot reach 57%, and the
-  outline is not frozen yet. The tail street holds 0.152 mm2 in 0.272 mm2,
-  too little for the final revision.
+- The core was 2,807.5 x 2,411.6 um, and utilization 35.1%. The tail street
+  held 0.152 mm2 in 0.272 mm2, too little for the final revision (111%).
 
-Four further outlines were tried (runs 030 to 033). Stacked columns, in
-which each column's pairs close up on each other instead of lining up with
-the other columns' rows, with 120 um channels, streets of at least 160 um
-and the register block at the top of a column, route with no overflow at
-41.5% in a 2,855.5 x 2,139.5 um core (run 033), with room for the final
-revision's tail growth at 58.8%. The narrower outlines overflowed. At 57%
-the 1.61 mm2 of cells leave 2.83 mm2 outside the macros, of which the tail
-street's final-revision room, the keep-outs beside the narrower macros,
-routable channels and the register region take about 1.5 mm2, so the rest
-of the logic would need more than 100% density. The run of record keeps
-the row-aligned columns until the stacked outline has been signed off.
+Stacked columns replace the row-aligned ones (runs 030 to 034). Each
+column piles up its own pairs, so that no street takes the height of
+another column's pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Size (um)
+     - Basis
+   * - Converter band
+     - 222.5 wide
+     - Converter logic at 62%, at least 150
+   * - Vertical channels, two
+     - 120 wide
+     - Narrower channels overflowed (runs 030 and 032)
+   * - East band
+     - 40 wide
+     - Pixel stream pins
+   * - Lane streets
+     - 227 to 291 high
+     - Two lanes' synthesized cells grown by 15%, at 62%; shorter columns
+       spread their spare height over their streets
+   * - Street A2 (window memory, vector buffer)
+     - 160 high
+     - At least 160, for the operand tree and the converter's traffic
+   * - Tail and pixel street (C3)
+     - 687.6 high
+     - Base tail and pixel logic grown by 15% and the final revision's
+       0.15 mm2, at 63%
+   * - Register region, top of column A
+     - 300 high
+     - Its wires leave sideways over a macro; 150 overflowed (run 030)
+   * - North and south bands
+     - none
+     - The outer macros stand at the core's edge; pins over them move to
+       the nearest open span
+
+Outline of record, frozen for both revisions (flow run 039)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Die 2,876.0 x 2,163.26 um (die_area_um2 6,221,536), core 2,855.52 x
+  2,139.48 um (6,109,328 um2), as sign-off reads them. The macros cover
+  2.171 mm2.
+- Routed cells 1.609 mm2 without fill, tap and antenna cells: utilization
+  40.9% routed and 38.5% placed, against the specification's 57%.
+- Run 039 is run 038 with a wider ECO margin, and passes the whole
+  sign-off (``runs/signoff-038.rst``).
+- The final revision's tail street holds 57.3% with its 0.15 mm2, under
+  the 65% that the floorplan check allows.
+
+The 57% outline was computed and built (run 035). At 57% the 1.609 mm2 of
+routed cells need 2.823 mm2 outside the macros, a core of 4.99 mm2. The
+columns' widths and the pairs' macro heights are fixed by the macros, so
+only the streets, channels and bands can shrink. On the plan's row-aligned
+floorplan the utilization stays at 45.7% even with every lane street at
+100% of its grown logic, because each row takes its tallest street's
+height. Stacked columns reach 57.3% only with every lane street at 100% and
+50 um channels; that outline failed legalization (3,948 sites short at
+77.1%), and channels of 80 um had already overflowed global routing at
+47% (run 030). The vertical traffic between streets can cross a macro row
+only in a channel or a band, because the macros block Metal1 to Metal4 and
+Metal5 runs horizontally, and the channels, keep-outs, register region and
+the final revision's room in the tail street take about 1.3 mm2 that holds
+few cells. The target is listed as missed in ``signoff/pending`` with these
+figures, and the outline of runs 038 and 039 is the one that both
+revisions keep.
+
+Timing on ideal clocks after placement misses setup by 0.075 ns on the
+lanes' multipliers (listed in ``signoff/pending``). The tree's stage and
+the routed layout meet it: sign-off reads +0.239 ns setup and +0.070 ns
+hold on run 039.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 13038ba ("Order the result chain and operand
+branches by floorplan position"). No report line, review finding or failing
+test of the first full pass called for a further change, and coverage from
+that commit is taken from the whole sign-off on run 039, which passes
+(lines 99.9%, branches 98.7%; ``runs/signoff-038.rst``). The final revision's changes start from it.
+
+Timing across a hierarchy
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block is one level with no hardened partition, so there are no
+partition timing views and no flat timing across levels to compare: the
+sign-off's timing is the flat timing of the whole block.
 
 Pins
 ~~~~

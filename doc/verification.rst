@@ -227,6 +227,9 @@ Mutants and coverage come from the sign-off run of 25 December 2026 with
      - 17 of 20 caught (85%, bar 70%)
      - all runs
 
+The whole sign-off runs on flow runs 038 and 039, on the frozen RTL, gave
+the same coverage and mutant figures (``runs/signoff-038.rst``).
+
 Two more of each draw were proved to change no output or were set aside by
 sign-off's rule for a memory's idle pins, and were drawn again.
 

@@ -68,3 +68,21 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 033,stacked columns as 032 with 120 um channels and streets of 160 um or more,cts,0.403,0.00,0.024,0.00,,1581652,104763,met
 033,stacked columns as 032 with 120 um channels and streets of 160 um or more,global route,-0.076,-0.08,-0.290,-45.63,0,1581652,104763,no overflow; 2162 gcell edges into the detailed router's share after repair (run 016: 2463)
 033,stacked columns as 032 with 120 um channels and streets of 160 um or more,route,0.040,0.00,-0.029,-0.06,0,1636126,314710,extracted; 0 router violations; 0 antenna violations; utilization 41.5%; final tail street 58.8%; hold at 6 sample inputs
+034,stacked columns of run 033 as the default outline with the Metal1 keep-out of run 021,place,0.012,0.00,-0.001,-0.00,,1515294,102427,met; utilization 38.5%
+034,stacked columns of run 033 as the default outline with the Metal1 keep-out of run 021,cts,0.403,0.00,0.024,0.00,,1581652,104763,met
+034,stacked columns of run 033 as the default outline with the Metal1 keep-out of run 021,global route,-0.076,-0.08,-0.290,-45.63,0,1581652,104763,no overflow
+034,stacked columns of run 033 as the default outline with the Metal1 keep-out of run 021,route,-0.028,-0.03,-0.032,-0.39,0,1636090,314811,0 router violations; 0 antenna violations
+034,stacked columns of run 033 as the default outline with the Metal1 keep-out of run 021,eco,0.022,0.00,0.059,0.00,0,1637667,314876,sample inputs behind six delay cells; clock skew 1.478 ns and insertion 3.100 ns at slow (limits 0.6 and 3.0); utilization 41.6%
+035,the outline at 57%: stacked columns with 50 um channels and lane streets at 100%,place,,,,,,,,DPL-0036: 3948 sites short at 77.1%; not placed
+036,units keep their own streets; clock tree cells moved to the middle of their loads,place,-0.075,-0.31,0.002,0.00,,1514594,102233,lane 3 multiplier; utilization 38.5%
+036,units keep their own streets; clock tree cells moved to the middle of their loads,cts,0.100,0.00,0.039,0.00,,1567950,104177,met
+036,units keep their own streets; clock tree cells moved to the middle of their loads,route,0.555,0.00,0.051,0.00,0,1608810,316130,0 router violations; 0 antenna violations
+036,units keep their own streets; clock tree cells moved to the middle of their loads,eco,0.555,0.00,0.053,0.00,0,1609282,316163,skew 0.843 ns and insertion 2.569 ns at slow; converter's first gated buffer in channel A-B 720 um from its gate
+037,as 036 with the median of the loads and every tree cell pulled into a street,cts,-0.023,-0.08,0.038,0.00,,1566114,104153,lane multipliers
+037,as 036 with the median of the loads and every tree cell pulled into a street,eco,0.050,0.00,0.062,0.00,0,1616509,316793,skew 0.629 ns at slow; upper tree buffers taken to one of two loads (converter gate fed over 1450 um)
+038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,place,-0.075,-0.31,0.002,0.00,,1514594,102233,lane 3 multiplier; utilization 38.5%
+038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,cts,0.044,0.00,0.040,0.00,,1562585,103825,met
+038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,global route,-0.129,-0.13,-0.122,-5.35,0,1562585,103825,no overflow; 1814 gcell edges into the detailed router's share after repair
+038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,route,0.209,0.00,0.041,0.00,0,1608362,316390,0 router violations; 0 antenna violations
+038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,eco,0.209,0.00,0.060,0.00,0,1608926,316400,insertion 2.225 ns and skew 0.397 ns at slow (1.081 and 0.228 fast); utilization 40.9%
+039,run of record: run 038 with the ECO stage repairing setup within 0.5 ns and slew and capacitance within 15% of their limits,eco,0.497,0.00,0.060,0.00,0,1609483,316390,0 router violations; 0 antenna violations; sign-off slack and electrical pass (they failed on run 038 by -0.126 ns and one 329 fF load)
