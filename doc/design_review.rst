@@ -194,3 +194,25 @@ the interface note or the design plan. No requirement was eased.
        from the plan's reset scheme and is listed here as the known
        weakness.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_sweep`` (functional only; metastability is not simulated)
+   * - S10
+     - Stacked columns (the as-built floorplan, which replaces the plan's
+       row-aligned streets): the register region at the top of column A
+       stands over lane 5's macro, so its 1,599 nets can leave only through
+       its two sides, and 150 um of height gave them 1,115 tracks (run 030,
+       7% of the die over capacity).
+     - Serious
+     - Register region 300 um high and channels 120 um wide. Plan, "As
+       built".
+     - Global route with no overflow on runs 033 to 039; CI's flow fails
+       on any overflow
+   * - S11
+     - Stacked columns: the converter band spans the whole core height,
+       so the converter's one clock gate drives 2,305 registers over
+       2.1 mm, and the tree builder left its subtree's first buffer 720 um
+       from the gate, the converter clocked 0.5 to 0.9 ns after the rest
+       (runs 034 and 036).
+     - Serious
+     - After the tree is built, each clock gate and its subtree's first
+       buffer stand together in the gate's street, and the other tree
+       buffers at their loads. ``runs/036-clock-tree-at-its-loads.rst``.
+     - ``make check-clock-tree`` in CI (skew 0.397 ns at slow, run 039)
