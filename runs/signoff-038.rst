@@ -110,3 +110,19 @@ Not run: the kit's extra DRC rules (``decks.extra_rules`` is false, as for a
 design of over 10,000 cells) and density. Sign-off's own utilisation figure
 (61.9%) counts the macros; the specification's 57% is over the core less the
 macros, where run 039 has 40.9%, listed as missed in ``signoff/pending``.
+
+From a clean checkout
+---------------------
+
+A fresh clone of the repository, with an empty HOME and an empty build
+folder, ran ``.ci/run`` (``make ci``, 17 minutes; its routed DEF and
+netlist are byte-identical to run 039's, its GDS differs in the header's
+date) and then ``make signoff RUN=base``, which
+passed::
+
+  SIGNOFF PASS pxa-base: 29 passed; not applicable: lock, frozen, rebuilt,
+  levels, faults
+
+Its ``record`` check compared 17 figures with ``runs/signoff.csv`` and
+passed. The locked limits were not compared there, since the clone had no
+copy of the lock beside it.
