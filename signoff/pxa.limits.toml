@@ -79,3 +79,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_push_cycles"
 max = 1690
+
+# Outline at 57% utilization, fixed at RTL freeze: 1,609,483 um2 of routed
+# cells over 0.57, plus 2,171,083 um2 of macros, plus the die margins
+[[goal]]
+figure = "die_area_um2"
+max = 5110000
