@@ -12,6 +12,10 @@ internal structure is in the design plan.
 The build described here has 16 MAC lanes (``LANES = 16``). The digitizer
 sends a push every 1,690 ``core_clk`` cycles (13 us at 130 MHz).
 
+The note covers both revisions. They have the same ports, registers and
+memory map, and differ only in the tail, where the final revision adds the
+component given in "Slow tail component".
+
 Ports
 -----
 
@@ -207,6 +211,44 @@ For each push, in this order:
 Every push is compensated and updates the tail, including pushes that join
 no pixel.
 
+Slow tail component
+~~~~~~~~~~~~~~~~~~~
+
+In the final revision (``CONFIG`` revision 1) each isotope ``k`` also has a
+slow tail component, held in tail word ``128 + k`` in the layout of word
+``k``: a state ``Ts[k]`` (unsigned, 32 bits, 8 of them fractional), a decay
+``as[k]`` and a recharge ``bs[k]`` (both unsigned Q0.16). It takes the same
+three steps as ``T[k]``, and the subtraction takes both components. For
+each push, in this order:
+
+1. If a pixel close is served by this push, recharge both with the same
+   ``P[k]``: ``T[k]`` as above, and
+   ``Ts[k] = min(Ts[k] + ((P[k] * bs[k]) >> 8), 2^32 - 1)``.
+2. Subtract both: ``out[k] = max(c[k] - (T[k] >> 8) - (Ts[k] >> 8), 0)``.
+3. Decay both: ``T[k]`` as above, and ``Ts[k] = (Ts[k] * as[k]) >> 16``.
+
+A close served by a pass of its own (see "Pixels") recharges both states
+and changes nothing else.
+
+The arithmetic is that of ``T[k]``, applied to each state on its own:
+
+- Products are exact (48 bits) and every shift truncates.
+- Each state saturates at ``2^32 - 1`` in its own recharge. A decay cannot
+  overflow, because ``as[k]`` is below 1.0.
+- Each state is cut to its integer part before the subtraction, so the two
+  fractions never add up to a count, and a state below 256 (1.0) subtracts
+  nothing. The difference is clamped at 0 once. That equals subtracting
+  ``T[k] >> 8`` and clamping, then subtracting ``Ts[k] >> 8`` and clamping
+  again, and ``out[k]`` stays within 24 bits.
+
+With ``Ts[k]`` and ``bs[k]`` zero, ``Ts[k]`` stays zero and isotope ``k``
+gives exactly the base revision's results. A clear leaves every isotope
+so, and the final revision then gives the base revision's results until
+the slow words are written.
+
+In the base revision tail words 128 to 255 are spare storage, which the
+engine never reads or writes.
+
 Pixels
 ------
 
@@ -352,7 +394,8 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
    * - 0x002C
      - ``CONFIG``
      - RO
-     - Bits 7:0 lane count (16). Bits 15:8 revision (0 base, 1 final)
+     - Bits 7:0 lane count (16). Bits 15:8 revision (0 base, 1 final), so
+       it reads ``0x0010`` in the base revision and ``0x0110`` in the final
    * - 0x1000 to 0x13FF
      - ``WINDOW[k]``
      - RW
@@ -361,7 +404,7 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
      - ``TAIL[k]``
      - RW
      - Tail word ``k`` at ``0x2000 + 8k``. Words 128 to 255 are spare in
-       the base revision
+       the base revision and hold the slow tail component in the final
    * - 0x4000 to 0x43FF
      - ``PIXEL[h][k]``
      - RO
@@ -418,6 +461,15 @@ through both resets.
    * -
      - 63:48
      - Recharge ``b[k]``, Q0.16
+   * - ``TAIL[128+k]``
+     - 31:0
+     - Final revision: slow state ``Ts[k]``, unsigned with 8 fractional bits
+   * -
+     - 47:32
+     - Final revision: slow decay ``as[k]``, Q0.16
+   * -
+     - 63:48
+     - Final revision: slow recharge ``bs[k]``, Q0.16
    * - ``MATRIX[r][w]``
      - 15:0
      - ``M[r][4w]``, signed Q2.14
@@ -434,6 +486,15 @@ through both resets.
 ``PIXEL[h][k]`` gives the 32-bit total of isotope ``k`` in pixel memory
 half ``h``, as the engine left it. The half that a pixel uses is not
 specified.
+
+Tail words 128 to 255 are reached like every other memory word in both
+revisions, and a clear writes zeros to all 256 tail words. In the base
+revision they hold what the host last wrote. In the final revision word
+``128 + k`` is isotope ``k``'s slow component. The engine writes only
+bits 31:0 of the tail words that it uses, so a state reads as the last push
+or close left it and the coefficients read as the host wrote them. Because
+the two states of an isotope are written by separate accesses, a core reset
+during a run can leave them one push apart, as it can leave two isotopes.
 
 APB transfers
 ~~~~~~~~~~~~~

@@ -301,9 +301,10 @@ Tail and pixel passes
 
 ``pxa_tail`` keeps a task list of four entries in event order. Push events
 enter it, and so do close events, of which at most one is pending because
-triggers are four push periods apart. A push task takes the results of its
-push from the result chain into a 16-entry buffer (one group) and runs one
-read-modify-write of tail word ``k`` for each result ``k``.
+triggers are four push periods apart. A push task takes each result of its
+push as it leaves the result chain and runs one read-modify-write of tail
+word ``k`` for each result ``k``. The chain moves one lane every other
+cycle, the rate of the isotope passes, so the tail needs no result buffer.
 
 The tail memory has one port, so every isotope costs a read and a write. In
 the base revision isotope passes start every two cycles, with reads on odd
@@ -319,7 +320,7 @@ group. At 8 lanes a group has 8 results and uses 16 or 32 cycles.
    * - Cycle
      - Isotope pass, base revision
    * - 0
-     - Result taken from the buffer. Tail address and pixel port A address
+     - Result taken from the chain. Tail address and pixel port A address
        registered
    * - 1
      - Tail and pixel memories read
@@ -359,6 +360,94 @@ recharges and copies, without subtracting or decaying, in 128 isotope
 passes (256 cycles, 512 in the final revision). A task starts only after
 the previous task's last write, so the pixel totals that a close reads are
 complete.
+
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision adds the slow component of the interface note ("Slow
+tail component") to every isotope pass, and keeps the task list, the close
+service and the pixel and queue paths. A pass reads word ``k`` and word
+``128 + k`` in consecutive cycles and writes them back in consecutive
+cycles, so passes start every four cycles, with reads on cycles 1 and 2
+and writes on cycles 3 and 0, counted modulo 4. The result chain moves one
+lane every fourth cycle instead of every other cycle, so that results
+still come at the rate of the passes. A group's 16 results then use 64 of
+its 128 cycles, each pass makes four tail accesses, and a push makes 512.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Isotope pass, final revision
+   * - 0
+     - Result taken from the chain. Tail address ``k`` and pixel port A
+       address registered
+   * - 1
+     - Word ``k`` and pixel memory read. Tail address ``128 + k``
+       registered
+   * - 2
+     - ``T``, ``a``, ``b`` and the pixel word registered at the macros'
+       outputs. Word ``128 + k`` read
+   * - 3
+     - ``Ts``, ``as``, ``bs`` registered. First stage of ``P x b``
+   * - 4
+     - Second stage of ``P x b``. First stage of ``P x bs``
+   * - 5
+     - ``T = min(T + ((P x b) >> 8), 2^32 - 1)``. Second stage of
+       ``P x bs``
+   * - 6
+     - ``Ts = min(Ts + ((P x bs) >> 8), 2^32 - 1)``. The base subtraction
+       ``d = max(c - (T >> 8), 0)``. First stage of ``T x a``
+   * - 7
+     - ``out = max(d - (Ts >> 8), 0)``. Second stage of ``T x a``. First
+       stage of ``Ts x as`` and of the pixel add
+   * - 8
+     - Second stage of ``Ts x as``. Pixel sum saturated
+   * - 9
+     - Write registers of pixel port B and queue port A
+   * - 10
+     - Tail write registers for word ``k``
+   * - 11
+     - Word ``k`` written. Tail write registers for word ``128 + k``
+   * - 12
+     - Word ``128 + k`` written
+
+The slow path runs one cycle behind the base path and shares with it what
+it can:
+
+- Shared: the tail memory port with its address, data and mask registers,
+  the pass control and flags, ``P`` with its forcing to zero, the queue
+  copy, and the base subtraction. Clamping once after both subtractions
+  equals clamping after each, so the second stage takes the base stage's
+  clamped difference.
+- Added: a 32x16 multiplier for ``P x bs`` and one for ``Ts x as``, each
+  split into two 16x16 products like the base ones, their stage registers,
+  a 24-bit subtract and clamp, a register that delays the write-back of
+  ``T`` by one cycle, and a write-back register for ``Ts``. That is the slow
+  component's 0.15 mm2 (estimate) in the tail street.
+
+The base multipliers are idle three cycles in four, but time-sharing them
+would put a multiplexer in front of each product on the base path, so the
+slow path has multipliers of its own and the base stages stay as they are.
+A stand-alone close pass takes 128 passes of four cycles, 512 cycles of
+issue and 12 of pipeline.
+
+``push_cycles`` counts from a vector being complete to the sequencer's
+last read of it, so the tail only adds to it while a stand-alone pass holds
+the sequencer.
+
+- Without such a pass the sequencer never waits for the tail, and
+  ``push_cycles`` is 1,025 in both revisions. A push's last pass writes
+  about 64 + 12 cycles after its last group's sums enter the chain, well
+  before the next push's first result, whose group enters the chain at
+  least 128 cycles after that.
+- A close folded into a push costs no cycles and no accesses beyond the
+  push's 512.
+- A stand-alone pass holds a push for at most its 512 issue cycles (256 in
+  the base revision). The held push then gives at most 512 + 1,025 = 1,537
+  cycles, which leaves 153 of the 1,690 (1,281 and 409 in the base
+  revision). This holds at 16 lanes, as in the base revision.
 
 Output queue and stream
 -----------------------
@@ -924,6 +1013,6 @@ applied by make to a copy of the base RTL, so the base RTL and scripts stay
 as frozen. It is built into the base outline with the same pins, pin order
 and macro placement, and its sign-off variant (``final``) keeps them in a
 ``[frozen]`` table. It doubles the tail accesses to 512 a push, which still
-fit in 64 of each group's 128 cycles, and adds about 0.15 mm2 of cells
-(estimate) in the tail and pixel street, for a utilization near 62%.
-``CONFIG`` reads revision 1.
+fit in 64 of each group's 128 cycles ("Tail and pixel passes"), and adds
+about 0.15 mm2 of cells (estimate) in the tail and pixel street, for a
+utilization near 62%. ``CONFIG`` reads revision 1.
