@@ -3,7 +3,8 @@ from dataclasses import dataclass, field
 import numpy as np
 
 LANES = 16
-REVISION = 0
+BASE = 0
+FINAL = 1
 SAMPLES_PER_CYCLE = 32
 PUSH_PERIOD = 1690
 HOLD_OFF = 4 * PUSH_PERIOD
@@ -249,8 +250,8 @@ def recharge(state, total, rate):
     return min(state + ((total * rate) >> 8), MAX32)
 
 
-def subtract(value, state):
-    return max(value - (state >> 8), 0)
+def subtract(value, state, slow=0):
+    return max(value - (state >> 8) - (slow >> 8), 0)
 
 
 def decay(state, rate):
@@ -262,7 +263,9 @@ def decay(state, rate):
 class Chip:
     """Registers and memories as the APB port sees them. A memory half of None is unknown."""
 
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        assert revision in (BASE, FINAL)
+        self.revision = revision
         self.window = [[None, None] for _ in range(256)]
         self.tail = [[None, None] for _ in range(256)]
         self.matrix = [[None, None] for _ in range(128 * 32)]
@@ -275,9 +278,12 @@ class Chip:
         self.counters = {name: 0 for name, _ in COUNTERS.values()}
         self.push_cycles = 0
 
+    def tail_words_used(self):
+        return range(2 * ISOTOPES if self.revision == FINAL else ISOTOPES)
+
     def forget_tail_states(self):
-        for word in self.tail:
-            word[0] = None
+        for index in self.tail_words_used():
+            self.tail[index][0] = None
 
     def clear(self):
         for memory in (self.window, self.tail, self.matrix):
@@ -324,7 +330,7 @@ class Chip:
         if addr == PUSH_CYCLES:
             return (False, 0) if write else (True, self.push_cycles)
         if addr == CONFIG:
-            return (False, 0) if write else (True, LANES | (REVISION << 8))
+            return (False, 0) if write else (True, LANES | (self.revision << 8))
         if PIXEL_BASE <= addr < PIXEL_BASE + 0x400:
             if write or not idle or clearing:
                 return False, 0
@@ -368,6 +374,9 @@ class Chip:
     def tails(self):
         return [tail_fields(self.word(self.tail, k)) for k in range(ISOTOPES)]
 
+    def slow_tails(self):
+        return [tail_fields(self.word(self.tail, ISOTOPES + k)) for k in range(ISOTOPES)]
+
 
 # SESSIONS
 
@@ -389,6 +398,9 @@ CLOSE_TO_QUEUE = 3 * PUSH_PERIOD
 # fill, so the engine stays busy that long after a push ends.
 RELEASE_MIN = 1000
 RELEASE_MAX = 1300
+# A stand-alone close pass can hold the sequencer 256 cycles longer in the
+# final revision, so a vector may be released that much later.
+RELEASE_MAX_FINAL = RELEASE_MAX + 256
 
 
 @dataclass
@@ -508,9 +520,11 @@ def simulate(chip, session, peaksets, variant=None):
     # is complete or the previous vector's last read, whichever is later.
     accepted, releases, refused = [], [], 0
 
+    release_max = RELEASE_MAX_FINAL if chip.revision == FINAL else RELEASE_MAX
+
     def release(end):
         before = releases[-1] if releases else (0, 0)
-        return (max(end, before[0]) + RELEASE_MIN, max(end, before[1]) + RELEASE_MAX)
+        return (max(end, before[0]) + RELEASE_MIN, max(end, before[1]) + release_max)
 
     for push in candidates:
         halves = []
@@ -586,6 +600,10 @@ def simulate(chip, session, peaksets, variant=None):
 
     # tail and pixels in order of events
     states = [list(t) for t in chip.tails()]
+    if chip.revision == FINAL:
+        slow = [list(t) for t in chip.slow_tails()]
+    else:
+        slow = [[0, 0, 0] for _ in range(ISOTOPES)]
     rows = chip.matrix_rows()
     totals, pushes_in, cut_in = {}, {}, {}
     records = []
@@ -596,6 +614,7 @@ def simulate(chip, session, peaksets, variant=None):
         pixel_totals = totals.get(pixel, [0] * ISOTOPES)
         for k in range(ISOTOPES):
             states[k][0] = recharge(states[k][0], pixel_totals[k], states[k][2])
+            slow[k][0] = recharge(slow[k][0], pixel_totals[k], slow[k][2])
         closed += 1
         if session.hold_until is not None:
             if time + CLOSE_TO_QUEUE < session.hold_until:
@@ -615,8 +634,9 @@ def simulate(chip, session, peaksets, variant=None):
         values = compensate(conversion.vector, rows)
         out = []
         for k in range(ISOTOPES):
-            out.append(subtract(values[k], states[k][0]))
+            out.append(subtract(values[k], states[k][0], slow[k][0]))
             states[k][0] = decay(states[k][0], states[k][1])
+            slow[k][0] = decay(slow[k][0], slow[k][1])
         if pixel >= 0:
             pixel_totals = totals.setdefault(pixel, [0] * ISOTOPES)
             for k in range(ISOTOPES):
@@ -666,4 +686,6 @@ def simulate(chip, session, peaksets, variant=None):
         chip.push_cycles = None
         for k in range(ISOTOPES):
             chip.tail[k][0] = states[k][0]
+            if chip.revision == FINAL:
+                chip.tail[ISOTOPES + k][0] = slow[k][0]
     return Outcome(records, sorted(ambiguous), counters, conversions)

@@ -101,8 +101,8 @@ def test_registers():
     assert chip.access(True, m.pixel_address(0, 1), 5)[0] is False
 
 
-def test_session_membership_and_tail_order():
-    chip = m.Chip()
+def tail_chip(revision=m.BASE):
+    chip = m.Chip(revision)
     chip.clear()
     for k, fields in enumerate(flat_windows()):
         word = m.window_word(*fields)
@@ -111,12 +111,23 @@ def test_session_membership_and_tail_order():
         chip.matrix[32 * r + r // 4][(r % 4) // 2] = 0x4000 << (16 * (r % 2))
     # isotope 0 keeps 1.0 of its state and recharges at 1/256 of the pixel total
     chip.tail[0] = [0, 0xFFFF | (0x0100 << 16)]
+    return chip
+
+
+def tail_session():
+    """Seven pushes of 64 in every isotope. Push 0 joins no pixel, pushes 1 to 4
+    pixel 0, whose close push 5 serves, and pushes 5 and 6 pixel 1."""
     session = Session()
     session.pushes = [Push(200 + m.PUSH_PERIOD * n, level=1, cycles=300) for n in range(7)]
     session.ops = [Op(20, True, m.CTRL, 1), Op(200 + m.PUSH_PERIOD * 7, True, m.CTRL, 0)]
     ends = [200 + m.PUSH_PERIOD * n + 255 for n in range(7)]
-    session.triggers = [(ends[0] + 2, 2), (ends[5] - 2, 2)]  # push 0 joins no pixel, push 5 the second
-    outcome = m.simulate(chip, session, {})
+    session.triggers = [(ends[0] + 2, 2), (ends[5] - 2, 2)]
+    return session
+
+
+def test_session_membership_and_tail_order():
+    chip = tail_chip()
+    outcome = m.simulate(chip, tail_session(), {})
     first, second = outcome.records
     assert (first.number, first.pushes, first.last) == (0, 4, False)
     assert (second.number, second.pushes, second.last) == (1, 2, True)
@@ -126,3 +137,98 @@ def test_session_membership_and_tail_order():
     # decayed twice by 65535 / 65536 to 254, then recharged by 127
     assert chip.tail[0][0] == 381
     assert outcome.counters["pushes"] == 7 and outcome.counters["pixels_closed"] == 2
+
+
+# SLOW TAIL COMPONENT
+
+def test_slow_subtract():
+    assert m.subtract(100, 0x1000, 0x0A00) == 74        # 100 - 16 - 10
+    assert m.subtract(20, 0x1000, 0x0A00) == 0          # -6 clamps at 0
+    # each state loses its fraction on its own: 1.99 + 1.99 subtracts 2, not 3
+    assert m.subtract(10, 0x01FF, 0x01FF) == 8
+    assert m.subtract(10, 0x0080, 0x0080) == 10
+    assert m.subtract(m.MAX24, 0, 0) == m.MAX24
+    assert m.subtract(0, m.MAX32, m.MAX32) == 0
+    # one clamp after both equals a clamp after each
+    for value in (0, 5, 16, 17, 26, 27, 1000, m.MAX24):
+        for state in (0, 0x00FF, 0x1000, 0x10FF, m.MAX32):
+            for slow in (0, 0x0100, 0x0A00, m.MAX32):
+                assert m.subtract(value, state, slow) == m.subtract(m.subtract(value, state), 0, slow)
+
+
+def test_slow_recharge_and_decay():
+    assert m.decay(0x0A00, 0x8000) == 0x0500
+    assert m.decay(m.MAX32, 0xFFFF) == 0xFFFEFFFF       # 48-bit product, truncated
+    assert m.decay(0x01FF, 0xFFFF) == 0x01FE
+    assert m.decay(0x1234, 0) == 0
+    assert m.recharge(0x50, 248, 0x0200) == 0x50 + 496
+    assert m.recharge(0xFFFFFF00, 0x100, 0xFFFF) == m.MAX32   # 0x1_0000_FEFF saturates
+    assert m.recharge(0xFFFFFF00, 1, 0x00FF) == 0xFFFFFF00    # 255 >> 8 adds nothing
+    assert m.recharge(0, m.MAX32, 0xFFFF) == m.MAX32
+
+
+def slow_words(chip):
+    # isotope 0: 10.0 halved every push, recharged at 2/256 of the pixel total
+    chip.tail[128] = [0x0A00, 0x8000 | (0x0200 << 16)]
+    # isotope 1: 1.996, just below 2.0, decaying slowly and never recharged
+    chip.tail[129] = [0x01FF, 0xFFFF]
+
+
+def test_slow_session():
+    chip = tail_chip(m.FINAL)
+    slow_words(chip)
+    outcome = m.simulate(chip, tail_session(), {})
+    first, second = outcome.records
+    # isotope 0: pushes 1 to 4 lose 5, 2, 1 and 0 to the slow state (push 0 lost 10)
+    # isotope 1: every push loses 1
+    assert first.totals[:3] == [59 + 62 + 63 + 64, 4 * 63, 256]
+    # the close of pixel 0 recharges T to 248 (0.97) and Ts to 80 + 496 = 576 (2.25)
+    # before push 5, which loses 2 and push 6 1
+    assert second.totals[:3] == [62 + 63, 2 * 63, 128]
+    # T: 248 decays to 247 and 246, then gains 125. Ts: 576 halves twice to 144, then gains 250
+    assert chip.tail[0][0] == 371
+    assert chip.tail[128][0] == 394
+    # Ts of isotope 1 loses 1 at each of the seven decays
+    assert chip.tail[129][0] == 0x01FF - 7
+    # the engine writes only the states
+    assert chip.tail[128][1] == 0x8000 | (0x0200 << 16) and chip.tail[129][1] == 0xFFFF
+
+
+def test_slow_words_ignored_in_base_revision():
+    chip = tail_chip(m.BASE)
+    slow_words(chip)
+    outcome = m.simulate(chip, tail_session(), {})
+    assert [r.totals[:2] for r in outcome.records] == [[256, 256], [127, 128]]
+    assert chip.tail[0][0] == 381
+    assert chip.tail[128] == [0x0A00, 0x8000 | (0x0200 << 16)]
+    assert chip.tail[129] == [0x01FF, 0xFFFF]
+
+
+def test_final_revision_without_slow_words_gives_base_results():
+    results = []
+    for revision in (m.BASE, m.FINAL):
+        chip = tail_chip(revision)
+        outcome = m.simulate(chip, tail_session(), {})
+        results.append(([r.beats() for r in outcome.records], [word[:] for word in chip.tail]))
+    assert results[0] == results[1]
+
+
+def test_slow_words_from_the_host():
+    for revision, config in ((m.BASE, 0x0010), (m.FINAL, 0x0110)):
+        chip = m.Chip(revision)
+        assert chip.access(False, m.CONFIG) == (True, config)
+        assert chip.access(True, m.tail_address(128), 0x12345678) == (True, 0)
+        assert chip.access(True, m.tail_address(255, True), 0x9ABCDEF0) == (True, 0)
+        assert chip.access(False, m.tail_address(128)) == (True, 0x12345678)
+        assert chip.access(False, m.tail_address(255, True)) == (True, 0x9ABCDEF0)
+        assert chip.access(True, m.tail_address(200), 1, idle=False) == (False, 0)
+        assert chip.access(False, m.tail_address(200), idle=False) == (False, 0)
+        assert chip.access(True, m.CTRL, 2)[0] is True
+        assert chip.access(False, m.tail_address(128)) == (True, 0)
+        assert chip.access(False, m.tail_address(255, True)) == (True, 0)
+
+        # a core reset in a run leaves unknown the states of the words the engine uses
+        chip.tail[200] = [5, 6]
+        chip.forget_tail_states()
+        assert chip.tail[3] == [None, 0]
+        assert chip.tail[200] == ([5, 6] if revision == m.BASE else [None, 6])
