@@ -398,8 +398,10 @@ CLOSE_TO_QUEUE = 3 * PUSH_PERIOD
 # fill, so the engine stays busy that long after a push ends.
 RELEASE_MIN = 1000
 RELEASE_MAX = 1300
-# A stand-alone close pass can hold the sequencer 256 cycles longer in the
-# final revision, so a vector may be released that much later.
+# In the final revision a stand-alone close pass can hold the sequencer 256
+# cycles longer. A pass serves a pending close and starts only while no push
+# is converted, so it can only hold a push whose marker did not cut the push
+# before it, and the first push of a run only after two triggers.
 RELEASE_MAX_FINAL = RELEASE_MAX + 256
 
 
@@ -519,12 +521,12 @@ def simulate(chip, session, peaksets, variant=None):
     # which comes between RELEASE_MIN and RELEASE_MAX cycles after the vector
     # is complete or the previous vector's last read, whichever is later.
     accepted, releases, refused = [], [], 0
+    held = []
 
-    release_max = RELEASE_MAX_FINAL if chip.revision == FINAL else RELEASE_MAX
-
-    def release(end):
+    def release(end, may_hold):
         before = releases[-1] if releases else (0, 0)
-        return (max(end, before[0]) + RELEASE_MIN, max(end, before[1]) + release_max)
+        late = RELEASE_MAX_FINAL if may_hold else RELEASE_MAX
+        return (max(end, before[0]) + RELEASE_MIN, max(end, before[1]) + late)
 
     for push in candidates:
         halves = []
@@ -536,7 +538,7 @@ def simulate(chip, session, peaksets, variant=None):
             if natural >= push.start:
                 halves.append((1 << 40, 1 << 40))
             else:
-                halves.append(release(natural))
+                halves.append(release(natural, held[-1]))
         busy = sum(1 for low, _ in halves if low > push.start + 2)
         free = sum(1 for _, high in halves if high < push.start - 2) + 2 - len(halves)
         assert busy == 2 or free > 0, "marker at %d may or may not be refused" % push.start
@@ -546,7 +548,13 @@ def simulate(chip, session, peaksets, variant=None):
             continue
         if accepted:
             previous = accepted[-1]
-            releases.append(release(previous.start + conversion_of(previous, push.start).end))
+            releases.append(release(previous.start + conversion_of(previous, push.start).end, held[-1]))
+        if chip.revision != FINAL:
+            held.append(False)
+        elif accepted:
+            held.append(natural < push.start)
+        else:
+            held.append(sum(1 for cycle, _ in session.triggers if cycle < push.start) >= 2)
         accepted.append(push)
 
     conversions = []

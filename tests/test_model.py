@@ -1,6 +1,8 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 import pxa_model as m  # noqa: E402
@@ -232,3 +234,17 @@ def test_slow_words_from_the_host():
         chip.forget_tail_states()
         assert chip.tail[3] == [None, 0]
         assert chip.tail[200] == ([5, 6] if revision == m.BASE else [None, 6])
+
+
+def test_final_revision_releases_later_after_a_break():
+    # Push 1 follows a break, so a stand-alone close pass may hold it in the
+    # final revision. Its half is free at push 3's marker only in the base.
+    session = Session()
+    session.pushes = [Push(start, level=1, cycles=300) for start in (200, 500, 1800, 3200)]
+    session.ops = [Op(20, True, m.CTRL, 1), Op(5000, True, m.CTRL, 0)]
+    chip = tail_chip(m.BASE)
+    outcome = m.simulate(chip, session, {})
+    assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
+    chip = tail_chip(m.FINAL)
+    with pytest.raises(AssertionError, match="may or may not be refused"):
+        m.simulate(chip, session, {})
