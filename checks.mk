@@ -19,10 +19,14 @@ ci: test-model cases-check reset-check signoff-function gds check-slack check-fl
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
+CASES_BUILD ?= build/cases
+
 cases-check:
-	rm -rf build/cases && mkdir -p build/cases
-	python3 model/gen_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	rm -rf $(CASES_BUILD) $(CASES_BUILD)_final && mkdir -p $(CASES_BUILD) $(CASES_BUILD)_final
+	python3 model/gen_cases.py --out $(CASES_BUILD)
+	diff -r tests/cases $(CASES_BUILD)
+	python3 model/gen_cases.py --revision 1 --out $(CASES_BUILD)_final
+	diff -r tests/cases_final $(CASES_BUILD)_final
 
 # FOUR-STATE RESET
 reset-check:

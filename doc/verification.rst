@@ -24,8 +24,11 @@ model computes it, and the bench only drives the ports and compares.
   with pytest.
 - **Generated cases.** A generator builds each run's sessions from a random
   generator seeded with the run's name, runs them on the model, and writes
-  one case file of 64-bit command words per run into ``tests/cases``. The
-  files are committed, and CI regenerates them and compares. A session
+  one case file of 64-bit command words per run into ``tests/cases``. With
+  ``--revision 1`` it writes the final revision's cases into
+  ``tests/cases_final``: the same sessions, with nonzero slow tail words
+  and their read-back. The files are committed, and CI regenerates both
+  folders and compares. A session
   describes pushes (start, length, level, noise seed, peak set, gaps and
   stray markers), trigger pulses, ``pix_ready`` modes and timed APB
   transfers. It is followed by the expected pixel records, counters and
