@@ -216,3 +216,186 @@ the interface note or the design plan. No requirement was eased.
        buffer stand together in the gate's street, and the other tree
        buffers at their loads. ``runs/036-clock-tree-at-its-loads.rst``.
      - ``make check-clock-tree`` in CI (skew 0.397 ns at slow, run 039)
+
+Final revision
+--------------
+
+The final revision's specification (the interface note's "Slow tail
+component", the plan's "Final revision" and the reference model's revision
+parameter) was read against the requirements and the base design before its
+RTL was written, and gave F1 to F9. This reading ran its cases where it
+could. The slow path's arithmetic, as the plan splits it into 16x16
+products, agreed with the model on 200,000 random and edge cases, and the
+plan's four-cycle isotope pass showed no tail port collision in 2,000
+random sequences of pushes, stand-alone passes and held pushes, so neither
+is listed. The area figures come from synthesizing the slow path that the
+plan lists, alone at 7.692 ns, beside run 039's synthesis. No final RTL
+exists, so the final's cycle counts are derived from the base's measured
+stand-alone pass start (1,087 cycles after a push's end, in the spacing
+run's close-service cases) and from the plan's tables. F1 and F4 to F9 need
+the change to the plan, the interface note or the model that each row
+names, and F2 and F3 change only the bench and the case generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The plan builds the final revision into the base outline at
+       "near 62%", and also keeps run 039's outline for both revisions.
+       There the routed 1.609 mm2 and the slow component's 0.15 mm2 fill
+       (1.609 + 0.15) / 3.938 = 44.7% of the core outside the macros. The
+       locked die goal of 5,110,000 um2 points to a 57% outline instead,
+       where the final lands at 62.3% with no room kept for it (R5),
+       while the base alone failed legalization at 57% (run 035).
+       R5 asks for the final netlist's placement before an outline is
+       frozen, and no final netlist exists yet.
+     - Serious
+     - Plan change ("Revisions" and "As built"). The plan names the one
+       outline that the final revision is built into, with its
+       utilization there. A 57% outline is frozen only after the final
+       netlist is placed and globally routed in it, and the floorplan
+       check keeps the tail street's reserve until then.
+     - Final revision placement and global route in the outline of
+       record, tail street density in runs/. Floorplan check ``final tail
+       street`` on every placed base run
+   * - F2
+     - The spacing run's close-service cases put markers 1,087 cycles
+       after a push's end, and 20, 2 and 1 cycles either side, where the
+       base starts a stand-alone pass. In the final revision a push's last
+       result comes 15 x 2 = 30 cycles later and its last write 2 cycles
+       later, so the pass starts about 1,119 cycles after the end, after
+       all seven markers. Every close of that sweep is then folded into a
+       push, and the race of S2 (a pass that starts as its marker arrives,
+       one close served once) is never run where the final moves it.
+       Nothing checks that both ways were taken.
+     - Serious
+     - No specification change. The generator sets the sweep's centre
+       per revision (about 1,119 in the final, measured on its RTL), or
+       sweeps from 20 before to 60 after 1,087. The bench reports the
+       cycle of each pixel's header, and the generator checks that each
+       part has a close copied by a stand-alone pass (about 525 cycles
+       after it starts) and one copied by a push (about 2,000 cycles
+       later).
+     - ``+test=spacing`` on the final revision
+   * - F3
+     - Every base session runs with tail words 128 to 255 cleared,
+       because the apb and reset sweep runs clear after writing them. The
+       base cases therefore tell a final netlist from a base one only by
+       the ``CONFIG`` read, and the bench reads ``tests/cases`` whatever
+       the build. A final netlist with its revision parameter left at 0
+       would pass every base run with its slow path never used. The base
+       revision's rule that the engine ignores words 128 to 255 is checked
+       only in the model.
+     - Serious
+     - No specification change. The bench takes its case folder from the
+       build's variant through a plusarg, never from ``CONFIG``. One base
+       session runs with nonzero words 128 to 255 (the final's slow
+       words), so that the base run checks that they are ignored and a
+       final netlist fails the base cases on pixel data.
+     - ``+test=apb`` and ``+test=random`` in both variants. A final
+       netlist on the base cases, expected to fail
+   * - F4
+     - The plan gives the slow component as 0.15 mm2 (9.3% of the routed
+       1.609 mm2). The logic that it lists (two 32x16 multipliers as pairs
+       of 16x16 products with their stage registers, the ``Ts``, ``as``,
+       ``bs`` and ``P`` holding registers, a 24-bit subtract and clamp,
+       and the ``T`` delay and ``Ts`` write-back registers), synthesized
+       alone at 7.692 ns, is 64,889 um2 with 362 registers. That is 5.4%
+       of run 039's 1,194,038 um2 of synthesized logic, or about 0.087 mm2
+       at run 039's routed-to-synthesized ratio of 1.35. The base tail
+       unit synthesized alone is 106,652 um2.
+     - Minor
+     - Plan change ("Final revision" and "Revisions"). The plan keeps
+       0.15 mm2 as the tail street's reserve, gives the estimate from the
+       listed logic, and derives the final's utilization from it. No logic
+       is added to reach the requirement's 8%.
+     - Trial synthesis of the final revision, with the tail unit's area,
+       in runs/
+   * - F5
+     - The note says that with zero slow words the final gives the base's
+       results. Pixel values and tail states agree, but a stand-alone pass
+       takes 512 cycles instead of 256. Pixel 0's last push A ends at
+       7,155 and a trigger at 7,160 closes it, so a stand-alone pass starts
+       at about 8,242 (base) or 8,274 (final). Marker B at 8,300 is cut by
+       C at 8,458, and D comes at 9,761. The base has read B by about
+       9,523 and accepts D, as the model decides. The final holds B until
+       about 8,786, so both halves are in use at D, which is refused and
+       counted in ``OVERRUNS``. The model leaves it open.
+     - Minor
+     - Interface change ("Slow tail component"). The final gives the
+       base's pixel values and tail states for the same accepted pushes
+       and triggers. Its longer stand-alone pass can change
+       ``PUSH_CYCLES``, the rise of ``STATUS.idle`` after ``run`` is
+       cleared, and the refusal of a marker that meets a held push.
+     - tests/test_model.py with this session, decided in the base and
+       open in the final
+   * - F6
+     - The plan holds a push for "about 520" cycles in one place and for
+       "its 512 issue cycles" in another, and the model's later release
+       assumes exactly 512. The plan also says that a hold follows only a
+       break in pushes, which the final breaks. Window 127 ends at sample
+       8,191 and push A has 300 cycles with ``smp_valid`` low, so A ends
+       555 cycles after its marker and its task ends at 1,674, before the
+       next marker at 1,690. The close gets a stand-alone pass until
+       2,186, B's vector is complete at 1,957, and B is held 229 cycles,
+       a ``push_cycles`` of about 1,254 at the push period. The base pass
+       ends at 1,898, so the base never holds a push at the push period.
+       The workload has no such case and keeps its figure at 1,025.
+     - Minor
+     - Plan change ("MAC schedule" and "Final revision"). The sequencer
+       is held for exactly the 512 issue cycles, and at the push period a
+       hold of up to about 245 cycles can occur.
+     - ``+test=spacing`` on the final revision with this case, reading
+       ``PUSH_CYCLES`` against 1,537
+   * - F7
+     - The model allows the later release to every push whose
+       predecessor ended before its marker, whether or not a close can be
+       pending. Its own test (pushes at 200, 500, 1,800 and 3,200, 300
+       cycles each, no trigger) has no close and so no stand-alone pass.
+       The note decides that marker 3,200 is accepted in both revisions,
+       yet the final model raises "may or may not be refused". It does the
+       same with one trigger, which closes nothing before ``run`` is
+       cleared.
+     - Minor
+     - Model change. The later release applies only where an accepted
+       trigger that closes a pixel falls between the previous push's end,
+       less one cycle, and the push's marker. The test keeps this session
+       decided and adds a closing trigger to make it open.
+     - tests/test_model.py
+   * - F8
+     - The note serves a close by a stand-alone pass "when no push has
+       begun by the time the tail has finished every push that ended
+       before the close". In the model's tail session push 5 runs from
+       8,650 to 8,905 and a trigger at 8,903 closes pixel 0. The tail
+       finished push 4 at about 8,302, before push 5 began, so the rule
+       reads as a stand-alone pass, although the close did not exist then
+       and the plan folds it into push 5. The final moves this boundary
+       by about 32 cycles.
+     - Minor
+     - Interface change ("Pixels"). A close gets a stand-alone pass if,
+       at the later of the close and the tail finishing every push that
+       ended before it, no push that ends after the close has begun.
+     - ``+test=spacing`` with F2's sweep
+   * - F9
+     - A set-up written for the base (windows, matrix and tail words 0 to
+       127, no clear) is valid there, because the engine ignores words 128
+       to 255. On a final revision after power-up it leaves word 128 + k
+       undefined. ``Ts = 0xFFFFFFFF`` with ``as = 0xFFFF`` subtracts
+       16,777,215 from every push of isotope ``k`` and still subtracts 100
+       or more after 739,000 pushes (9.6 s). The note says only that a
+       clear gives the base's results. After a core reset in a run the two
+       states can also differ by one access inside a close (``T``
+       recharged, ``Ts`` not), not only by one push.
+     - Minor
+     - Interface change ("Slow tail component" and "Memory windows"). In
+       the final revision the host writes or clears words 128 to 255
+       before setting ``run``, and rewrites both states after a core reset
+       in a run. The model already refuses an unknown word.
+     - ``+test=apb``, ``+test=random`` and ``+test=reset_core`` on the
+       final revision
