@@ -95,3 +95,4 @@ shell-script:
 
 include checks.mk
 include checks_physical.mk
+include views.mk
