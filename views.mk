@@ -22,7 +22,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
 VIEW_SETTINGS = TOP $(KIT_SETTINGS) RCX_RULES RC_SCALE_slow RC_SCALE_fast
 
-.PHONY: views check-views test-view-checks
+.PHONY: views check-views test-view-checks pin-table
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -124,3 +124,13 @@ test-view-checks:
 	  READ_BACK_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc READ_BACK_REPORT=$(FAULT_DIR)/spef.txt $(PNR_CMD) scripts/read_back_timing.tcl,spef_net_missing,^FAIL read-back: no parasitics)
 	$(call expect_failure,python3 scripts/compare_arcs.py --netlist $(READ_BACK_DIR)/netlist_slow_arcs.txt \
 	  --model $(READ_BACK_DIR)/model_fast_arcs.txt --tolerance $(ARC_TOLERANCE),arcs_corner,^FAIL arcs: .* differs)
+
+# PIN TABLE
+# doc/pin_table.inc, which the integration notes include, from the routed
+# DEF; FLOW_RUN names the flow run in the tables.
+FLOW_RUN ?= $(RUN)
+
+pin-table:
+	$(call need_file,$(BUILD_DIR)/final/$(TOP).def,pin table)
+	python3 scripts/pin_table.py --def $(BUILD_DIR)/final/$(TOP).def --run $(FLOW_RUN) \
+	  --command "make pin-table RUN=$(RUN) FLOW_RUN=$(FLOW_RUN)" --out doc/pin_table.inc
