@@ -127,7 +127,7 @@ test-view-checks:
 
 # PIN TABLE
 # doc/pin_table.inc, which the integration notes include, from the routed
-# DEF; FLOW_RUN names the flow run in the tables.
+# DEF. FLOW_RUN names the flow run in the tables.
 FLOW_RUN ?= $(RUN)
 
 pin-table:
