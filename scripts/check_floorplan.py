@@ -22,8 +22,6 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 NOT_LOGIC = ["sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_antennanp"]
 UTILIZATION_TOLERANCE = 3.0  # points either side of the target
 STREET_EXCESS = 4.0  # points a street may stand above the block average
-FINAL_TAIL_LOGIC = 150000.0  # um2 that the final revision adds at the tail memory
-FINAL_STREET_LIMIT = 65.0  # percent: the final revision's 62% and three points
 ORIENTATIONS = {"lower": "FS", "upper": "N"}  # DEF names of MX and R0
 LINK_NETS = 1024  # nets searched behind a flop for the next one in its chain
 
@@ -309,7 +307,6 @@ def main():
             key = (place["column"], place["row"])
             streets.setdefault(key, {})[place["side"]] = boxes[name]
     densest = (None, 0.0)
-    street_use = {}
     for key, pair in sorted(streets.items()):
         if "lower" not in pair or "upper" not in pair:
             continue
@@ -323,25 +320,11 @@ def main():
             width, height = oriented_size(sizes[component["master"]], orientation)
             used += overlap(street, (x, y, x + width, y + height))
         density = 100.0 * used / area if area > 0 else 100.0
-        street_use[key] = (used, area, pair)
         if density > densest[1]:
             densest = ("%s%d" % key, density)
     check("street density", densest[1] <= utilization + STREET_EXCESS,
           "densest street %s at %.1f%%, block %.1f%%, allowed %.0f points over"
           % (densest[0], densest[1], utilization, STREET_EXCESS))
-
-    # The tail street must take the final revision's slow tail component too
-    tail_keys = [key for key, (_used, _area, pair) in street_use.items()
-                 if any(name.startswith("u_tail.") and boxes.get(name) == box
-                        for name in table for box in pair.values())]
-    if len(tail_keys) != 1:
-        check("final tail street", False, "the tail memory's street was not found")
-    else:
-        used, area, _pair = street_use[tail_keys[0]]
-        final = 100.0 * (used + FINAL_TAIL_LOGIC) / area
-        check("final tail street", final <= FINAL_STREET_LIMIT,
-              "street %s%d holds %.0f um2 of %.0f um2, %.1f%% with the final revision's %.0f um2 (at most %.0f%%)"
-              % (tail_keys[0] + (used, area, final, FINAL_TAIL_LOGIC, FINAL_STREET_LIMIT)))
 
     # KEEP-OUTS
     intruders = []

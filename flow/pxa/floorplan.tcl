@@ -163,12 +163,6 @@ proc outline {density} {
   upvar column_width column_width street_area street_area rows rows columns columns macro_height macro_height \
     row_gap row_gap channel channel unit_area unit_area table table
   set heights [street_heights $density]
-  foreach {name place} $table {
-    if {"u_tail." in [split [dict get $place units] ,]} {
-      set row [dict get $place row]
-      dict set heights $row [expr {max([dict get $heights $row], [setting TAIL_STREET])}]
-    }
-  }
   set height [expr {[setting SOUTH_BAND] + [setting NORTH_BAND] + $row_gap * ([llength $rows] - 1)}]
   foreach row $rows {
     set height [expr {$height + [dict get $macro_height $row,lower] + [dict get $heights $row] + [dict get $macro_height $row,upper]}]
@@ -182,18 +176,13 @@ proc outline {density} {
 }
 
 # In stacked columns each column piles up its own pairs, so that a tall pair
-# pads no street of another column. The tail street is sized for the final
-# revision's growth at its own density, and the register block takes the
-# top of its column.
-proc stacked_outline {density} {
+# pads no street of another column.
+proc stacked_outline {density {fixed_height 0}} {
   upvar column_width column_width street_area street_area columns columns pair_height pair_height \
     row_gap row_gap channel channel unit_area unit_area table table halo halo
   set pairs {}
-  set tail_pair ""
   foreach {name place} $table {
-    set street [dict get $place column],[dict get $place row]
-    dict set pairs $street 1
-    if {"u_tail." in [split [dict get $place units] ,]} { set tail_pair $street }
+    dict set pairs [dict get $place column],[dict get $place row] 1
   }
   set column_height {}
   set heights {}
@@ -201,19 +190,19 @@ proc stacked_outline {density} {
     lassign [split $street ,] column row
     set area [dict_value $street_area $street 0.0]
     set need [expr {max([setting MIN_STREET], [setting PLACE_GROWTH] * $area / ($density * [dict get $column_width $column]))}]
-    if {$street eq $tail_pair} {
-      set final [expr {([setting PLACE_GROWTH] * $area + [setting FINAL_TAIL_GROWTH]) \
-        / ([setting FINAL_TAIL_DENSITY] / 100.0 * [dict get $column_width $column]) + 2 * $halo}]
-      set need [expr {max($need, [setting TAIL_STREET], $final)}]
-    }
     dict set heights $street $need
     set pair [expr {[dict get $pair_height $street,lower] + $need + [dict get $pair_height $street,upper]}]
     if {[dict exists $column_height $column]} { set pair [expr {$pair + $row_gap}] }
     dict set column_height $column [expr {[dict_value $column_height $column 0.0] + $pair}]
   }
-  dict set column_height [setting REGISTER_COLUMN] \
-    [expr {[dict get $column_height [setting REGISTER_COLUMN]] + [setting REGISTER_HEIGHT]}]
   set height [expr {[setting SOUTH_BAND] + [setting NORTH_BAND] + [tcl::mathfunc::max {*}[dict values $column_height]]}]
+  if {$fixed_height > 0} {
+    if {$height > $fixed_height} {
+      error [format "floorplan: the columns need %.1f um at a street density of %.0f%%, and the frozen core has %.1f um" \
+        $height [expr {100 * $density}] $fixed_height]
+    }
+    set height $fixed_height
+  }
 
   # A column shorter than the tallest spreads the difference over its
   # streets.
@@ -232,8 +221,59 @@ proc stacked_outline {density} {
   return [list $heights $band $width $height]
 }
 
+# FROZEN OUTLINE
+# A later revision keeps the die and the pins of a routed layout, and lays
+# its own columns out inside the same core.
+set site_width 0.48
+set row_height 3.78
+set margin [setting DIE_MARGIN]
+set frozen_pins {}
+set outline_def [expr {[info exists ::env(OUTLINE_DEF)] ? $::env(OUTLINE_DEF) : ""}]
+if {$outline_def ne ""} {
+  set file [open $outline_def]
+  set units 0
+  set die {}
+  set section ""
+  set statement ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} continue
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set die [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+      continue
+    }
+    if {[regexp {^PINS \d+} $line]} { set section pins; continue }
+    if {$section ne "pins"} continue
+    if {[string match "END PINS*" $line]} break
+    append statement " $line"
+    if {![string match "*;*" $line]} continue
+    if {![string match "*USE SIGNAL*" $statement] && ![string match "*USE CLOCK*" $statement] && ![string match "*USE RESET*" $statement]} {
+      set statement ""
+      continue
+    }
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;} \
+        $statement -> name layer x0 y0 x1 y1 x y]} {
+      error "floorplan: unread pin in $outline_def: [string range $statement 0 120]"
+    }
+    lappend frozen_pins [list [string map {\\ ""} $name] $layer [expr {($x + ($x0 + $x1) / 2.0) / $units}] \
+      [expr {($y + ($y0 + $y1) / 2.0) / $units}]]
+    set statement ""
+  }
+  close $file
+  if {![llength $die] || ![llength $frozen_pins]} {
+    error "floorplan: no die area or no pins in $outline_def"
+  }
+  lassign $die die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 set density [expr {[setting STREET_DENSITY] / 100.0}]
-if {[setting STACKING] eq "columns"} {
+if {$outline_def ne ""} {
+  # The band takes what the columns and channels leave of the frozen width.
+  lassign [stacked_outline $density [expr {$core_height - $row_height}]] heights band
+  set band [expr {$core_width - [setting CHANNEL] * ([llength $columns] - 1) - [setting EAST_BAND] \
+    - [tcl::mathop::+ {*}[dict values $column_width]]}]
+} elseif {[setting STACKING] eq "columns"} {
   lassign [stacked_outline $density] heights band core_width core_height
 } else {
   lassign [outline $density] heights band core_width core_height
@@ -241,17 +281,16 @@ if {[setting STACKING] eq "columns"} {
 set utilization [expr {[setting PLACE_GROWTH] * $total_area / ($core_width * $core_height - $macro_area)}]
 
 # DIE AND ROWS
-set site_width 0.48
-set row_height 3.78
-set margin [setting DIE_MARGIN]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-# The rows start on the site grid above the margin, which costs one row.
-if {[setting STACKING] eq "columns"} {
-  set core_height [expr {$core_height + $row_height}]
+if {$outline_def eq ""} {
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  # The rows start on the site grid above the margin, which costs one row.
+  if {[setting STACKING] eq "columns"} {
+    set core_height [expr {$core_height + $row_height}]
+  }
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
 }
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site [setting SITE] -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
@@ -516,40 +555,51 @@ proc place_planned_pins {} {
 }
 
 set pin_plan {}
-set samples [ports_like {smp_data*}]
-set samples [concat [lrange $samples 0 127] smp_valid smp_push [lrange $samples 128 end]]
-spread_pins $samples west [expr {$die_height / 3}] [expr {2 * $die_height / 3}]
+if {[llength $frozen_pins]} {
+  foreach pin $frozen_pins {
+    lassign $pin name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  set ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {SIGNAL CLOCK RESET} ? 1 : [continue]} }]]
+  if {$ports != [llength $frozen_pins]} {
+    error "floorplan: [llength $frozen_pins] pins in $outline_def for $ports signal ports"
+  }
+} else {
+  set samples [ports_like {smp_data*}]
+  set samples [concat [lrange $samples 0 127] smp_valid smp_push [lrange $samples 128 end]]
+  spread_pins $samples west [expr {$die_height / 3}] [expr {2 * $die_height / 3}]
 
-foreach {name place} $table {
-  if {"u_outq." in [split [dict get $place units] ,]} { set queue_street [dict get $place column],[dict get $place row] }
+  foreach {name place} $table {
+    if {"u_outq." in [split [dict get $place units] ,]} { set queue_street [dict get $place column],[dict get $place row] }
+  }
+  set queue_bottom [dict get $street_bottom $queue_street]
+  set queue_top [dict get $street_top $queue_street]
+  set pixel_ports [concat [ports_like {pix_data*}] pix_valid pix_last pix_ready]
+  set queue_middle [expr {($queue_bottom + $queue_top) / 2}]
+  set pixel_reach [expr {max(($queue_top - $queue_bottom) / 2 - 10, 1.5 * [llength $pixel_ports])}]
+  spread_pins $pixel_ports east [expr {$queue_middle - $pixel_reach}] [expr {$queue_middle + $pixel_reach}]
+
+  set middle [expr {$die_width / 2}]
+  spread_pins {core_clk core_rst_n} north [expr {$middle - 3}] [expr {$middle + 3}]
+  set east_column [setting REGISTER_COLUMN]
+  set east_x [dict get $column_x $east_column]
+  spread_pins laser_trig north [expr {$east_x + 20}] [expr {$east_x + 20}]
+  set apb_ports [concat pclk presetn apb_psel apb_penable apb_pwrite [ports_like {apb_paddr*}] [ports_like {apb_pwdata*}] \
+    [ports_like {apb_prdata*}] apb_pready apb_pslverr]
+  set apb_end [expr {$east_column eq [lindex $columns end] ? $die_width - $margin - 20 : $east_x + [dict get $column_width $east_column] - 20}]
+  spread_pins $apb_ports north [expr {$east_x + 0.35 * [dict get $column_width $east_column]}] $apb_end
+
+  set strip [expr {$core_width / ([setting SCAN_CHAINS] - 1)}]
+  for {set chain 0} {$chain < [setting SCAN_CHAINS] - 1} {incr chain} {
+    set strip_x [expr {$margin + $chain * $strip}]
+    spread_pins [list "scan_in\[$chain\]"] south [expr {$strip_x + 0.25 * $strip}] [expr {$strip_x + 0.25 * $strip}]
+    spread_pins [list "scan_out\[$chain\]"] south [expr {$strip_x + 0.75 * $strip}] [expr {$strip_x + 0.75 * $strip}]
+  }
+  set apb_chain [setting SCAN_APB_CHAIN]
+  spread_pins [list "scan_in\[$apb_chain\]" "scan_out\[$apb_chain\]"] south [expr {$die_width - $margin - 60}] [expr {$die_width - $margin - 40}]
+  spread_pins {scan_en scan_mode} south [expr {$middle + 0.5 * $strip - 3}] [expr {$middle + 0.5 * $strip + 3}]
+  place_planned_pins
 }
-set queue_bottom [dict get $street_bottom $queue_street]
-set queue_top [dict get $street_top $queue_street]
-set pixel_ports [concat [ports_like {pix_data*}] pix_valid pix_last pix_ready]
-set queue_middle [expr {($queue_bottom + $queue_top) / 2}]
-set pixel_reach [expr {max(($queue_top - $queue_bottom) / 2 - 10, 1.5 * [llength $pixel_ports])}]
-spread_pins $pixel_ports east [expr {$queue_middle - $pixel_reach}] [expr {$queue_middle + $pixel_reach}]
-
-set middle [expr {$die_width / 2}]
-spread_pins {core_clk core_rst_n} north [expr {$middle - 3}] [expr {$middle + 3}]
-set east_column [setting REGISTER_COLUMN]
-set east_x [dict get $column_x $east_column]
-spread_pins laser_trig north [expr {$east_x + 20}] [expr {$east_x + 20}]
-set apb_ports [concat pclk presetn apb_psel apb_penable apb_pwrite [ports_like {apb_paddr*}] [ports_like {apb_pwdata*}] \
-  [ports_like {apb_prdata*}] apb_pready apb_pslverr]
-set apb_end [expr {$east_column eq [lindex $columns end] ? $die_width - $margin - 20 : $east_x + [dict get $column_width $east_column] - 20}]
-spread_pins $apb_ports north [expr {$east_x + 0.35 * [dict get $column_width $east_column]}] $apb_end
-
-set strip [expr {$core_width / ([setting SCAN_CHAINS] - 1)}]
-for {set chain 0} {$chain < [setting SCAN_CHAINS] - 1} {incr chain} {
-  set strip_x [expr {$margin + $chain * $strip}]
-  spread_pins [list "scan_in\[$chain\]"] south [expr {$strip_x + 0.25 * $strip}] [expr {$strip_x + 0.25 * $strip}]
-  spread_pins [list "scan_out\[$chain\]"] south [expr {$strip_x + 0.75 * $strip}] [expr {$strip_x + 0.75 * $strip}]
-}
-set apb_chain [setting SCAN_APB_CHAIN]
-spread_pins [list "scan_in\[$apb_chain\]" "scan_out\[$apb_chain\]"] south [expr {$die_width - $margin - 60}] [expr {$die_width - $margin - 40}]
-spread_pins {scan_en scan_mode} south [expr {$middle + 0.5 * $strip - 3}] [expr {$middle + 0.5 * $strip + 3}]
-place_planned_pins
 
 # SUMMARY
 set summary [open [stage_file reports/floorplan.txt] w]

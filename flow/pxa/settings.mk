@@ -32,6 +32,9 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_anten
 
 # FLOORPLAN
 UTILIZATION = 57
+# A revision built into a frozen outline names the routed DEF whose die and
+# pins it keeps.
+OUTLINE_DEF ?=
 DIE_MARGIN = 10
 CONVERTER_BAND = 150
 # Vertical wires cross the macro rows only in the converter band, the
@@ -41,21 +44,17 @@ EAST_BAND = 40
 NORTH_BAND = 0
 SOUTH_BAND = 0
 MIN_STREET = 160
-TAIL_STREET = 330
 MACRO_HALO = 4
 MACRO_TABLE = flow/pxa/macros.tsv
 # Pairs stand in rows across the columns (rows), or each column stacks its
 # own pairs (columns).
 STACKING = columns
-STREET_DENSITY = 62
+# Streets are sized for their routed cells at one density. Routing grew the
+# lane streets' synthesized area by 19% on the outline of run 039.
+STREET_DENSITY = 76
+PLACE_GROWTH = 1.19
+# The APB pins stand at the north end of this column.
 REGISTER_COLUMN = A
-# Region for the register block above its column's top pair, in um
-REGISTER_HEIGHT = 300
-# The final revision's tail logic in um2, and the density that sizes the
-# tail street for it, below the floorplan check's 65%.
-FINAL_TAIL_GROWTH = 150000
-FINAL_TAIL_DENSITY = 63
-PLACE_GROWTH = 1.15
 SIGNAL_LAYERS = Metal2-Metal5
 PIN_LAYER_HORIZONTAL = Metal3
 PIN_LAYER_VERTICAL = Metal2
@@ -74,7 +73,9 @@ SCAN_SWAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13
 SYNC_FIRST_STAGE = *.stage0*
 
 # PLACEMENT
-PLACE_DENSITY = 0.65
+# The fenced streets hold about 80% of their rows, so the placer's target
+# density must allow it.
+PLACE_DENSITY = 0.84
 FENCE_REACH = 14
 MAX_WIRE_LENGTH = 500
 RESET_REGISTERS = *_reset.stage1*
