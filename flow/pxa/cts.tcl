@@ -158,6 +158,104 @@ foreach inst $locked {
 set ::clock_tree_built 1
 read_constraints
 
+# GATED BRANCHES BALANCED
+# The builder balances the gated branches against the free ones coarsely, and
+# moving the tree's cells to their loads shifts them further: on run 040 the
+# converter's gated registers took the clock 0.74 ns before lane 4's free
+# ones. A branch whose earliest sink is more than CLOCK_SKEW_TARGET ahead of
+# the latest sink gets buffers in front of its gate, as far as its own
+# latest sink allows.
+proc gate_subtree_sinks {gate} {
+  set sinks {}
+  set nets {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+proc clock_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : ""}]
+}
+proc delay_gate {gate count serial} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [setting CLOCK_DELAY_BUFFER]]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $master "clock_delay_${serial}_$index"]
+    set inner [odb::dbNet_create $block "clock_delay_${serial}_${index}_net"]
+    $inner setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $clock_pin disconnect
+    $clock_pin connect $inner
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group [$gate getGroup]
+    if {$group ne "NULL"} { $group addInst $buffer }
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set serial 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set latest 0.0
+  set branch {}
+  foreach sink [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock == 1"] {
+    set arrival [get_property $sink arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} { set latest [expr {max($latest, $arrival)}] }
+  }
+  set delayed 0
+  foreach gate $gates {
+    set arrivals {}
+    foreach pin [gate_subtree_sinks $gate] {
+      set arrival [clock_arrival $pin]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} continue
+    set early [tcl::mathfunc::min {*}$arrivals]
+    set late [tcl::mathfunc::max {*}$arrivals]
+    set want [expr {min($latest - [setting CLOCK_SKEW_TARGET] - $early, $latest - $late)}]
+    set count [expr {int($want / [setting CLOCK_DELAY_STEP])}]
+    if {$count < 1} continue
+    puts [format "clock balance: %s %.3f to %.3f ns against %.3f, %d buffers" [$gate getName] $early $late $latest $count]
+    delay_gate $gate $count [incr serial]
+    incr delayed
+  }
+  if {!$delayed} break
+  join_fences
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match clock_delay_* [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports

@@ -88,6 +88,12 @@ CTS_CLUSTER_DIAMETER = 100
 CTS_MAX_SKEW = 0.15
 CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
 CLOCK_TRUNK_LAYERS = Metal4-Metal5
+# Gated branches are delayed to within this of the latest sink, in steps of
+# about one buffer's delay at the slow corner. Placement's estimate read the
+# skew 0.25 ns below the routed layout's on run 040.
+CLOCK_SKEW_TARGET = 0.25
+CLOCK_DELAY_BUFFER = sg13g2_buf_2
+CLOCK_DELAY_STEP = 0.1
 
 # ROUTING
 # Metal2 carries the SRAM and cell pins, but it is also one of the two
