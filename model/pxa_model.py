@@ -399,9 +399,10 @@ CLOSE_TO_QUEUE = 3 * PUSH_PERIOD
 RELEASE_MIN = 1000
 RELEASE_MAX = 1300
 # In the final revision a stand-alone close pass can hold the sequencer 256
-# cycles longer. A pass serves a pending close and starts only while no push
-# is converted, so it can only hold a push whose marker did not cut the push
-# before it, and the first push of a run only after two triggers.
+# cycles longer. A pass serves a close that is still pending after the
+# closing pixel's last push and starts only while no push is converted, so it
+# can only hold a push when an accepted trigger that closes a pixel lies
+# between the previous push's end, less one cycle, and the push's marker.
 RELEASE_MAX_FINAL = RELEASE_MAX + 256
 
 
@@ -499,6 +500,22 @@ def simulate(chip, session, peaksets, variant=None):
                     threshold = op.data & 0xFF
         return baseline, threshold
 
+    # accepted triggers
+    triggers, ignored, last_accepted = [], 0, None
+    previous_end = -10
+    for cycle, width in sorted(session.triggers):
+        assert width >= 2 and cycle > previous_end, "trigger pulses overlap"
+        previous_end = cycle + width
+        if not _inside_run(cycle, run_set, run_clear, "trigger"):
+            continue
+        if limit is not None and cycle >= limit:
+            continue
+        if last_accepted is not None and cycle - last_accepted < HOLD_OFF:
+            ignored += 1
+            continue
+        triggers.append(cycle)
+        last_accepted = cycle
+
     # accepted markers
     pushes = sorted(session.pushes, key=lambda p: p.start)
     for a, b in zip(pushes, pushes[1:]):
@@ -551,10 +568,9 @@ def simulate(chip, session, peaksets, variant=None):
             releases.append(release(previous.start + conversion_of(previous, push.start).end, held[-1]))
         if chip.revision != FINAL:
             held.append(False)
-        elif accepted:
-            held.append(natural < push.start)
         else:
-            held.append(sum(1 for cycle, _ in session.triggers if cycle < push.start) >= 2)
+            after = min(natural, push.start) - 1 if accepted else run_set
+            held.append(any(after <= cycle <= push.start for cycle in triggers[1:]))
         accepted.append(push)
 
     conversions = []
@@ -567,22 +583,6 @@ def simulate(chip, session, peaksets, variant=None):
             continue
         for (end, _), other in zip(conversions, accepted):
             assert not (other.start < push.start <= end), "samples sent while a push is open"
-
-    # accepted triggers
-    triggers, ignored, last_accepted = [], 0, None
-    previous_end = -10
-    for cycle, width in sorted(session.triggers):
-        assert width >= 2 and cycle > previous_end, "trigger pulses overlap"
-        previous_end = cycle + width
-        if not _inside_run(cycle, run_set, run_clear, "trigger"):
-            continue
-        if limit is not None and cycle >= limit:
-            continue
-        if last_accepted is not None and cycle - last_accepted < HOLD_OFF:
-            ignored += 1
-            continue
-        triggers.append(cycle)
-        last_accepted = cycle
 
     # membership by end cycle
     members, ambiguous = [], set()

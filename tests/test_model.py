@@ -236,15 +236,46 @@ def test_slow_words_from_the_host():
         assert chip.tail[200] == ([5, 6] if revision == m.BASE else [None, 6])
 
 
-def test_final_revision_releases_later_after_a_break():
-    # Push 1 follows a break, so a stand-alone close pass may hold it in the
-    # final revision. Its half is free at push 3's marker only in the base.
+def release_session(triggers):
+    # Push 1 follows push 0 after a break and push 3 meets push 1's half.
     session = Session()
-    session.pushes = [Push(start, level=1, cycles=300) for start in (200, 500, 1800, 3200)]
-    session.ops = [Op(20, True, m.CTRL, 1), Op(5000, True, m.CTRL, 0)]
-    chip = tail_chip(m.BASE)
-    outcome = m.simulate(chip, session, {})
+    session.pushes = [Push(start, level=1, cycles=300) for start in (7200, 7500, 8800, 10200)]
+    session.ops = [Op(20, True, m.CTRL, 1), Op(12000, True, m.CTRL, 0)]
+    session.triggers = triggers
+    return session
+
+
+@pytest.mark.parametrize("triggers", [[], [(400, 2)], [(400, 2), (7300, 2)]])
+def test_final_revision_without_a_pending_close_releases_as_the_base(triggers):
+    # No trigger, one that closes nothing before run is cleared, or a close
+    # that push 0 serves: no stand-alone pass can hold push 1
+    for revision in (m.BASE, m.FINAL):
+        outcome = m.simulate(tail_chip(revision), release_session(triggers), {})
+        assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
+
+
+def test_final_revision_releases_later_after_a_pending_close():
+    # The trigger at 7,470 closes pixel 0 after push 0 ends at 7,455, so a
+    # stand-alone pass may hold push 1. Its half is free at push 3's marker
+    # only in the base revision.
+    triggers = [(400, 2), (7470, 2)]
+    outcome = m.simulate(tail_chip(m.BASE), release_session(triggers), {})
     assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
-    chip = tail_chip(m.FINAL)
-    with pytest.raises(AssertionError, match="may or may not be refused"):
-        m.simulate(chip, session, {})
+    with pytest.raises(AssertionError, match="marker at 10200 may or may not be refused"):
+        m.simulate(tail_chip(m.FINAL), release_session(triggers), {})
+
+
+def test_longer_close_pass_leaves_a_refusal_open():
+    # Push A ends at 7,155 and the trigger at 7,160 closes its pixel, which
+    # gets a stand-alone pass. B at 8,300 is cut by C at 8,458. The base has
+    # read B before D's marker at 9,761 and accepts D. The final's longer
+    # pass may still hold B's half then, so D may be refused.
+    session = Session()
+    session.pushes = [Push(6900, level=1, cycles=300), Push(8300, level=1, cycles=158),
+                      Push(8458, level=1, cycles=300), Push(9761, level=1, cycles=300)]
+    session.ops = [Op(20, True, m.CTRL, 1), Op(12000, True, m.CTRL, 0)]
+    session.triggers = [(300, 2), (7160, 2)]
+    outcome = m.simulate(tail_chip(m.BASE), session, {})
+    assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
+    with pytest.raises(AssertionError, match="marker at 9761 may or may not be refused"):
+        m.simulate(tail_chip(m.FINAL), session, {})
