@@ -234,7 +234,8 @@ exists, so the final's cycle counts are derived from the base's measured
 stand-alone pass start (1,087 cycles after a push's end, in the spacing
 run's close-service cases) and from the plan's tables. F1 and F4 to F9 need
 the change to the plan, the interface note or the model that each row
-names, and F2 and F3 change only the bench and the case generator.
+names, and F2 and F3 change only the bench and the case generator. The
+last lines of each row give the fix taken and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +262,16 @@ names, and F2 and F3 change only the bench and the case generator.
        utilization there. A 57% outline is frozen only after the final
        netlist is placed and globally routed in it, and the floorplan
        check keeps the tail street's reserve until then.
+
+       Fix: plan, "Revisions", the outline is frozen only after the final
+       netlist is placed and globally routed in the candidate outline, and
+       "As built" keeps run 039's as the outline of record until then.
      - Final revision placement and global route in the outline of
        record, tail street density in runs/. Floorplan check ``final tail
        street`` on every placed base run
+
+       Covered by: open, no final netlist yet. The floorplan check no
+       longer has its ``final tail street`` item.
    * - F2
      - The spacing run's close-service cases put markers 1,087 cycles
        after a push's end, and 20, 2 and 1 cycles either side, where the
@@ -282,7 +290,12 @@ names, and F2 and F3 change only the bench and the case generator.
        part has a close copied by a stand-alone pass (about 525 cycles
        after it starts) and one copied by a push (about 2,000 cycles
        later).
+
+       Fix: requirement in the verification note, "Final revision" (sweep
+       around the final's own pass start, both ways shown).
      - ``+test=spacing`` on the final revision
+
+       Covered by: open until the final bench runs ``+test=spacing``.
    * - F3
      - Every base session runs with tail words 128 to 255 cleared,
        because the apb and reset sweep runs clear after writing them. The
@@ -298,8 +311,14 @@ names, and F2 and F3 change only the bench and the case generator.
        session runs with nonzero words 128 to 255 (the final's slow
        words), so that the base run checks that they are ignored and a
        final netlist fails the base cases on pixel data.
+
+       Fix: requirements in the verification note, "Final revision" (folder
+       by variant, ``CONFIG`` read, slow words in every session, one base
+       session with nonzero words 128 to 255).
      - ``+test=apb`` and ``+test=random`` in both variants. A final
        netlist on the base cases, expected to fail
+
+       Covered by: open until the final bench runs.
    * - F4
      - The plan gives the slow component as 0.15 mm2 (9.3% of the routed
        1.609 mm2). The logic that it lists (two 32x16 multipliers as pairs
@@ -315,8 +334,14 @@ names, and F2 and F3 change only the bench and the case generator.
        0.15 mm2 as the tail street's reserve, gives the estimate from the
        listed logic, and derives the final's utilization from it. No logic
        is added to reach the requirement's 8%.
+
+       Fix: plan, "Final revision" and "Revisions", 64,889 um2 synthesized,
+       about 0.087 mm2 routed and 5.4% of the base logic, in place of
+       0.15 mm2.
      - Trial synthesis of the final revision, with the tail unit's area,
        in runs/
+
+       Covered by: open, trial synthesis of the final RTL.
    * - F5
      - The note says that with zero slow words the final gives the base's
        results. Pixel values and tail states agree, but a stand-alone pass
@@ -333,8 +358,13 @@ names, and F2 and F3 change only the bench and the case generator.
        and triggers. Its longer stand-alone pass can change
        ``PUSH_CYCLES``, the rise of ``STATUS.idle`` after ``run`` is
        cleared, and the refusal of a marker that meets a held push.
+
+       Fix: interface, "Slow tail component", results and not timing, with
+       this case.
      - tests/test_model.py with this session, decided in the base and
        open in the final
+
+       Covered by: ``test_longer_close_pass_leaves_a_refusal_open``.
    * - F6
      - The plan holds a push for "about 520" cycles in one place and for
        "its 512 issue cycles" in another, and the model's later release
@@ -351,8 +381,14 @@ names, and F2 and F3 change only the bench and the case generator.
      - Plan change ("MAC schedule" and "Final revision"). The sequencer
        is held for exactly the 512 issue cycles, and at the push period a
        hold of up to about 245 cycles can occur.
+
+       Fix: plan, "MAC schedule" and "Final revision", interface, "Pixels",
+       held in exactly the pass's issue cycles, also at the push period,
+       ``push_cycles`` at most 1,537 (about 1,270 at the push period).
      - ``+test=spacing`` on the final revision with this case, reading
        ``PUSH_CYCLES`` against 1,537
+
+       Covered by: open until the final bench runs this case.
    * - F7
      - The model allows the later release to every push whose
        predecessor ended before its marker, whether or not a close can be
@@ -367,7 +403,13 @@ names, and F2 and F3 change only the bench and the case generator.
        trigger that closes a pixel falls between the previous push's end,
        less one cycle, and the push's marker. The test keeps this session
        decided and adds a closing trigger to make it open.
+
+       Fix: model, later release only after such a trigger, and both case
+       folders regenerate unchanged.
      - tests/test_model.py
+
+       Covered by: ``test_final_revision_*pending_close*`` in
+       tests/test_model.py.
    * - F8
      - The note serves a close by a stand-alone pass "when no push has
        begun by the time the tail has finished every push that ended
@@ -381,7 +423,11 @@ names, and F2 and F3 change only the bench and the case generator.
      - Interface change ("Pixels"). A close gets a stand-alone pass if,
        at the later of the close and the tail finishing every push that
        ended before it, no push that ends after the close has begun.
+
+       Fix: interface, "Pixels", worded as proposed.
      - ``+test=spacing`` with F2's sweep
+
+       Covered by: open, with F2.
    * - F9
      - A set-up written for the base (windows, matrix and tail words 0 to
        127, no clear) is valid there, because the engine ignores words 128
@@ -397,5 +443,10 @@ names, and F2 and F3 change only the bench and the case generator.
        the final revision the host writes or clears words 128 to 255
        before setting ``run``, and rewrites both states after a core reset
        in a run. The model already refuses an unknown word.
+
+       Fix: interface, "Slow tail component" and "Memory windows", as
+       proposed.
      - ``+test=apb``, ``+test=random`` and ``+test=reset_core`` on the
        final revision
+
+       Covered by: open until the final bench runs.

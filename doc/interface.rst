@@ -242,9 +242,24 @@ The arithmetic is that of ``T[k]``, applied to each state on its own:
   again, and ``out[k]`` stays within 24 bits.
 
 With ``Ts[k]`` and ``bs[k]`` zero, ``Ts[k]`` stays zero and isotope ``k``
-gives exactly the base revision's results. A clear leaves every isotope
-so, and the final revision then gives the base revision's results until
-the slow words are written.
+gives the base revision's pixel values and tail state for the same accepted
+pushes and triggers. The timing is not the base revision's, because a close
+served by a pass of its own takes twice as long ("Pixels"). That can raise
+``PUSH_CYCLES``, delay the rise of ``STATUS.idle`` after ``run`` is
+cleared, and refuse a marker that the base revision accepts, which then
+changes the results too. For example, a trigger at cycle 7,160 closes a
+pixel whose last push ended at 7,155, push B at 8,300 is cut by push C at
+8,458, and push D comes at 9,761. The base revision has read B by about
+9,523 and accepts D. The final revision holds B until about 8,786 and can
+still be reading it at D, so both vector buffer halves can be in use and D
+can be refused and counted in ``OVERRUNS``.
+
+In the final revision the host must write or clear tail words 128 to 255
+before it first sets ``run``, because memory contents are not defined after
+power-up. A set-up written for the base revision alone leaves them so. For
+example, ``Ts[k] = 0xFFFFFFFF`` with ``as[k] = 0xFFFF`` subtracts
+16,777,215 from the next push of isotope ``k`` and still subtracts 100 or
+more 739,000 pushes (9.6 s) later.
 
 In the base revision tail words 128 to 255 are spare storage, which the
 engine never reads or writes.
@@ -272,11 +287,25 @@ total of isotope ``k`` is the sum of ``out[k]`` over the pixel's pushes,
 saturated at ``2^32 - 1``. A pixel without pushes has all totals zero.
 
 Every closed pixel recharges the tail exactly once, with its own totals.
-The close is served by the first push that belongs to the next pixel, or,
-when no push has begun by the time the tail has finished every push that
-ended before the close, by a pass of its own that recharges and copies
-without subtracting or decaying. Either way the recharge comes before the
-subtraction of every push that ends after the close.
+The close is served by the first push that belongs to the next pixel, or
+by a pass of its own that recharges and copies without subtracting or
+decaying. It gets a pass of its own if no push that ends after the close
+has begun at the later of two times, the close itself and the tail
+finishing every push that ended before the close. Either way the recharge
+comes before the subtraction of every push that ends after the close.
+
+A pass of its own takes 256 cycles in the base revision and 512 in the
+final, and the compensation of a push does not start during it. A push
+whose vector is complete while the pass runs is compensated from the cycle
+after the pass, so it waits less than the pass's length, and its count in
+``PUSH_CYCLES`` is at most 1,281 in the base revision and 1,537 in the
+final. Such a pass needs a trigger that closes a pixel after that pixel's
+last push has ended and before the next marker. That happens after a break
+in pushes, and also at the push period when a push ends early in its
+period. For example, a push that has 300 cycles with ``smp_valid`` low and
+ends 555 cycles after its marker, closed by a trigger after its end, holds
+the next push, marked 1,690 cycles after it, for about 229 cycles in the
+final revision.
 
 Clearing ``run`` stops the acceptance of markers and triggers. The push in
 progress, if any, is completed and joins the open pixel. The open pixel is
@@ -494,7 +523,10 @@ revision they hold what the host last wrote. In the final revision word
 bits 31:0 of the tail words that it uses, so a state reads as the last push
 or close left it and the coefficients read as the host wrote them. Because
 the two states of an isotope are written by separate accesses, a core reset
-during a run can leave them one push apart, as it can leave two isotopes.
+during a run can leave ``T[k]`` updated by a push or a close and ``Ts[k]``
+not, as it can leave two isotopes one push apart. In the final revision the
+host therefore rewrites both states of every isotope after a core reset in
+a run, before it sets ``run`` again.
 
 APB transfers
 ~~~~~~~~~~~~~

@@ -291,10 +291,29 @@ the chain at cycle 1,031, and the chain and its channel registers add about
 lanes the 16 groups take 2,048 cycles against 2,080, a margin of about 30
 cycles. The bench measures the figure.
 
-The sequencer does not start a push while the tail runs a stand-alone close
-pass. That holds a push for at most one pass (about 270 cycles in the base
-revision and 520 in the final), which happens only after a break in pushes.
-At 16 lanes the held push still ends within the push period.
+The sequencer starts no push during the issue cycles of a stand-alone close
+pass ("Tail and pixel passes"), which are 256 in the base revision and 512
+in the final. It is held in exactly those cycles, and a push whose event
+comes in them starts in the cycle after the last one. The pass's last
+writes, a few cycles later, need no hold, because a push's first result
+reaches the tail more than 130 cycles after the push starts. A pass starts only after
+the tail has finished every earlier push, so the sequencer is idle then,
+and only while no push is converting, so the held push's vector is
+complete only after the pass has started. The hold is therefore shorter
+than the pass, and it alone adds to that push's ``push_cycles``.
+
+A hold needs a close that no push serves, which is a trigger that closes a
+pixel no earlier than one cycle before the end of that pixel's last push
+and before the next marker. The tail must also finish that last push
+before the next marker, and it does so about 1,120 cycles after the push's
+end in the final revision (from the tables here and in "Tail and pixel
+passes"). So holds come after a break in pushes, and in the final revision
+also at the push period, where a push that ends between about 330 and 570
+cycles after its marker, with such a close after it, holds the next push.
+At the push period the held push's window 127 ends at least 255 cycles
+after its marker, so its vector is complete at least 267 cycles into the
+pass.
+"Final revision" gives the bounds that follow.
 
 Tail and pixel passes
 ---------------------
@@ -357,7 +376,7 @@ A close is served by whichever pass starts first. A push task with
 pass starts only when the close is at the head of the task list, no push
 event follows it and ``converting`` is low. It reads the tail and ``P``,
 recharges and copies, without subtracting or decaying, in 128 isotope
-passes (256 cycles, 512 in the final revision). A task starts only after
+passes (256 issue cycles, 512 in the final revision). A task starts only after
 the previous task's last write, so the pixel totals that a close reads are
 complete.
 
@@ -424,8 +443,15 @@ it can:
 - Added: a 32x16 multiplier for ``P x bs`` and one for ``Ts x as``, each
   split into two 16x16 products like the base ones, their stage registers,
   a 24-bit subtract and clamp, a register that delays the write-back of
-  ``T`` by one cycle, and a write-back register for ``Ts``. That is the slow
-  component's 0.15 mm2 (estimate) in the tail street.
+  ``T`` by one cycle, and a write-back register for ``Ts``.
+
+Synthesized alone at 7.692 ns, this logic is 64,889 um2 (about 0.065 mm2)
+with 362 registers, 5.4% of run 039's synthesized logic, and about
+0.087 mm2 at run 039's ratio of routed to synthesized area (estimate, from
+the design review, F4). That is less than the requirements' 8%, and no
+logic is added to reach it. This replaces the earlier estimate of
+0.15 mm2, which the floorplan sections keep only as the room that run
+039's tail street reserved.
 
 The base multipliers are idle three cycles in four, but time-sharing them
 would put a multiplexer in front of each product on the base path, so the
@@ -444,10 +470,16 @@ the sequencer.
   least 128 cycles after that.
 - A close folded into a push costs no cycles and no accesses beyond the
   push's 512.
-- A stand-alone pass holds a push for at most its 512 issue cycles (256 in
-  the base revision). The held push then gives at most 512 + 1,025 = 1,537
-  cycles, which leaves 153 of the 1,690 (1,281 and 409 in the base
-  revision). This holds at 16 lanes, as in the base revision.
+- A stand-alone pass holds a push for less than its 512 issue cycles (256
+  in the base revision), by the rule in "MAC schedule", and only the push
+  whose event comes during the pass. The held push then gives at most
+  512 + 1,025 = 1,537 cycles at any spacing of markers, which leaves 153 of
+  the 1,690 (1,281 and 409 in the base revision). At the push period the
+  pass starts before the held push's marker and the held vector is complete
+  at least 267 cycles into it, so the hold is at most about 245 cycles and
+  ``push_cycles`` about 1,270. The held push's reads then end before the
+  next push's vector is complete, so the push after it is not delayed.
+  This holds at 16 lanes, as in the base revision.
 
 Output queue and stream
 -----------------------
@@ -720,8 +752,8 @@ of 2 x 45,000 / (0.57 x 784.5) = about 200 um.
 
 The tail and pixel street is sized for the final revision:
 ``(A + 0.15 mm2) / (0.62 x 0.785 mm)``, where ``A`` is the base tail and
-pixel cell area at trial synthesis and 0.15 mm2 is the slow tail component
-(about 8% of the block). With ``A`` about 0.07 mm2 (estimate) the street is
+pixel cell area at trial synthesis and 0.15 mm2 is the reserve for the slow
+tail component (the requirements' 8% of the block). With ``A`` about 0.07 mm2 (estimate) the street is
 about 450 um high. It holds about 20% of cells in the base revision and
 62% in the final. It takes its height from the register region above it,
 which keeps about 170 um, so the rows keep their heights. The CI floorplan check holds it, like every
@@ -767,8 +799,8 @@ Outline
      - 5.62 mm2, of which 3.45 mm2 outside the macros
 
 At 57% this core holds about 1.97 mm2 of standard cells, about 105,000
-cells of 19 um2 on average (estimate). The final revision's 0.15 mm2 raises
-that to about 61.5%.
+cells of 19 um2 on average (estimate). The 0.15 mm2 reserved for the final
+revision raises that to about 61.5%.
 
 Utilization is the standard-cell area (fill and decap aside) over the core
 area less the macros' area, and the project's own script gives it. The
@@ -823,8 +855,8 @@ another column's pair:
      - At least 160, for the operand tree and the converter's traffic
    * - Tail and pixel street (C3)
      - 687.6 high
-     - Base tail and pixel logic grown by 15% and the final revision's
-       0.15 mm2, at 63%
+     - Base tail and pixel logic grown by 15% and the 0.15 mm2 reserved
+       for the final revision, at 63%
    * - Register region, top of column A
      - 300 high
      - Its wires leave sideways over a macro; 150 overflowed (run 030)
@@ -833,8 +865,8 @@ another column's pair:
      - The outer macros stand at the core's edge; pins over them move to
        the nearest open span
 
-Outline of record, frozen for both revisions (flow run 039)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Outline of record (flow run 039)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - Die 2,876.0 x 2,163.26 um (die_area_um2 6,221,536), core 2,855.52 x
   2,139.48 um (6,109,328 um2), as sign-off reads them. The macros cover
@@ -843,8 +875,8 @@ Outline of record, frozen for both revisions (flow run 039)
   40.9% routed and 38.5% placed, against the specification's 57%.
 - Run 039 is run 038 with a wider ECO margin, and passes the whole
   sign-off (``runs/signoff-038.rst``).
-- The final revision's tail street holds 57.3% with its 0.15 mm2, under
-  the 65% that the floorplan check allows.
+- The tail street holds 57.3% with the 0.15 mm2 reserved for the final
+  revision, under the 65% that the floorplan check allows.
 
 The 57% outline was computed and built (run 035). At 57% the 1.609 mm2 of
 routed cells need 2.823 mm2 outside the macros, a core of 4.99 mm2. The
@@ -860,8 +892,8 @@ only in a channel or a band, because the macros block Metal1 to Metal4 and
 Metal5 runs horizontally, and the channels, keep-outs, register region and
 the final revision's room in the tail street take about 1.3 mm2 that holds
 few cells. The target is listed as missed in ``signoff/pending`` with these
-figures, and the outline of runs 038 and 039 is the one that both
-revisions keep.
+figures, and the outline of runs 038 and 039 is the outline of record
+until it is frozen as "Revisions" describes.
 
 Timing on ideal clocks after placement misses setup by 0.075 ns on the
 lanes' multipliers (listed in ``signoff/pending``). The tree's stage and
@@ -1014,5 +1046,11 @@ as frozen. It is built into the base outline with the same pins, pin order
 and macro placement, and its sign-off variant (``final``) keeps them in a
 ``[frozen]`` table. It doubles the tail accesses to 512 a push, which still
 fit in 64 of each group's 128 cycles ("Tail and pixel passes"), and adds
-about 0.15 mm2 of cells (estimate) in the tail and pixel street, for a
-utilization near 62%. ``CONFIG`` reads revision 1.
+the slow path's logic at the tail memory, whose synthesized and routed
+area "Final revision" gives. ``CONFIG`` reads revision 1.
+
+The outline is frozen only after the final revision's netlist has been
+placed and globally routed in the candidate outline, because only that
+shows that the final revision fits it. The outline's figures, and the
+final revision's utilization once it is measured, belong to the floorplan
+sections ("Outline" and "As built").

@@ -201,6 +201,46 @@ the core reset in the middle of traffic, which is held for three times that.
        the core reset runs on windows and matrix written before it
      - ``reset_sweep``, ``reset_core``
 
+Final revision
+--------------
+
+The final revision's bench runs the same twelve runs on
+``tests/cases_final``. It is not written yet, and none of what follows has
+run. The design review's findings on the final revision (F2, F3, F6, F8 and
+F9) ask the following of it.
+
+- **Case folder by variant.** The bench takes its case folder from a
+  plusarg that the build's variant sets (``tests/cases`` for ``base``,
+  ``tests/cases_final`` for ``final``), never from ``CONFIG``. A missing
+  folder or case file fails the run.
+- **Revision read.** The ``apb`` run reads ``CONFIG`` and expects revision 1
+  on the final cases and revision 0 on the base ones, so a final netlist
+  built with its revision parameter left at 0 fails the final cases.
+- **Slow words in every session.** Every session of the final cases runs
+  with nonzero slow words (``Ts``, ``as`` and ``bs``) in nearly every
+  isotope, the ``apb`` and ``reset_sweep`` sessions included. The
+  generator does so today, with isotope 5 of the ``limits`` run left at
+  zero on purpose, and should assert it. One base session runs with
+  nonzero words 128 to 255, so that the base run checks that the engine
+  ignores them. A final netlist run on the base cases must then fail on
+  pixel data, and that expected failure is recorded.
+- **Close service around the final's own pass start.** The spacing run's
+  markers around the start of a close's pass of its own are placed from
+  the final revision's start, measured on its RTL (derived at about 32
+  cycles after the base's), or swept from 20 cycles before the base's start
+  to 60 after it. The bench prints the cycle of each swept pixel's header.
+  The run fails unless each part of the sweep has one close copied by a
+  pass of its own (header about 525 cycles after the pass starts) and one
+  copied by the next push (about 2,000 cycles later). This also covers the
+  close-service rule of the interface note ("Pixels").
+- **Hold at the push period.** The spacing run includes the interface
+  note's example of a held push ("Pixels"), with pushes at the push period,
+  and reads ``PUSH_CYCLES`` against the note's bound for a held push.
+- **Set-up and core reset.** Final sessions write tail words 128 to 255
+  before ``run`` is first set, and after the core reset of the
+  ``reset_core`` run they rewrite both states of every isotope before the
+  next run, as the interface note asks.
+
 Figures
 -------
 
