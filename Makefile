@@ -5,6 +5,7 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 
 include tools/tools.mk
 include flow/pxa/settings.mk
+include eco/final.mk
 
 export
 unexport RUN

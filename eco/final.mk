@@ -1,0 +1,43 @@
+# FINAL REVISION SOURCES
+# The final revision is the base RTL and bench with the patches in eco/
+# applied to a copy, so the base sources stay as frozen.
+FINAL_DIR = build/final
+FINAL_PATCHES = $(wildcard eco/final-rtl.patch eco/final-tb.patch)
+FINAL_RTL_FILES = $(patsubst rtl/%,$(FINAL_DIR)/src/rtl/%,$(sort $(wildcard rtl/pxa*.sv)))
+
+# RUN=final synthesizes the copy, and RTL_FILES on the command line still wins
+ifeq ($(RUN),final)
+RTL_FILES = $(FINAL_RTL_FILES)
+endif
+
+.PHONY: final-src
+
+final-src: $(FINAL_DIR)/design.json
+
+$(FINAL_DIR)/sources.sig: $(FINAL_PATCHES) $(sort $(wildcard rtl/* tb/*)) design.json eco/final.mk FORCE
+	$(call signature,)
+
+# The design description names the copy and the final revision's cases
+define FINAL_DESIGN
+import json
+design = json.load(open("design.json"))
+def copied(name):
+    return "$(FINAL_DIR)/src/" + name if name.startswith(("rtl/", "tb/")) else name
+for part in (design, design["bench"]):
+    part["files"] = [copied(name) for name in part["files"]]
+    part["inc"] = [copied(name) for name in part["inc"]]
+design["bench"]["data"] = ["tests/cases_final" if name == "tests/cases" else name for name in design["bench"]["data"]]
+with open("$(FINAL_DIR)/design.json", "w") as out:
+    json.dump(design, out, indent=2)
+    out.write("\n")
+endef
+export FINAL_DESIGN
+
+# A patch applies exactly, without fuzz and never reversed, or the copy is not made
+$(FINAL_RTL_FILES) $(FINAL_DIR)/design.json &: $(FINAL_DIR)/sources.sig
+	rm -rf $(FINAL_DIR)/src $(FINAL_DIR)/design.json
+	mkdir -p $(FINAL_DIR)/src
+	cp -R rtl tb $(FINAL_DIR)/src/
+	patch -d $(FINAL_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/final-rtl.patch
+	$(if $(wildcard eco/final-tb.patch),patch -d $(FINAL_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/final-tb.patch)
+	python3 -c "$$FINAL_DESIGN"
