@@ -26,6 +26,8 @@ NOTE = 0x0E
 WAIT = 0x0F
 PIXEL_CHECK = 0x10
 QUIET = 0x11
+SERVICE_CHECK = 0x12
+PUSH_CYCLES_CHECK = 0x13
 PEAKSET = 0x20
 END = 0xFF
 
@@ -114,7 +116,9 @@ class Program:
 
     def configure(self, windows=None, matrix=None, tails=None, baseline=None, threshold=None,
                   slow_tails=None):
-        assert slow_tails is None or self.revision == m.FINAL
+        """slow_tails go to tail words 128 to 255 in both revisions, where the base
+        revision keeps them as spare words. The final revision draws its own when
+        tails are given without them."""
         if windows is not None:
             for k, fields in enumerate(windows):
                 self.write_word(self.chip.window, m.WINDOW_BASE, k, m.window_word(*fields))
@@ -128,9 +132,11 @@ class Program:
         if tails is not None:
             for k, fields in enumerate(tails):
                 self.write_word(self.chip.tail, m.TAIL_BASE, k, m.tail_word(*fields))
-            if self.revision == m.FINAL:
-                for k, fields in enumerate(slow_tails or self.slow_tails(tails)):
-                    self.write_word(self.chip.tail, m.TAIL_BASE, m.ISOTOPES + k, m.tail_word(*fields))
+            if self.revision == m.FINAL and slow_tails is None:
+                slow_tails = self.slow_tails(tails)
+        if slow_tails is not None:
+            for k, fields in enumerate(slow_tails):
+                self.write_word(self.chip.tail, m.TAIL_BASE, m.ISOTOPES + k, m.tail_word(*fields))
         if baseline is not None:
             self.write(m.BASELINE, baseline)
         if threshold is not None:
@@ -156,9 +162,9 @@ class Program:
                 slow.append((rng.randint(0, 1 << 18), rng.randint(0xF000, 0xFFFF), rng.randint(0x0020, 0x0400)))
         return slow
 
-    def tail_states(self, isotopes=range(m.ISOTOPES), high=False):
+    def tail_states(self, isotopes=range(m.ISOTOPES), high=False, spare=False):
         words = list(isotopes)
-        if self.revision == m.FINAL:
+        if self.revision == m.FINAL or spare:
             words += [m.ISOTOPES + k for k in isotopes]
         for k in words:
             self.read(m.tail_address(k))
@@ -200,6 +206,21 @@ class Program:
         for k in isotopes:
             self.emit((k << 32) | record.totals[k])
 
+    def service_check(self, closes):
+        """closes holds (pixel number, boundary, way) for pixels of the last session.
+        A header before the boundary cycle means that a pass of its own copied the
+        pixel, and one after it that the next push did. way is 1 for a pass of
+        its own, 2 for the next push and 0 for either, and the closes of way 0
+        must show both."""
+        self.emit(command(SERVICE_CHECK, len(closes)))
+        for number, boundary, way in closes:
+            self.emit((way << 56) | (number << 32) | boundary)
+
+    def push_cycles_check(self, low, high):
+        """PUSH_CYCLES of the last run from low to high, without a FIGURE line."""
+        assert 0 < low <= high <= m.MAX16
+        self.emit(command(PUSH_CYCLES_CHECK, (low << 32) | high))
+
     def peakset(self, number, peaks):
         peaks = sorted(peaks)
         self.peaksets[number] = peaks
@@ -214,6 +235,8 @@ class Program:
 
     def session(self, session):
         """Runs a session on the model and emits its expected pixels and timeline."""
+        if self.revision == m.FINAL:
+            self.check_slow_words()
         first = copy.deepcopy(self.chip)
         outcome = m.simulate(first, session, self.peaksets)
         if outcome.ambiguous:
@@ -254,6 +277,18 @@ class Program:
             self.emit(*words)
         self.emit(command(ITEM_END))
         return outcome
+
+    def check_slow_words(self):
+        """Every final session runs with slow words in nearly every isotope, and
+        with a slow recharge wherever the fast one is nonzero. The limits run
+        leaves isotopes 4 and 5 without one on purpose, and a slow decay is zero
+        where the slow recharge is the largest."""
+        slow = self.chip.slow_tails()
+        fast = self.chip.tails()
+        assert sum(1 for state, _, _ in slow if state) >= m.ISOTOPES - 8, "slow states zero"
+        assert sum(1 for _, decay, _ in slow if decay) >= m.ISOTOPES - 8, "slow decays zero"
+        missing = sum(1 for (_, _, b), (_, _, bs) in zip(fast, slow) if b and not bs)
+        assert missing <= 2, "slow recharges zero where the fast ones are not"
 
     def expect_either(self, first, second):
         assert len(first) == len(second)
@@ -454,8 +489,11 @@ def random_test(program, rng, seed):
         tails = random_tails(rng)
         for k in rng.sample(range(m.ISOTOPES), 4):
             tails[k] = (rng.randint(0, m.MAX32), rng.choice([0, 0xFFFF]), 0xFFFF)
+        # The first part writes the final revision's slow words in both
+        # revisions, so that the base revision is seen to ignore them.
+        slow = program.slow_tails(tails) if part == 0 or program.revision == m.FINAL else None
         program.configure(random_windows(rng, rng.randint(0, 400), last_end), random_matrix(rng),
-                          tails, baseline=rng.randint(0, 40), threshold=rng.randint(0, 30))
+                          tails, baseline=rng.randint(0, 40), threshold=rng.randint(0, 30), slow_tails=slow)
         session = Session()
         count = rng.randint(10, 14)
         session.pushes = push_train(rng, count, level=(0, 60), noise=(0, 0x03, 0x0F, 0x3F),
@@ -485,7 +523,7 @@ def random_test(program, rng, seed):
         session.end = session_end(session)
         program.session(session)
         program.counters()
-        program.tail_states(rng.sample(range(m.ISOTOPES), 16))
+        program.tail_states(rng.sample(range(m.ISOTOPES), 16), spare=True)
     program.drain()
 
 
@@ -547,14 +585,23 @@ def spacing(program, rng):
     program.counters()
     program.tail_states(range(0, m.ISOTOPES, 5))
     close_service(program, rng)
+    if program.revision == m.FINAL:
+        held_push(program, rng)
     program.drain()
 
 
 # Every push of these sessions ends when window 127 closes, 1,600 cycles
 # after its marker. A close that is pending then gets a pass of its own
-# 1,087 cycles after that end, unless the next marker has come by then.
+# 1,087 cycles after that end in the base revision (measured on its RTL),
+# unless the next marker has come by then. The final revision's result chain
+# and tail pass add about 32 cycles to that.
 PUSH_END = 1600
 CLOSE_PASS_MARKER = 1087
+CLOSE_PASS_MARKER_FINAL = 1119
+# A header this long after its close was copied by the next push. A pass of
+# its own copies the pixel about 1,650 cycles after the close, and the next
+# push 2,800 or more.
+SERVICE_SPLIT = 2200
 
 
 def close_service(program, rng):
@@ -572,6 +619,12 @@ def close_service(program, rng):
     # that both ways are taken, as is a pass that starts just after its marker.
     usual = m.PUSH_PERIOD - PUSH_END
     around = [CLOSE_PASS_MARKER + d for d in (-20, -2, -1, 0, 1, 2, 20)]
+    if program.revision == m.FINAL:
+        # from 20 before the base revision's start to 60 after it, in steps of
+        # one cycle around the final revision's own
+        around = [CLOSE_PASS_MARKER + d for d in (-20, 0, 60)]
+        around += [CLOSE_PASS_MARKER_FINAL + d for d in (-20, -2, -1, 0, 1, 2, 20)]
+        around.sort()
     for part, delays in enumerate([[usual] * 2, [3 * m.PUSH_PERIOD] + around]):
         session = Session()
         start = FIRST_MARKER
@@ -591,6 +644,49 @@ def close_service(program, rng):
         assert outcome.counters["triggers_ignored"] == 0
         program.counters()
         program.tail_states(high=part == 1)
+        if program.revision == m.FINAL:
+            # Closes at the push period and after a break of three push
+            # periods are served one way only, those of the sweep either way.
+            ways = [2 if delay == usual else 1 if delay == 3 * m.PUSH_PERIOD else 0 for delay in delays]
+            program.drain()
+            program.service_check([(record.number, record.closed + SERVICE_SPLIT, way)
+                                   for record, way in zip(outcome.records, ways + [1])])
+
+
+# Without a hold the sequencer reads a vector 1,025 cycles after it is
+# complete. A held push takes longer, and at most 1,537 cycles in the final
+# revision.
+PUSH_CYCLES_FREE = 1025
+PUSH_CYCLES_HELD = 1537
+
+
+def held_push(program, rng):
+    """A close after a push that ends early in its period gets a pass of its own,
+    which holds the next push although the markers keep the push period."""
+    windows = [(64 * k, 64 * k + 63, gain, 0) for k, (_, _, gain, _) in enumerate(program.chip.windows())]
+    program.configure(windows)
+
+    # The first push with a gap is the interface note's example. It ends 555
+    # cycles after its marker, the second 455.
+    for gap in (300, 200):
+        session = Session()
+        session.pushes = push_train(rng, 8, level=(8, 30))
+        early = session.pushes[4]
+        early.gap_start = 100
+        early.gap_length = gap
+        session.ops = run_ops(session.pushes[-1].start + m.PUSH_PERIOD)
+        settle(program, session, rng)
+        ends = push_ends(program, session)
+        assert ends[4] == early.start + 255 + gap
+        assert all(end == push.start + 255 for end, push in zip(ends[5:], session.pushes[5:]))
+        session.triggers = [(FIRST_MARKER - 100, 2), (ends[4] + 5, 2)]
+        session.ready = [(0, READY_ALWAYS, 0)]
+        session.end = session_end(session)
+        outcome = program.session(session)
+        assert outcome.counters["pixels_closed"] == 2 and outcome.counters["overruns"] == 0
+        program.counters()
+        program.push_cycles_check(PUSH_CYCLES_FREE + 1, PUSH_CYCLES_HELD)
+        program.tail_states(range(0, m.ISOTOPES, 7))
 
 
 def membership(program, rng):
