@@ -592,12 +592,11 @@ def spacing(program, rng):
 
 # Every push of these sessions ends when window 127 closes, 1,600 cycles
 # after its marker. A close that is pending then gets a pass of its own
-# 1,087 cycles after that end in the base revision (measured on its RTL),
-# unless the next marker has come by then. The final revision's result chain
-# and tail pass add about 32 cycles to that.
+# 1,087 cycles after that end in the base revision and 1,118 in the final
+# (both measured on their RTL), unless the next marker has come by then.
 PUSH_END = 1600
 CLOSE_PASS_MARKER = 1087
-CLOSE_PASS_MARKER_FINAL = 1119
+CLOSE_PASS_MARKER_FINAL = 1118
 # A header this long after its close was copied by the next push. A pass of
 # its own copies the pixel about 1,650 cycles after the close, and the next
 # push 2,800 or more.
