@@ -27,7 +27,8 @@ model computes it, and the bench only drives the ports and compares.
   one case file of 64-bit command words per run into ``tests/cases``. With
   ``--revision 1`` it writes the final revision's cases into
   ``tests/cases_final``: the same sessions, with nonzero slow tail words
-  and their read-back. The files are committed, and CI regenerates both
+  and their read-back, and the final revision's own checks ("Final
+  revision" below). The files are committed, and CI regenerates both
   folders and compares. A session
   describes pushes (start, length, level, noise seed, peak set, gaps and
   stray markers), trigger pulses, ``pix_ready`` modes and timed APB
@@ -204,42 +205,152 @@ the core reset in the middle of traffic, which is held for three times that.
 Final revision
 --------------
 
-The final revision's bench runs the same twelve runs on
-``tests/cases_final``. It is not written yet, and none of what follows has
-run. The design review's findings on the final revision (F2, F3, F6, F8 and
-F9) ask the following of it.
+The final revision's bench is the base bench with ``eco/final-tb.patch``
+applied to a copy (``make final-src``). It runs the same twelve runs on
+``tests/cases_final``, which the generator writes with ``--revision 1``: the
+base sessions with nonzero slow tail words, and a few sessions and checks
+of the final revision's own. The design review's findings F2, F3, F6, F8
+and F9 asked for the following, and the bench and generator now do it.
 
-- **Case folder by variant.** The bench takes its case folder from a
-  plusarg that the build's variant sets (``tests/cases`` for ``base``,
-  ``tests/cases_final`` for ``final``), never from ``CONFIG``. A missing
-  folder or case file fails the run.
-- **Revision read.** The ``apb`` run reads ``CONFIG`` and expects revision 1
-  on the final cases and revision 0 on the base ones, so a final netlist
-  built with its revision parameter left at 0 fails the final cases.
-- **Slow words in every session.** Every session of the final cases runs
-  with nonzero slow words (``Ts``, ``as`` and ``bs``) in nearly every
-  isotope, the ``apb`` and ``reset_sweep`` sessions included. The
-  generator does so today, with isotope 5 of the ``limits`` run left at
-  zero on purpose, and should assert it. One base session runs with
-  nonzero words 128 to 255, so that the base run checks that the engine
-  ignores them. A final netlist run on the base cases must then fail on
-  pixel data, and that expected failure is recorded.
-- **Close service around the final's own pass start.** The spacing run's
-  markers around the start of a close's pass of its own are placed from
-  the final revision's start, measured on its RTL (derived at about 32
-  cycles after the base's), or swept from 20 cycles before the base's start
-  to 60 after it. The bench prints the cycle of each swept pixel's header.
-  The run fails unless each part of the sweep has one close copied by a
-  pass of its own (header about 525 cycles after the pass starts) and one
-  copied by the next push (about 2,000 cycles later). This also covers the
-  close-service rule of the interface note ("Pixels").
-- **Hold at the push period.** The spacing run includes the interface
-  note's example of a held push ("Pixels"), with pushes at the push period,
-  and reads ``PUSH_CYCLES`` against the note's bound for a held push.
-- **Set-up and core reset.** Final sessions write tail words 128 to 255
-  before ``run`` is first set, and after the core reset of the
-  ``reset_core`` run they rewrite both states of every isotope before the
-  next run, as the interface note asks.
+- **Case folder.** The patched bench reads ``tests/cases_final`` unless a
+  ``+cases=`` plusarg names another folder, so the build's variant sets
+  the folder and ``CONFIG`` never does. A missing folder or case file fails
+  the run.
+- **Revision.** Every run first reads ``CONFIG`` and ends with
+  ``BENCH FAIL`` unless it gives 16 lanes and revision 1. The ``apb`` run
+  also reads it against the model, ``0x0110`` in the final cases and
+  ``0x0010`` in the base ones.
+- **Slow words in every session.** The generator asserts, for every final
+  session, that ``Ts`` and ``as`` are nonzero in at least 120 isotopes and
+  ``bs`` wherever ``b`` is. The ``limits`` run leaves ``bs`` at zero in
+  isotopes 4 and 5 on purpose, and the ``membership`` run keeps every
+  ``bs`` at zero like its ``b``, so that either membership leaves the tail
+  alone. The ``limits`` run holds the slow component's edge cases (a state
+  of exactly 1.0, a fraction alone, saturation at the first close while
+  ``T`` does not saturate, both states full, ``as`` of zero and of
+  ``0xFFFF``) and reads back both halves of words 128 to 135. The
+  ``spacing`` run reads back both halves of all 256 words, and the ``apb``
+  run writes and reads words 128 and 255 and sees a clear zero them.
+- **Base cases.** The first part of both ``random`` runs also writes the
+  final revision's slow words in the base cases, and reads 16 of them back
+  after the session, so the base bench checks that the base engine ignores
+  them.
+- **Close service.** In the final cases the spacing run's swept closes get
+  the next marker 1,067, 1,087 and 1,147 cycles after the push's end
+  (20 cycles before the base revision's pass start to 60 after it) and
+  1,098, 1,116 to 1,120 and 1,138 cycles after it, around the final
+  revision's own start of 1,118, measured on its RTL. The bench prints each
+  pixel's header cycle and takes a header less than 2,200 cycles after its
+  close as a copy by a pass of its own, and a later one as a copy by the
+  next push. A close at the push period must be copied by the push, one
+  after three push periods without a marker or at the end of a run by a
+  pass of its own, and the swept closes must show both ways.
+- **Held push.** Two spacing sessions at the push period end one push
+  early, 555 cycles after its marker (the interface note's example) and
+  455, and close its pixel 5 cycles later. The bench reads
+  ``PUSH_CYCLES`` after each and fails outside 1,026 to 1,537. More than
+  the unheld 1,025 shows the hold, and 1,537 is the note's bound.
+- **Set-up and core reset.** Every final run clears or writes all 256 tail
+  words before ``run`` is first set, and the ``reset_core`` run rewrites
+  all 256 states after its core reset.
+
+The final revision also prints ``FIGURE push_cycles`` in the ``workload``
+run, held to the same 1,690 cycles.
+
+Results on the final RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran the bench with ``-D design=`` naming a design description of
+a copy made as ``make final-src`` makes it, from ``eco/final-rtl.patch``
+(commit b730dce), ``eco/final-tb.patch`` (commit 2eeffb3) and the final
+cases of commit d683a78, in ``build/signoff/final-bench``. All twelve runs
+pass, in 14 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Run
+     - Result
+     - What the final revision showed
+   * - ``workload``
+     - pass
+     - ``FIGURE push_cycles 1025``
+   * - ``spacing``
+     - pass
+     - Swept closes at 1,067 to 1,117 cycles copied by the next push, at
+       1,118 to 1,147 by a pass of their own. ``PUSH_CYCLES`` 1,253 after
+       the note's example and 1,153 after the 455-cycle push
+   * - ``random`` (two seeds), ``membership``, ``cut``, ``queue``,
+       ``reset_core``, ``reset_apb``, ``reset_sweep``, ``apb``, ``limits``
+     - pass
+     - Every pixel, counter, tail word and ``CONFIG`` read as the model
+       gives them
+
+We also saw each new check fail where it should:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Build and cases
+     - Outcome
+   * - Base RTL, final bench
+     - Every run fails at the ``CONFIG`` read (``0x0010``)
+   * - Base RTL, base bench pointed at the final cases
+     - Every run fails on pixel data, and ``apb`` also on ``CONFIG``
+   * - Final RTL, final bench on the base cases (``+cases=tests/cases``)
+     - ``random`` (both seeds) fails on pixel data and ``apb`` on
+       ``CONFIG``; the other nine pass. This is the expected failure of F3
+   * - Base RTL with ``CONFIG`` forced to revision 1, a spacing run with
+       the final-only checks and a sweep that stops below the pass start
+     - Fails with every swept close copied by the next push, and with
+       ``PUSH_CYCLES`` 1,025, because the base revision's 256-cycle pass
+       holds no push at the push period
+
+Coverage and mutants of the final RTL come from sign-off with ``--only
+mutants,coverage`` in ``build/signoff/final-bench-mut``, and a second draw
+of mutants from ``--seed 2`` in ``build/signoff/final-bench-mut2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Figure
+     - Value
+     - From
+   * - Line coverage
+     - 99.9% (1,551 of 1,553)
+     - all runs
+   * - Branch coverage
+     - 98.7% (543 of 550)
+     - all runs
+   * - Mutants, all modules
+     - 27 of 30 caught (90%, bar 85%)
+     - all runs
+   * - Mutants, control logic
+     - 17 of 20 caught (85%, bar 70%)
+     - all runs
+   * - Mutants, all modules, second draw
+     - 26 of 30 caught (86.7%)
+     - all runs
+   * - Mutants, control logic, second draw
+     - 17 of 20 caught (85%)
+     - all runs
+
+Every line and branch of the slow path and the four-cycle pass is covered.
+The two draws put nine mutants into the changed tail and result chain
+logic, and every one was caught. The first draw's six survivors are the
+base revision's ("Known survivors"). The second draw's seven are all in
+logic that the final revision leaves unchanged: bit 4 of the
+``PUSH_CYCLES`` maximum's comparison, the trigger unit's ``converting``
+term for a waiting event (twice), the scan enable of a lane's clock gate,
+the core reset synchronizer's scan bypass, the output queue's clock gate
+enable in reset and lane 11's accumulator restart. We also changed four
+places of the slow path by hand (the slow recharge's pixel total, the end
+flag of a pass of its own, the slow saturation's carry bit and the write
+mask of word ``128 + k``), and each failed between 1 and 12 runs, the
+saturation bit in ``limits`` alone.
 
 Figures
 -------
