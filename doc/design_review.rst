@@ -450,3 +450,214 @@ last lines of each row give the fix taken and what covers it.
        final revision
 
        Covered by: open until the final bench runs.
+
+The 57% outline
+---------------
+
+Runs 040 and 041 rebuild the outline at the specification's 57%. No room
+is kept for the final revision, the register block has no region, streets
+are sized at 76% of their routed logic (1.19 times synthesized), the
+placer's target density is 0.84, the gated clock branches are balanced
+after the tree's cells move to their loads, and a later revision can keep a
+routed DEF's die and pins (``OUTLINE_DEF``). This reading measured run
+040's placed and routed DEFs and stage databases and run 041's routed
+layout: cells and rows per street, bins of 40 x 18.9 um, the longest nets
+and the units' spread, the routed traffic with ``scripts/route_traffic.py``,
+each clock branch from the clock check's sink tables, and the global
+router's congestion reports. It ran sign-off's ``slack`` and ``clocks``
+groups on run 041 (both pass, setup +0.213 ns and hold +0.072 ns), and the
+floorplan stage with ``OUTLINE_DEF`` on run 040's netlist. The final
+revision's figures repeat the floorplan's own street arithmetic with the
+slow component's area from F4 (64,889 um2, about 70,000 um2 once its 362
+registers are scan flops, as the floorplan counts them). Nothing in the
+flow was changed for this reading, so each row proposes its fix and names
+what would cover it.
+
+Two things were checked and are not listed. Delaying the gated branches
+cost no hold. On run 041 every clock gate's enable keeps at least 0.52 ns
+of hold slack, and the ECO stage inserted 774 hold cells against 1,843 on
+run 040. The converter band (229.4 um) holds 61.5% of its rows after the
+ECO stage, and its peak cut uses 64% of its usable tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Street C3 has 84 rows (249,293 um2) and holds 160,718 um2 after
+       run 041's ECO stage (64.5%). The slow component's 0.087 mm2 at the
+       tail memory's pins takes it to 99.4%. Column C's spare 170 um is
+       spread over its three streets, and the emptiest ones (C1 at 60.9%,
+       C2 at 52.5%) lie 350 um or more from the tail memory's pins, behind
+       the odd queue memory and the tail memory itself. Only a new column
+       C fits. With ``OUTLINE_DEF`` the floorplan's sizing makes C3 418 to
+       425 um high (108 to 110 rows, 75 to 77% routed) and leaves column C
+       30 to 40 um, room for 15,000 to 20,000 um2 of synthesized logic
+       more. The tail and pixel pair then moves down 87 to 94 um and the
+       queue street's middle from y 834 um to 764 to 769 um, so the top 26
+       to 29 of the 67 frozen pixel-stream pins (``pix_valid``,
+       ``pix_last`` and ``pix_ready`` among them, up to y 934.5 um) face
+       the odd queue memory instead of its street. The floorplan check's
+       ``final tail street`` item was removed before any final netlist was
+       placed.
+     - Serious, final revision's fit
+     - Place the east pins, which freeze with the base, over the span that
+       both revisions' queue streets share (about y 726 to 849 um). Until
+       the final netlist is placed in the outline, keep a floorplan check
+       item that repeats column C's sizing with the slow component and
+       fails when the column no longer fits the core.
+     - Floorplan check on every placed base run. The final netlist placed
+       and globally routed in the candidate outline, with C3's row density
+       and the pixel pins' street in runs/
+
+       Covered by: open.
+   * - P2
+     - On run 041 the strips carry more nets than their usable tracks.
+       Channel B-C peaks at 406 nets at the tail memory (120%, 87% on run
+       039), channel A-B at 387 (115%, 110% on run 039) and the east band
+       at 126 (112%, 91% on run 039). Global routing ended with 10,790
+       gcell edges over capacity, against 1,386 on run 039. At channel
+       B-C's peak, 82 nets are the register block's own and 47 the
+       trigger unit's. Without a region and at a target density of 0.84,
+       the placer spreads both along the channel, the register block over
+       y 600 to 1,600 um with 283 of its internal nets over 300 um of half
+       perimeter,
+       and fills 61% of the channel's rows at the peak cut. The router
+       closed both runs only by using the tracks that the adjustments
+       hold back, and the final revision adds its traffic at the tail
+       memory.
+     - Serious, sign-off of both revisions
+     - Give the register block and the trigger unit compact regions of
+       their own beside the queue memories (about 120 x 400 um for the
+       register block at 65%), so that their own wires stay within a few
+       rows and off the tail memory's cut. Hold every strip to its usable
+       tracks on each routed run.
+     - ``scripts/route_traffic.py`` on every routed run, failing above
+       100% of the usable tracks, and the final revision's global route
+
+       Covered by: open.
+   * - P3
+     - A street is sized between its macros as growth x logic / (0.76 x
+       column width), but its rows start 4 um inside each macro and come
+       in whole rows. B3 is 193.2 um high and has 48 rows (142,336 um2, 6%
+       less), so the planned 76% is 80.9% of its rows. At this density
+       routing and repair grew the lane streets' logic by 1.19 to 1.27.
+       After the ECO stage B3 holds 86.2% on run 040 (564 hold cells, 244
+       before that stage) and 84.1% on run 041, and 40 of its 171 bins are
+       above 95% on run 040. B3 alone had 1,642 gcell edges of horizontal
+       overflow in run 040's global route. The next repair pass has 14% of
+       B3's rows.
+     - Serious, sign-off margin
+     - Size and check streets on their row area. The locked die goal
+       leaves no height for taller lane streets (eight rows more in
+       column B add about 87,000 um2, and the die is 5,410 um2 under the
+       goal), so the floorplan check holds each street's
+       row density to absolute limits at placement and after the ECO
+       stage, and the ECO stage reports its cells per street.
+     - Floorplan check on the placed DEF and on the ECO stage's DEF
+
+       Covered by: open.
+   * - P4
+     - The floorplan check still holds each street within 4 points of the
+       block's average, which the sizing now breaks on purpose (run 040,
+       B3 at 75.8% placed against 53.5%, 84.5% routed against 57.7%). It
+       passes only because ``signoff/pending`` lists
+       ``floorplan_street_density`` with run 039's figures (A1 at 63.3%
+       against 38.5%), so a street at any density passes CI. The
+       ``floorplan_utilization`` row keeps run 039's 38.5% while run 040
+       places at 53.5% and routes at 57.7%. The plan's "Streets" and "As
+       built" still describe 62% streets, a 687.6-um tail street and the
+       register region.
+     - Minor
+     - Replace the relative rule with P3's row limits, rewrite both
+       pending rows with run 040's figures, and bring the plan's floorplan
+       sections to the 57% outline.
+     - ``make check-floorplan`` on run 040, and on a copy of its placed
+       DEF with one street packed past the limit, which must fail
+
+       Covered by: open.
+   * - P5
+     - Run 041's slow skew of 0.508 ns lies wholly in the ungated branch
+       (1,682 registers and two macro clock pins). The sequencer, the
+       operand tree's branch registers, the trigger unit and the register
+       block in channel B-C take the clock at 1.718 to 1.724 ns, lane 5's
+       command registers at the top of column A at 2.226 ns. All 20 gated
+       branches lie between 1.807 and 2.063 ns. The balancing delays gated
+       branches only, so 0.092 ns of the 0.6-ns limit is left for the
+       final revision, whose column C and unfenced units move. It also
+       takes a branch's earliest sink among the macro clock pins, which
+       the plan clocks early on purpose ("SRAM hold"). On run 041 that
+       pin is the earliest sink of 11 of the 16 lane branches, and a
+       branch of macros alone would be delayed to within 0.25 ns of the
+       latest register.
+     - Minor, final revision's risk
+     - Balance the ungated branch as well, by delaying its early leaf
+       buffers to the same target, and leave macro clock pins out of a
+       branch's earliest sink.
+     - ``make check-clock-tree`` on the final revision's routed run, and a
+       report of every branch's spread, the ungated one included, at the
+       clock tree stage
+
+       Covered by: open.
+   * - P6
+     - ``REGISTER_COLUMN = A`` plans the APB pins over lane 5's macro,
+       which now stands at the core's north edge, so the pins move to the
+       nearest open spans. ``pclk``, ``presetn``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite`` and ``apb_paddr`` go to the
+       converter band (x 29 to 224 um), the write and read data,
+       ``apb_pready`` and ``apb_pslverr`` to channel A-B (x 1,031 to
+       1,133 um). ``laser_trig`` lands at x 19.7 um and ``core_clk`` at
+       x 1,134 um instead of the middle (1,442 um). The register block
+       stands in channel B-C, about 1,800 um east of the address pins, and
+       the trigger unit beside it (sign-off's slack from ``laser_trig`` to
+       its first stage, 0.582 ns against a 3-ns bound on run 040). The
+       final revision keeps these positions.
+     - Minor
+     - Plan the north pins onto open spans: APB at the top of channel
+       B-C over the register block, ``laser_trig`` beside the trigger
+       unit, the clock in the channel nearest the middle. Hold each pin
+       group to its planned span in the floorplan check.
+     - Floorplan check, pin positions by group
+
+       Covered by: open.
+   * - P7
+     - Street A2's region also spans the whole converter band, because
+       the converter is named at the window memory, and the vector
+       buffer's logic shares that group. On run 041, 31,000 of its
+       39,500 um2 stand in the band north of its macro, with registers up
+       to 1,237 um from street A2 (``u_vecbuf.written[0][118]``). Sign-off
+       reads 0.244 ns of setup slack from ``u_seq.vec_read_index[1]`` in
+       channel A-B to ``u_vecbuf.read_written`` at x 187 um, y 1,584 um, a
+       one-cycle path of 1.4 mm. Run 039 was placed alike.
+     - Minor
+     - Give the band's box to the converter's cells alone, and fence the
+       vector buffer's logic to street A2.
+     - Floorplan check, each named unit within reach of its street, and
+       sign-off's ``slack`` on the next run
+
+       Covered by: open.
+   * - P8
+     - Run with ``OUTLINE_DEF`` on run 040's netlist and routed DEF, the
+       floorplan keeps all 449 pins exactly, and it fails as it should on
+       a DEF without ``apb_pslverr`` (448 pins for 449 signal ports) and
+       on a renamed pin (PPL-0061). It does not rebuild run 040's
+       floorplan, though. The band becomes the width left over (230.18 um
+       against 229.83 um), so every macro moves 0.48 um east. No frozen
+       pin is held against the new columns (north and south pins over an
+       open span, east pins facing the queue street, P1), and the band is
+       not held against the converter's need.
+     - Minor
+     - Take the columns' x positions from the DEF's macros. Fail when a
+       frozen north or south pin falls over a macro at the core's edge,
+       when an east pin does not face the queue street, or when the band
+       is narrower than the converter needs at the street density.
+     - A frozen-outline floorplan of the base netlist in its own routed
+       DEF, which must give the same macro placement and pins, and the two
+       faulty DEFs above, which must fail
+
+       Covered by: open.
