@@ -153,6 +153,66 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# LONG TREE NETS SPLIT
+# Moved to the middle of their loads, some buffers above the gates drive
+# loads in several directions at once: in run 045 one 16x buffer drove
+# 5.7 mm of routed wire to four loads up to 900 um away (0.79 ns of slew).
+# Where a net's loads lie further from its driver than CLOCK_SPLIT_LENGTH
+# in all, each load gets a buffer of its own beside the driver, so that
+# every branch has one driver. Zero leaves the tree as built.
+proc split_tree_net {driver serial} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]]
+  set output [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set net [$output getNet]
+  lassign [$driver getLocation] x y
+  set index 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set buffer [odb::dbInst_create $block $master "clock_split_${serial}_$index"]
+    set branch [odb::dbNet_create $block "clock_split_${serial}_${index}_net"]
+    $branch setSigType CLOCK
+    $load disconnect
+    $load connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+if {[setting CLOCK_SPLIT_LENGTH] > 0} {
+  set split_nets 0
+  set split_buffers 0
+  foreach {name level} [lsort -stride 2 -index 1 -integer $depth] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set loads [output_loads $inst]
+    if {[llength $loads] < 2} continue
+    set reach 0.0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set reach [expr {$reach + abs($load_x - $x) + abs($load_y - $y)}]
+    }
+    if {$reach < [dbu [setting CLOCK_SPLIT_LENGTH]]} continue
+    incr split_buffers [split_tree_net $inst [incr split_nets]]
+  }
+  puts "clock tree: $split_nets long nets split with $split_buffers buffers"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match clock_split_* [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  join_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Port delays now count from the registers' mean clock arrival, which the
 # constraints take from the tree once it is built.
 set ::clock_tree_built 1

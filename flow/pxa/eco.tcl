@@ -9,6 +9,31 @@ read_spef [stage_file 5_route.spef]
 read_constraints
 report_stage 6_eco_before
 
+# SRAM INPUTS
+# Hold cells of the routing stage, pushed along a full street away from an
+# SRAM input, drive up to 1 mm of wire to it with a 1x cell, and
+# repair_design leaves them: on run 044 lane 11's A_MEN read 0.72 ns at
+# sign-off against its limit of 0.595 ns, and the vector buffer's A_DIN[1]
+# 1.19 ns on this stage's extraction, which placement's and global
+# routing's estimates read under the limit. On the extracted wires, a
+# driver whose SRAM input is over the limit less the margin takes the
+# strongest cell of its kind, and a delay cell gets a strong buffer behind
+# it.
+set electrical_margin [setting ECO_ELECTRICAL_MARGIN]
+set block [ord::get_db_block]
+set input_limit [expr {[setting MACRO_MAX_SLEW] * (1 - $electrical_margin / 100.0)}]
+set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+set weak {}
+foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $input_limit} continue
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  lappend weak [list $inst [$block findITerm [get_full_name $pin]]]
+}
+
 # SLEW, SETUP AND HOLD ROUND
 # Only a check that fails is repaired, so that a clean route stays as it
 # is. Slew and capacitance come first: the hold cells that the earlier
@@ -22,13 +47,41 @@ report_stage 6_eco_before
 # path over 2 mm of wire (-0.126 ns at sign-off, +0.38 ns here) passed this
 # stage's own checks.
 set router_violations [count_router_violations [stage_file reports/5_route.drc]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [llength $weak]}]
 set setup_margin [setting ECO_SETUP_MARGIN]
 set hold_margin [setting ROUTE_HOLD_MARGIN]
-set electrical_margin [setting ECO_ELECTRICAL_MARGIN]
 if {$electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
+  set strong [[ord::get_db] findMaster [setting MACRO_INPUT_BUFFER]]
+  set strengthened 0
+  set buffered 0
+  foreach item $weak {
+    lassign $item inst load
+    lassign [$inst getLocation] x y
+    regsub {_[0-9]+$} [[$inst getMaster] getName] {} kind
+    if {[string match sg13g2_dlygate* $kind]} {
+      set buffer [odb::dbInst_create $block $strong "sram_input_[incr buffered]"]
+      set branch [odb::dbNet_create $block "sram_input_${buffered}_net"]
+      set net [$load getNet]
+      $load disconnect
+      $load connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      continue
+    }
+    foreach strength {4 2} {
+      set master [[ord::get_db] findMaster ${kind}_$strength]
+      if {$master ne "NULL" && $master ne [$inst getMaster]} {
+        $inst swapMaster $master
+        incr strengthened
+        break
+      }
+    }
+  }
+  puts "eco: [llength $weak] SRAM inputs over [format %.3f $input_limit] ns, $strengthened drivers strengthened, $buffered delay cells buffered"
   # Without a wire length cap here: cutting the routed long wires again cost
   # the register block's cross-die paths 0.75 ns at sign-off.
   repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
@@ -37,6 +90,13 @@ if {$electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] 
   }
   if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
+    # The hold cells of this round stand where legalization puts them, up to
+    # 400 um from the SRAM inputs that they drive (run 044: lane 11's A_MEN
+    # and A_WEN at 0.63 ns), so their wires are repaired once they stand.
+    join_fences
+    detailed_placement
+    estimate_parasitics -placement
+    repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
   }
   join_fences
   detailed_placement

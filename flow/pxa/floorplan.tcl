@@ -197,7 +197,7 @@ proc stacked_outline {density {fixed_height 0}} {
   }
   set height [expr {[setting SOUTH_BAND] + [setting NORTH_BAND] + [tcl::mathfunc::max {*}[dict values $column_height]]}]
   if {$fixed_height > 0} {
-    if {$height > $fixed_height} {
+    if {$height > $fixed_height + 0.01} {
       error [format "floorplan: the columns need %.1f um at a street density of %.0f%%, and the frozen core has %.1f um" \
         $height [expr {100 * $density}] $fixed_height]
     }
@@ -205,9 +205,13 @@ proc stacked_outline {density {fixed_height 0}} {
   }
 
   # A column shorter than the tallest spreads the difference over its
-  # streets.
+  # streets, or gives it all to the street that SPARE_STREETS names for it,
+  # so that a later revision can grow that street and leave the others
+  # where they are.
   foreach column $columns {
     set streets [lsearch -all -inline -glob [dict keys $heights] $column,*]
+    set named [lsearch -all -inline -glob [setting SPARE_STREETS] $column,*]
+    if {[llength $named]} { set streets $named }
     set spare [expr {$height - [setting SOUTH_BAND] - [setting NORTH_BAND] - [dict get $column_height $column]}]
     foreach street $streets {
       dict set heights $street [expr {[dict get $heights $street] + $spare / [llength $streets]}]
@@ -269,8 +273,14 @@ if {$outline_def ne ""} {
 
 set density [expr {[setting STREET_DENSITY] / 100.0}]
 if {$outline_def ne ""} {
-  # The band takes what the columns and channels leave of the frozen width.
-  lassign [stacked_outline $density [expr {$core_height - $row_height}]] heights band
+  # The streets take the lowest density from STREET_DENSITY up at which the
+  # columns fit the frozen core, and the band what the columns and channels
+  # leave of its width.
+  while {[catch {stacked_outline $density [expr {$core_height - $row_height}]} result]} {
+    if {$density >= 0.95} { error $result }
+    set density [expr {$density + 0.0025}]
+  }
+  lassign $result heights band
   set band [expr {$core_width - [setting CHANNEL] * ([llength $columns] - 1) - [setting EAST_BAND] \
     - [tcl::mathop::+ {*}[dict values $column_width]]}]
 } elseif {[setting STACKING] eq "columns"} {

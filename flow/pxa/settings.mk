@@ -53,6 +53,9 @@ STACKING = columns
 # lane streets' synthesized area by 19% on the outline of run 039.
 STREET_DENSITY = 76
 PLACE_GROWTH = 1.19
+# A column's spare height goes to the street named here for it, and is
+# otherwise spread over all its streets.
+SPARE_STREETS =
 # The APB pins stand at the north end of this column.
 REGISTER_COLUMN = A
 SIGNAL_LAYERS = Metal2-Metal5
@@ -94,6 +97,9 @@ CLOCK_TRUNK_LAYERS = Metal4-Metal5
 CLOCK_SKEW_TARGET = 0.25
 CLOCK_DELAY_BUFFER = sg13g2_buf_2
 CLOCK_DELAY_STEP = 0.1
+# Tree nets whose loads lie further than this from their driver, in um in
+# all, get a buffer for each load; 0 leaves them.
+CLOCK_SPLIT_LENGTH = 0
 
 # ROUTING
 # Metal2 carries the SRAM and cell pins, but it is also one of the two
@@ -113,6 +119,9 @@ ROUTE_HOLD_MARGIN = 0.06
 # and loads 12% higher (run 038).
 ECO_SETUP_MARGIN = 0.5
 ECO_ELECTRICAL_MARGIN = 15
+# The SRAMs' input slew limit at the slow corner, from the kit's Liberty
+MACRO_MAX_SLEW = 0.5952
+MACRO_INPUT_BUFFER = sg13g2_buf_4
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 30
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
