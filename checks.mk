@@ -4,7 +4,10 @@ SIGNOFF_DIR = build/signoff
 # Cores for the whole sign-off, and its own options (--record writes runs/signoff.csv)
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
-DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+# Sign-off variables of the revision, beyond its run
+SIGNOFF_VARS ?=
 
 KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -59,4 +62,4 @@ picture: $(LAYOUT_DEF)
 # Rebuilds the run of record to GDS, runs the project's own checks, then the
 # whole sign-off command on that run.
 signoff: gds reset-check check-slack check-floorplan check-physical
-	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
+	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)

@@ -86,7 +86,7 @@ check-top-metal:
 # UTILIZATION
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PHYSICAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --settings flow/pxa/settings.mk --pending signoff/pending
+	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending signoff/pending
 
 # BAD INPUTS
 # Each check must fail on its deliberate fault, with the message that the

@@ -8,6 +8,23 @@ FINAL_RTL_FILES = $(patsubst rtl/%,$(FINAL_DIR)/src/rtl/%,$(sort $(wildcard rtl/
 # RUN=final synthesizes the copy, and RTL_FILES on the command line still wins
 ifeq ($(RUN),final)
 RTL_FILES = $(FINAL_RTL_FILES)
+DESIGN_JSON = $(FINAL_DIR)/design.json
+SIGNOFF_VARS = -D variant=final -D design=$(FINAL_DIR)/design.json
+
+# FINAL LAYOUT
+# The final revision keeps the base's routed die and pins and lays its own
+# columns out inside, its tail street grown into column C's spare height.
+OUTLINE_DEF = build/flow/base/final/$(TOP).def
+SPARE_STREETS = C,3
+UTILIZATION = 62
+# The final's tree came out with 0.99 ns of skew behind nets of up to 5.7 mm
+# (run 045), which one buffer a load cures (0.62 ns, run 046).
+CLOCK_SPLIT_LENGTH = 1500
+
+# The base is built in a make of its own, without the final's settings.
+$(OUTLINE_DEF):
+	env -u RTL_FILES -u BUILD_DIR -u SYNTH_DIR -u OUTLINE_DEF -u SPARE_STREETS -u CLOCK_SPLIT_LENGTH -u UTILIZATION -u DESIGN_JSON -u SIGNOFF_VARS \
+	  $(MAKE) gds RUN=base
 endif
 
 .PHONY: final-src

@@ -196,6 +196,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed DEF to the floorplan rules.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--target", type=float, help="target utilization in percent, in place of the settings' own")
     parser.add_argument("--macros", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="signoff/pending, whose floorplan_* rows mark known misses")
@@ -294,7 +295,7 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
     utilization = 100.0 * cell_area / (core_area - macro_area)
-    target = float(settings["UTILIZATION"])
+    target = arguments.target if arguments.target is not None else float(settings["UTILIZATION"])
     check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
           "%.1f%% of the core less the macros, target %.0f%% within %.0f points"
           % (utilization, target, UTILIZATION_TOLERANCE))

@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="flow settings with the target UTILIZATION")
+    parser.add_argument("--target", type=float, help="target utilization in percent, in place of the settings' own")
     parser.add_argument("--pending", help="signoff/pending, whose routed_utilization row marks a known miss")
     arguments = parser.parse_args()
 
@@ -52,7 +53,7 @@ def main():
         return 1
     masters = read_lef_masters(arguments.lef)
     design = read_def(arguments.def_file)
-    target = float(read_settings(arguments.settings)["UTILIZATION"])
+    target = arguments.target if arguments.target is not None else float(read_settings(arguments.settings)["UTILIZATION"])
     pending = read_pending(arguments.pending) if arguments.pending else {}
 
     rows = design["rows"]

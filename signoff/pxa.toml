@@ -1,9 +1,10 @@
-include = "signoff/pxa.limits.toml"
+include = ["signoff/pxa.limits.toml", "signoff/pxa-$variant.toml"]
 name = "pxa-$variant"
-design = "design.json"
+design = "$design"
 
 [vars]
 variant = "base"
+design = "design.json"
 run = "base"
 
 [files]

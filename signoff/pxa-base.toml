@@ -1,0 +1,1 @@
+# The base revision adds nothing to the common configuration.
