@@ -86,3 +86,13 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,route,0.209,0.00,0.041,0.00,0,1608362,316390,0 router violations; 0 antenna violations
 038,as 036 with each clock gate and its first buffer together in the gate's street and off-street middles pulled into the nearest street,eco,0.209,0.00,0.060,0.00,0,1608926,316400,insertion 2.225 ns and skew 0.397 ns at slow (1.081 and 0.228 fast); utilization 40.9%
 039,run of record: run 038 with the ECO stage repairing setup within 0.5 ns and slew and capacitance within 15% of their limits,eco,0.497,0.00,0.060,0.00,0,1609483,316390,0 router violations; 0 antenna violations; sign-off slack and electrical pass (they failed on run 038 by -0.126 ns and one 329 fF load)
+040,57% outline: no reserved tail room or register region; streets at 76% of 1.19 x synthesized logic; placement density 0.84,place,0.288,0.00,0.026,0.00,,1513052,102166,met; 53.5% placed; die 5104590 um2
+040,57% outline: no reserved tail room or register region; streets at 76% of 1.19 x synthesized logic; placement density 0.84,route,-0.201,-4.00,0.039,0.00,0,1630605,223926,pix_ready to u_outq.pix_data; 0 router violations; 0 antenna violations
+040,57% outline: no reserved tail room or register region; streets at 76% of 1.19 x synthesized logic; placement density 0.84,eco,0.183,0.00,0.054,0.00,0,1631657,223926,57.7% routed; skew 0.735 ns at slow (limit 0.6); sign-off timing setup +0.050 and hold +0.065 ns
+041,run 040's placement with the gated clock branches balanced after the tree's cells move,eco,0.517,0.00,0.059,0.00,0,1617688,224266,57.2% routed; insertion 2.226 ns and skew 0.508 ns at slow (1.041 and 0.267 fast)
+042,as 041 with the streets at 78%,place,-0.002,-0.00,0.025,0.00,,1516437,102621,lane 2 SRAM read to coefficient_word; 54.8% placed; die 5044076 um2
+042,as 041 with the streets at 78%,eco,0.436,0.00,0.062,0.00,0,1604305,217725,57.9% routed; skew 0.721 ns at slow (free leaves of the MAC array early); rejected
+043,run 042's placement with the free tree's leaves balanced as well as the gates,eco,0.028,0.00,0.054,0.00,0,1608767,217081,skew 0.575 ns at slow but insertion 2.576 ns and the vector buffer's read late (macro clock at 2.69 ns); rejected
+045,final revision trial in run 042's outline and pins; streets sized at 79% in the frozen core,eco,0.329,0.00,0.055,0.00,0,1677836,199272,60.6% routed; tail street 72.7% routed; 0 router violations
+044,run 041 rebuilt by make signoff from the committed settings (the run of record's candidate),eco,0.517,0.00,0.059,0.00,0,1617688,224266,sign-off fails electrical only: lane 11's A_MEN and A_WEN at 0.72 ns against 0.595 behind a 1x hold buffer; 28 checks pass; die 5104590 um2
+046,run 045's placement with tree nets split where their loads lie over 1500 um from the driver,eco,0.440,0.00,0.060,0.00,0,1667171,200833,skew 0.620 ns and insertion 2.340 ns at slow (0.994 and 2.689 on run 045); clock slew 0.256 ns (0.789)
