@@ -10,15 +10,12 @@ read_constraints
 report_stage 6_eco_before
 
 # SRAM INPUTS
-# Hold cells of the routing stage, pushed along a full street away from an
-# SRAM input, drive up to 1 mm of wire to it with a 1x cell, and
-# repair_design leaves them: on run 044 lane 11's A_MEN read 0.72 ns at
-# sign-off against its limit of 0.595 ns, and the vector buffer's A_DIN[1]
-# 1.19 ns on this stage's extraction, which placement's and global
-# routing's estimates read under the limit. On the extracted wires, a
-# driver whose SRAM input is over the limit less the margin takes the
-# strongest cell of its kind, and a delay cell gets a strong buffer behind
-# it.
+# Hold cells of the routing stage, pushed along a full street away from the
+# SRAM inputs that they drive, reach them over up to 1 mm of wire with a 1x
+# cell: on run 044's routing extraction 35 inputs stood over the limit less
+# the margin, the vector buffer's A_DIN[12] at 1.62 ns. On the extracted
+# wires, each such driver takes the strongest cell of its kind, and a delay
+# cell gets a strong buffer behind it.
 set electrical_margin [setting ECO_ELECTRICAL_MARGIN]
 set block [ord::get_db_block]
 set input_limit [expr {[setting MACRO_MAX_SLEW] * (1 - $electrical_margin / 100.0)}]
