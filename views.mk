@@ -86,24 +86,31 @@ ARC_TOLERANCE = 0.02
 READ_BACKS = "netlist func slack $(VIEWS_DIR)/$(TOP)_func.sdc" "netlist shift worst $(VIEWS_DIR)/$(TOP)_shift.sdc" \
   "netlist arcs arcs tests/views/port_arcs.sdc" "model arcs arcs tests/views/port_arcs.sdc"
 
+# Every read-back runs even after one has failed, so that a miss at the slow
+# corner does not hide the fast corner, and the target fails at the end.
 check-views:
 	$(call need_file,$(VIEWS_DIR)/manifest.txt,read-back)
 	@rm -rf $(READ_BACK_DIR) && mkdir -p $(READ_BACK_DIR)
-	@ABSTRACT_LEF=$(VIEWS_DIR)/$(TOP).lef ABSTRACT_DB=$(VIEWS_DB) $(PNR_CMD) -log $(READ_BACK_DIR)/abstract.log \
-	  scripts/check_abstract.tcl > /dev/null 2>&1; status=$$?; \
-	  grep -E '^(abstract|PASS|FAIL)' $(READ_BACK_DIR)/abstract.log; test $$status -eq 0
-	@for corner in $(VIEW_CORNERS); do \
+	@failed=""; \
+	ABSTRACT_LEF=$(VIEWS_DIR)/$(TOP).lef ABSTRACT_DB=$(VIEWS_DB) $(PNR_CMD) -log $(READ_BACK_DIR)/abstract.log \
+	  scripts/check_abstract.tcl > /dev/null 2>&1 || failed="$$failed abstract"; \
+	grep -E '^(abstract|PASS|FAIL)' $(READ_BACK_DIR)/abstract.log; \
+	for corner in $(VIEW_CORNERS); do \
 	  for read_back in $(READ_BACKS); do \
 	    set -- $$read_back; name=$$1_$${corner}_$$2; \
-	    READ_BACK=$$1 READ_BACK_CORNER=$$corner READ_BACK_FIGURES=$$3 READ_BACK_SDC=$$4 \
+	    if READ_BACK=$$1 READ_BACK_CORNER=$$corner READ_BACK_FIGURES=$$3 READ_BACK_SDC=$$4 \
 	      READ_BACK_REPORT=$(READ_BACK_DIR)/$$name.txt $(PNR_CMD) -log $(READ_BACK_DIR)/$$name.log \
-	      scripts/read_back_timing.tcl > /dev/null 2>&1 \
-	      || { grep -E '^FAIL|Error' $(READ_BACK_DIR)/$$name.log; tail -5 $(READ_BACK_DIR)/$$name.log; exit 1; }; \
-	    cat $(READ_BACK_DIR)/$$name.txt; \
+	      scripts/read_back_timing.tcl > /dev/null 2>&1; then \
+	      cat $(READ_BACK_DIR)/$$name.txt; \
+	    else \
+	      grep -E '^FAIL|Error' $(READ_BACK_DIR)/$$name.log; tail -5 $(READ_BACK_DIR)/$$name.log; failed="$$failed $$name"; \
+	    fi; \
 	  done; \
 	  python3 scripts/compare_arcs.py --netlist $(READ_BACK_DIR)/netlist_$${corner}_arcs.txt \
-	    --model $(READ_BACK_DIR)/model_$${corner}_arcs.txt --tolerance $(ARC_TOLERANCE) || exit 1; \
-	done
+	    --model $(READ_BACK_DIR)/model_$${corner}_arcs.txt --tolerance $(ARC_TOLERANCE) || failed="$$failed arcs_$$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL read-back:$$failed"; exit 1; fi; \
+	echo "PASS read-back: abstract, netlist and models at $(VIEW_CORNERS)"
 
 # BAD VIEWS
 # Each read-back check must fail on a doctored copy of a view: a signal pin
