@@ -68,7 +68,8 @@ EQUIV_HINTS = $(shell readlink -f $(SYNTH_DIR))/stages
 
 check-equivalence: $(PHYSICAL_DIR)/netlist.v
 	@test -d "$(EQUIV_HINTS)" || { echo "FAIL equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
-	@grep -E '  rtl/' $(SYNTH_DIR)/synth.sig | sha256sum --check --quiet - \
+	@grep -qE '  (.*/)?rtl/[^/ ]+\.sv$$' $(SYNTH_DIR)/synth.sig || { echo "FAIL equivalence: no RTL file in $(SYNTH_DIR)/synth.sig"; exit 1; }
+	@grep -E '  (.*/)?rtl/[^/ ]+\.sv$$' $(SYNTH_DIR)/synth.sig | sha256sum --check --quiet - \
 	  || { echo "FAIL equivalence: the RTL has changed since $(SYNTH_DIR) was synthesized"; exit 1; }
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/remove_ports.py --netlist $< --top $(TOP) --ports scan_out --out $(EQUIV_DIR)/in/netlist.v
