@@ -18,12 +18,16 @@ OUTLINE_DEF = build/flow/base/final/$(TOP).def
 SPARE_STREETS = C,3
 UTILIZATION = 62
 # The final's tree came out with 0.99 ns of skew behind nets of up to 5.7 mm
-# (run 045), which one buffer a load cures (0.62 ns, run 046).
+# (run 045), which one buffer a load cures (0.62 ns, run 046). Balanced to
+# within 0.25 ns, its lanes' gated registers took the clock 0.24 ns after
+# the free ones that they feed (setup -0.55 ns, run 048); within 0.45 ns
+# setup closed at +0.29 ns and the skew at 0.56 ns.
 CLOCK_SPLIT_LENGTH = 1500
+CLOCK_SKEW_TARGET = 0.45
 
 # The base is built in a make of its own, without the final's settings.
 $(OUTLINE_DEF):
-	env -u RTL_FILES -u BUILD_DIR -u SYNTH_DIR -u OUTLINE_DEF -u SPARE_STREETS -u CLOCK_SPLIT_LENGTH -u UTILIZATION -u DESIGN_JSON -u SIGNOFF_VARS \
+	env -u RTL_FILES -u BUILD_DIR -u SYNTH_DIR -u OUTLINE_DEF -u SPARE_STREETS -u CLOCK_SPLIT_LENGTH -u CLOCK_SKEW_TARGET -u UTILIZATION -u DESIGN_JSON -u SIGNOFF_VARS \
 	  $(MAKE) gds RUN=base
 endif
 
