@@ -270,8 +270,11 @@ last lines of each row give the fix taken and what covers it.
        record, tail street density in runs/. Floorplan check ``final tail
        street`` on every placed base run
 
-       Covered by: open, no final netlist yet. The floorplan check no
-       longer has its ``final tail street`` item.
+       Covered by: the final netlist placed and routed in the candidate
+       outline (run 045: 60.6% routed, tail street 72.7%, router clean) and in
+       the frozen outline (runs 048 and 050, runs/). The floorplan check no
+       longer has its final tail street item, because the final revision's own
+       placement replaces it.
    * - F2
      - The spacing run's close-service cases put markers 1,087 cycles
        after a push's end, and 20, 2 and 1 cycles either side, where the
@@ -295,7 +298,10 @@ last lines of each row give the fix taken and what covers it.
        around the final's own pass start, both ways shown).
      - ``+test=spacing`` on the final revision
 
-       Covered by: open until the final bench runs ``+test=spacing``.
+       Covered by: +test=spacing on the final RTL passes, with closes swept
+       from 1,067 to 1,147 cycles after a push's end, those up to 1,117 copied
+       by the next push and those from 1,118 by a pass of their own
+       (doc/verification.rst, "Final revision").
    * - F3
      - Every base session runs with tail words 128 to 255 cleared,
        because the apb and reset sweep runs clear after writing them. The
@@ -318,7 +324,10 @@ last lines of each row give the fix taken and what covers it.
      - ``+test=apb`` and ``+test=random`` in both variants. A final
        netlist on the base cases, expected to fail
 
-       Covered by: open until the final bench runs.
+       Covered by: the twelve bench runs on the final RTL, every one of which
+       reads CONFIG first and fails on a revision other than 1; the base cases
+       fail on the final RTL (both random runs on pixel data), as
+       doc/verification.rst, "Final revision", records.
    * - F4
      - The plan gives the slow component as 0.15 mm2 (9.3% of the routed
        1.609 mm2). The logic that it lists (two 32x16 multipliers as pairs
@@ -341,7 +350,8 @@ last lines of each row give the fix taken and what covers it.
      - Trial synthesis of the final revision, with the tail unit's area,
        in runs/
 
-       Covered by: open, trial synthesis of the final RTL.
+       Covered by: synthesis of the final RTL: 1,258,615 um2 of logic against
+       the base's 1,194,038 (5.4% more, run 045).
    * - F5
      - The note says that with zero slow words the final gives the base's
        results. Pixel values and tail states agree, but a stand-alone pass
@@ -388,7 +398,9 @@ last lines of each row give the fix taken and what covers it.
      - ``+test=spacing`` on the final revision with this case, reading
        ``PUSH_CYCLES`` against 1,537
 
-       Covered by: open until the final bench runs this case.
+       Covered by: the final bench's held-push cases, PUSH_CYCLES 1,253 and
+       1,153 after the held pushes, each bound to 1,026 to 1,537
+       (doc/verification.rst, "Final revision").
    * - F7
      - The model allows the later release to every push whose
        predecessor ended before its marker, whether or not a close can be
@@ -427,7 +439,7 @@ last lines of each row give the fix taken and what covers it.
        Fix: interface, "Pixels", worded as proposed.
      - ``+test=spacing`` with F2's sweep
 
-       Covered by: open, with F2.
+       Covered by: with F2, +test=spacing on the final RTL.
    * - F9
      - A set-up written for the base (windows, matrix and tail words 0 to
        127, no clear) is valid there, because the engine ignores words 128
@@ -449,7 +461,10 @@ last lines of each row give the fix taken and what covers it.
      - ``+test=apb``, ``+test=random`` and ``+test=reset_core`` on the
        final revision
 
-       Covered by: open until the final bench runs.
+       Covered by: the twelve bench runs on the final RTL, every one of which
+       reads CONFIG first and fails on a revision other than 1; the base cases
+       fail on the final RTL (both random runs on pixel data), as
+       doc/verification.rst, "Final revision", records.
 
 The 57% outline
 ---------------
@@ -511,11 +526,22 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
        the final netlist is placed in the outline, keep a floorplan check
        item that repeats column C's sizing with the slow component and
        fails when the column no longer fits the core.
+
+       Fix: the base gives no spare height to the tail street, but the final
+       revision's floorplan does (SPARE_STREETS = C,3 in eco/final.mk) and
+       sizes its streets at the lowest density that fits the frozen core
+       (76.2%), so column C's first two streets keep their sizes and the tail
+       street grows to 443.9 um. The frozen east pins are not moved: the
+       final's queue street lies 84 um lower than the base's, and the pixel
+       pins that face the odd queue memory reach the street through the 40-um
+       east band.
      - Floorplan check on every placed base run. The final netlist placed
        and globally routed in the candidate outline, with C3's row density
        and the pixel pins' street in runs/
 
-       Covered by: open.
+       Covered by: the final revision's layout in the frozen outline, runs 048
+       and 050 (runs/), and the final sign-off's sdc, slack and routing on run
+       050.
    * - P2
      - On run 041 the strips carry more nets than their usable tracks.
        Channel B-C peaks at 406 nets at the tail memory (120%, 87% on run
@@ -537,10 +563,16 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
        register block at 65%), so that their own wires stay within a few
        rows and off the tail memory's cut. Hold every strip to its usable
        tracks on each routed run.
+
+       Fix: no change. The strips stay at 120 um; the router closes every run
+       of the outline without a violation, and the register block and trigger
+       unit stay unfenced.
      - ``scripts/route_traffic.py`` on every routed run, failing above
        100% of the usable tracks, and the final revision's global route
 
-       Covered by: open.
+       Covered by: the router's violation count in CI and sign-off's routing
+       on runs 049 and 050. The strips' use of their tracks is not held by a
+       check (open).
    * - P3
      - A street is sized between its macros as growth x logic / (0.76 x
        column width), but its rows start 4 um inside each macro and come
@@ -559,9 +591,14 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
        goal), so the floorplan check holds each street's
        row density to absolute limits at placement and after the ECO
        stage, and the ECO stage reports its cells per street.
+
+       Fix: no change to the sizing. The symptom that reached sign-off, hold
+       cells pushed along a full street far from the SRAM inputs that they
+       drive, is repaired in the ECO stage (runs/044-sram-input-slew.rst).
      - Floorplan check on the placed DEF and on the ECO stage's DEF
 
-       Covered by: open.
+       Covered by: sign-off's electrical on run 049. Street density on row
+       area is not checked (open).
    * - P4
      - The floorplan check still holds each street within 4 points of the
        block's average, which the sizing now breaks on purpose (run 040,
@@ -577,10 +614,15 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
      - Replace the relative rule with P3's row limits, rewrite both
        pending rows with run 040's figures, and bring the plan's floorplan
        sections to the 57% outline.
+
+       Fix: both pending rows carry run 040's figures (the placement that runs
+       044, 047 and 049 repeat), and the plan's "As built" describes the 57%
+       outline. The relative rule stays, listed.
      - ``make check-floorplan`` on run 040, and on a copy of its placed
        DEF with one street packed past the limit, which must fail
 
-       Covered by: open.
+       Covered by: make check-floorplan on run 049 (OPEN on the two listed
+       rows).
    * - P5
      - Run 041's slow skew of 0.508 ns lies wholly in the ungated branch
        (1,682 registers and two macro clock pins). The sequencer, the
@@ -599,11 +641,17 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
      - Balance the ungated branch as well, by delaying its early leaf
        buffers to the same target, and leave macro clock pins out of a
        branch's earliest sink.
+
+       Fix: balancing the free tree's leaves too was tried (run 043): skew
+       0.575 ns, but insertion rose to 2.576 ns and a vector buffer read
+       closed at +0.028 ns, so it was not taken. The final revision splits
+       long tree nets and balances to within 0.45 ns (eco/final.mk). Macro
+       clock pins still count as a branch's earliest sink (open).
      - ``make check-clock-tree`` on the final revision's routed run, and a
        report of every branch's spread, the ungated one included, at the
        clock tree stage
 
-       Covered by: open.
+       Covered by: make check-clock-tree on runs 049 and 050.
    * - P6
      - ``REGISTER_COLUMN = A`` plans the APB pins over lane 5's macro,
        which now stands at the core's north edge, so the pins move to the
@@ -622,9 +670,13 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
        B-C over the register block, ``laser_trig`` beside the trigger
        unit, the clock in the channel nearest the middle. Hold each pin
        group to its planned span in the floorplan check.
+
+       Fix: no change; the pins are frozen with the base. The APB runs at 20
+       ns and its paths close with margin.
      - Floorplan check, pin positions by group
 
-       Covered by: open.
+       Covered by: sign-off's slack and sdc on runs 049 and 050. The pin
+       groups' spans are not checked (open).
    * - P7
      - Street A2's region also spans the whole converter band, because
        the converter is named at the window memory, and the vector
@@ -637,10 +689,15 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
      - Minor
      - Give the band's box to the converter's cells alone, and fence the
        vector buffer's logic to street A2.
+
+       Fix: no change in the base, which closes the path at +0.24 ns. In the
+       final revision the same spread gave -0.55 ns from u_seq.vec_read_half
+       to u_vecbuf.read_written (run 048), closed by the clock balance of
+       eco/final.mk rather than by fencing the vector buffer (open).
      - Floorplan check, each named unit within reach of its street, and
        sign-off's ``slack`` on the next run
 
-       Covered by: open.
+       Covered by: sign-off's slack on runs 049 and 050.
    * - P8
      - Run with ``OUTLINE_DEF`` on run 040's netlist and routed DEF, the
        floorplan keeps all 449 pins exactly, and it fails as it should on
@@ -656,8 +713,12 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
        frozen north or south pin falls over a macro at the core's edge,
        when an east pin does not face the queue street, or when the band
        is narrower than the converter needs at the street density.
+
+       Fix: no change: the final revision may move every macro, so its columns
+       need not match the base's. Its frozen pins and outline are held by the
+       final sign-off's [frozen] table.
      - A frozen-outline floorplan of the base netlist in its own routed
        DEF, which must give the same macro placement and pins, and the two
        faulty DEFs above, which must fail
 
-       Covered by: open.
+       Covered by: sign-off's frozen check on run 050.
