@@ -865,40 +865,87 @@ another column's pair:
      - The outer macros stand at the core's edge; pins over them move to
        the nearest open span
 
-Outline of record (flow run 039)
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The first stacked outline (flow run 039) passed the whole sign-off in a
+die of 6.22 mm2, at 38.5% placed and 40.9% routed utilization. Its tail
+street (687.6 um) was kept for the final revision, and the register region
+(300 um at the top of column A) held 12% of its area, most of the register
+block having gone to channel B-C.
 
-- Die 2,876.0 x 2,163.26 um (die_area_um2 6,221,536), core 2,855.52 x
-  2,139.48 um (6,109,328 um2), as sign-off reads them. The macros cover
-  2.171 mm2.
-- Routed cells 1.609 mm2 without fill, tap and antenna cells: utilization
-  40.9% routed and 38.5% placed, against the specification's 57%.
-- Run 039 is run 038 with a wider ECO margin, and passes the whole
-  sign-off (``runs/signoff-038.rst``).
-- The tail street holds 57.3% with the 0.15 mm2 reserved for the final
-  revision, under the 65% that the floorplan check allows.
+The 57% outline
+^^^^^^^^^^^^^^^
 
-The 57% outline was computed and built (run 035). At 57% the 1.609 mm2 of
-routed cells need 2.823 mm2 outside the macros, a core of 4.99 mm2. The
-columns' widths and the pairs' macro heights are fixed by the macros, so
-only the streets, channels and bands can shrink. On the plan's row-aligned
-floorplan the utilization stays at 45.7% even with every lane street at
-100% of its grown logic, because each row takes its tallest street's
-height. Stacked columns reach 57.3% only with every lane street at 100% and
-50 um channels; that outline failed legalization (3,948 sites short at
-77.1%), and channels of 80 um had already overflowed global routing at
-47% (run 030). The vertical traffic between streets can cross a macro row
-only in a channel or a band, because the macros block Metal1 to Metal4 and
-Metal5 runs horizontally, and the channels, keep-outs, register region and
-the final revision's room in the tail street take about 1.3 mm2 that holds
-few cells. The target is listed as missed in ``signoff/pending`` with these
-figures, and the outline of runs 038 and 039 is the outline of record
-until it is frozen as "Revisions" describes.
+The outline is rebuilt from the first pass's measurements
+(``runs/040-outline-at-57-percent.rst``):
 
-Timing on ideal clocks after placement misses setup by 0.075 ns on the
-lanes' multipliers (listed in ``signoff/pending``). The tree's stage and
-the routed layout meet it: sign-off reads +0.239 ns setup and +0.070 ns
-hold on run 039.
+- No room is kept empty. The tail street is sized for the base's own tail
+  and pixel logic, and the final revision grows it into column C's spare
+  height, which the base gives to that street alone when the final is built
+  (``SPARE_STREETS``). The register block has no region and is not fenced.
+- Every street is sized for its routed cells at one density: 1.19 times the
+  synthesized logic (routing's growth in run 039's lane streets) at 76% of
+  the street between its macros. Column B, four lane pairs, sets the
+  height.
+- The channels stay 120 um wide. The traffic across the macro rows of run
+  039 (``runs/traffic-039.rst``) filled 110% of channel A-B's usable
+  vertical tracks and 87% of channel B-C's at their peaks, so neither can
+  shrink.
+- The placer's target density is 0.84, because the fenced streets hold
+  about 80% of their rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Size (um)
+     - Basis
+   * - Converter band
+     - 229.8 wide
+     - Converter logic, 1.19 times synthesized, at 76%
+   * - Vertical channels, two
+     - 120 wide
+     - Measured traffic across the macro rows
+   * - East band
+     - 40 wide
+     - Pixel stream pins
+   * - Lane streets
+     - 192.7 to 197.2 high
+     - Two lanes, 1.19 times synthesized, at 76%
+   * - Street A2 (window memory, vector buffer)
+     - 164.1 high
+     - At least 160
+   * - Column C's streets
+     - 249.1, 216.6 and 331.8 high
+     - Column C is one pair shorter than column B and spreads its 160 um
+       of spare height over its three streets
+
+Outline of record
+^^^^^^^^^^^^^^^^^
+
+The outline is frozen for both revisions in the base revision's routed
+layout of record, flow run 049 (run 040's placement and run 041's tree,
+with the ECO stage of ``runs/044-sram-input-slew.rst`` and
+``runs/signoff-049.rst``):
+
+- Die 2,883.68 x 1,770.14 um (die_area_um2 5,104,590, under the goal of
+  5,110,000), core 2,863.68 x 1,750.14 um. The macros cover 2.171 mm2.
+- The 449 signal pins keep their places, which ``doc/integration.rst``
+  lists, and the final revision reads them from the base's routed DEF.
+- The 22 macros stand as ``build/flow/base/reports/macro_placement.txt``
+  gives them for the base. The final revision keeps their count and
+  columns and moves column C's pairs for its taller tail street, as the
+  requirements allow.
+- Utilization is 53.5% placed and 57.2% routed. The placed figure is 0.5
+  points under the floorplan check's band of 57% within 3 points, and the
+  densest street (B3) holds 75.8% at placement against the block's
+  53.5%. Both stand in ``signoff/pending``.
+
+The final revision was placed and routed in the candidate outline before
+it was frozen (run 045, in run 042's slightly smaller outline): 60.6%
+routed, its tail street at 72.7%, the router clean. Its layout of record
+in the frozen outline is run 050: the tail street grows to 443.9 um in
+column C's spare height, 56.0% placed and 59.1% routed, with the tree nets
+split and the branches balanced to within 0.45 ns (``eco/final.mk``).
 
 RTL freeze
 ^^^^^^^^^^

@@ -96,3 +96,7 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 045,final revision trial in run 042's outline and pins; streets sized at 79% in the frozen core,eco,0.329,0.00,0.055,0.00,0,1677836,199272,60.6% routed; tail street 72.7% routed; 0 router violations
 044,run 041 rebuilt by make signoff from the committed settings (the run of record's candidate),eco,0.517,0.00,0.059,0.00,0,1617688,224266,sign-off fails electrical only: lane 11's A_MEN and A_WEN at 0.72 ns against 0.595 behind a 1x hold buffer; 28 checks pass; die 5104590 um2
 046,run 045's placement with tree nets split where their loads lie over 1500 um from the driver,eco,0.440,0.00,0.060,0.00,0,1667171,200833,skew 0.620 ns and insertion 2.340 ns at slow (0.994 and 2.689 on run 045); clock slew 0.256 ns (0.789)
+047,run 044 with the ECO stage strengthening the drivers of SRAM inputs over the limit and repairing slew after its hold cells,eco,0.517,0.00,0.059,0.00,0,1617882,224225,sign-off fails electrical only: 2.55 ns at fanout49033/A of the scan enable's tree (limit 2.51)
+048,final revision in the frozen outline of run 047 (tail street 443.9 um from column C's spare height; tree nets split; branches balanced to 0.25 ns),eco,-0.553,-1.50,0.044,0.00,0,1680289,206773,u_seq.vec_read_half to u_vecbuf.read_written; lanes' gated registers clocked 0.24 ns after the free ones they feed
+049,base run of record: run 047 with the scan enable's and test mode's trees repaired with their case analysis lifted,eco,0.491,0.00,0.059,0.00,0,1618218,224237,SIGNOFF PASS pxa-base (29 passed): setup +0.029 and hold +0.072 ns; skew 0.508 ns; 57.2% routed; die 5104517 um2
+050,final revision of record: run 048 with the branches balanced to 0.45 ns,eco,0.285,0.00,0.049,0.00,0,1670651,205107,59.1% routed; insertion 2.490 ns and skew 0.558 ns at slow (1.173 and 0.298 fast); equivalence proved; 16 chains shift

@@ -1,0 +1,73 @@
+Whole sign-off on runs 044 to 050
+=================================
+
+Base revision
+-------------
+
+``make signoff RUN=base SIGNOFF_FLAGS=--record`` ran three times on the 57%
+outline. Each rebuilt the layout where its inputs had changed and passed
+the project's own checks first: the four-state reset check, stage slack
+against ``signoff/pending``, the floorplan check (placed utilization and
+street density open as listed), the clock tree (insertion 2.226 ns and
+skew 0.508 ns at slow, 1.041 and 0.267 ns at fast), scan shift through all
+16 chains, equivalence of the routed netlist with the RTL, no TopMetal2
+shape, and utilization (57.2% routed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Failing items
+   * - 044
+     - SIGNOFF FAIL, 28 passed
+     - electrical: lane 11's ``A_MEN`` at 0.7239 ns and ``A_WEN`` at
+       0.7135 ns (at most 0.5952), behind a 1x hold buffer
+       (``runs/044-sram-input-slew.rst``)
+   * - 047
+     - stopped after ``electrical`` failed
+     - electrical: ``fanout49033/A`` at 2.545 ns (at most 2.507), a buffer
+       of the scan enable's tree behind 0.34 pF of detoured wire, which the
+       flow's timer left unrepaired because both modes hold the scan enable
+       by case analysis
+   * - 049
+     - SIGNOFF PASS pxa-base: 29 passed
+     - none
+
+Run 049 is the base revision's run of record, and wrote
+``runs/signoff.csv``. Excerpt of its ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup (func, slow; worst of both modes and corners)
+     - +0.029 ns, ``u_vecbuf.half_busy[1]`` to ``u_conv.cycle_count[9]``
+   * - Hold (func, fast)
+     - +0.072 ns, lane 9's ``product_last`` to lane 8's ``cfg_stage1``
+       (scan input)
+   * - Shift mode setup (slow)
+     - +1.915 ns
+   * - Slew, capacitance and fanout
+     - 0 over; worst SRAM input slew 0.425 ns (limit 0.595)
+   * - Clocks
+     - latency 2.122 ns, port skew 0.145 ns (core_clk, slow), clock slew
+       56.7 ps (limit 150)
+   * - IR drop
+     - 0.25% on VSS (2.98 mV), 0.11% on VDD
+   * - Power on the workload
+     - 56.10 mW (clock 18.15 mW)
+   * - DRC, LVS, antenna, routing
+     - 0 markers (kit deck, 590 rules; extra rules not run), LVS clean,
+       no antenna violation
+   * - Coverage, mutants
+     - lines 99.87%, branches 98.68%; mutants 90%, control 85%
+   * - Goals
+     - die 5,104,517 um2 (at most 5,110,000), ``bench_push_cycles`` 1,025
+       (at most 1,690)
+
+The setup slack of +0.029 ns is thin: the path runs from the vector
+buffer's street to the converter band. The flow's ECO stage read the
+block at +0.491 ns on nominal extraction, and sign-off's maximum-RC
+corner takes long wires 0.4 to 0.5 ns worse, as on runs 038 and 040.
