@@ -71,3 +71,56 @@ The setup slack of +0.029 ns is thin: the path runs from the vector
 buffer's street to the converter band. The flow's ECO stage read the
 block at +0.491 ns on nominal extraction, and sign-off's maximum-RC
 corner takes long wires 0.4 to 0.5 ns worse, as on runs 038 and 040.
+
+A clean clone of commit 30b7aec ran ``.ci/run`` with an empty home in 20.5
+minutes and passed. Its routed DEF and netlist of the base are
+byte-identical to run 049's, so make rebuilds the base's database
+unchanged.
+
+Final revision
+--------------
+
+``make signoff RUN=final SIGNOFF_FLAGS=--record`` on flow run 050 (the
+final revision of record, built by make from the committed scripts and
+``eco/``). The project's own checks passed first: the four-state reset
+check on the final RTL, stage slack, the floorplan check (placed
+utilization and street density open as listed), the clock tree
+(insertion 2.490 ns and skew 0.558 ns at slow, 1.173 and 0.298 ns at
+fast), scan shift through all 16 chains, equivalence of the routed
+netlist with the final RTL, no TopMetal2 shape, and utilization (59.1%
+routed against 62% within 3 points). The sign-off command::
+
+  SIGNOFF PASS pxa-final: 30 passed; not applicable: rebuilt, levels,
+  faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup (func, slow)
+     - +0.123 ns, ``u_regs.write`` to ``u_regs.response_rdata[1]``
+   * - Hold (func, fast)
+     - +0.028 ns, ``u_conv.stage_cfg_read[0]`` to a scan input of
+       ``u_vecbuf.written``
+   * - Shift mode setup (slow)
+     - +2.113 ns
+   * - Frozen against run 049's routed DEF
+     - ports, pins, pin order and outline: 0 changes
+   * - Clocks
+     - port skew 0.233 ns (core_clk, slow), clock slew 57.2 ps
+   * - IR drop
+     - 0.18% on VSS (2.21 mV), 0.11% on VDD
+   * - Power on the workload
+     - 56.52 mW (clock 19.60 mW)
+   * - DRC, LVS, antenna, routing
+     - 0 markers (extra rules not run), LVS clean (205,107 instances),
+       no antenna violation
+   * - Coverage, mutants (final RTL)
+     - lines 99.87%, branches 98.73%; mutants 90%, control 85%
+   * - Goals
+     - die 5,104,517 um2, ``bench_push_cycles`` 1,025
+
+Both runs wrote their rows of ``runs/signoff.csv``. The hold slack of the
+final revision, +0.028 ns at the fast corner on a scan input, is thin; the
+flow read it at +0.049 ns.
