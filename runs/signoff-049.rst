@@ -124,3 +124,22 @@ routed against 62% within 3 points). The sign-off command::
 Both runs wrote their rows of ``runs/signoff.csv``. The hold slack of the
 final revision, +0.028 ns at the fast corner on a scan input, is thin; the
 flow read it at +0.049 ns.
+
+Release runs
+------------
+
+``signoff run --release`` on the same two layouts, from commit 9659c52:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+   * - Base, run 049
+     - ``SIGNOFF PASS pxa-base: 30 passed``; the record check compared 17
+       figures with ``runs/signoff.csv`` and passed
+   * - Final, run 050
+     - ``SIGNOFF PASS pxa-final: 31 passed``; frozen and record passed
+
+A clean clone of commit 9659c52 also ran ``.ci/run`` with an empty home in
+about 20 minutes and passed.
