@@ -43,3 +43,10 @@ equiv_job = sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(call equiv_list,$(SLOW_L
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, and above that the
 # job or the tool failed.
 EQUIV_CMD = $(EQUIV_EXE) --config
+
+# EXTRACTION
+# The place-and-route tool's extraction gives wires too little resistance
+# against sign-off's (README.rst), so the open tool that sign-off runs
+# extracts the routed stages, on one thread so that runs repeat.
+EXTRACT_EXE ?= openroad
+EXTRACT_CMD = $(EXTRACT_EXE) -no_init -no_splash -exit -threads 1
