@@ -3,7 +3,8 @@
 # it, so that a check cannot start the flow. A missing file fails the check.
 PHYSICAL_STAGE ?= $(lastword $(foreach stage,4_cts 5_route 6_eco,$(if $(wildcard $(BUILD_DIR)/$(stage).odb),$(stage))))
 PHYSICAL_DB ?= $(BUILD_DIR)/$(PHYSICAL_STAGE).odb
-# The routed stages' extraction, which the last stage writes with the final views
+# The routed stages' extraction, whose RC corners each check reads at its
+# own corner
 PHYSICAL_SPEF ?= $(firstword $(wildcard $(if $(filter 6_eco,$(PHYSICAL_STAGE)),$(BUILD_DIR)/final/$(TOP).spef) \
   $(BUILD_DIR)/$(PHYSICAL_STAGE).spef))
 PHYSICAL_DEF ?= $(BUILD_DIR)/final/$(TOP).def
@@ -18,7 +19,7 @@ KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 FAULT ?=
 
 .PHONY: check-physical check-clock-tree check-scan-shift check-equivalence check-top-metal check-utilization \
-  test-physical-checks
+  check-supply-pins slack-table test-physical-checks test-slack-table
 
 check-physical: check-clock-tree check-scan-shift check-equivalence check-top-metal check-utilization
 
@@ -43,7 +44,8 @@ check-clock-tree:
 	@mkdir -p $(PHYSICAL_DIR)
 	@rm -f $(PHYSICAL_DIR)/clock_slow.txt $(PHYSICAL_DIR)/clock_fast.txt
 	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(PHYSICAL_DB) CLOCK_SPEF="$(PHYSICAL_SPEF)" CLOCK_REPORT=$(PHYSICAL_DIR)/clock_$$corner.txt \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(PHYSICAL_DB) CLOCK_SPEF="$(if $(PHYSICAL_SPEF),$(basename $(PHYSICAL_SPEF)).$$corner.spef)" \
+	    CLOCK_REPORT=$(PHYSICAL_DIR)/clock_$$corner.txt \
 	    STAGE=script $(PNR_CMD) -log $(PHYSICAL_DIR)/clock_$$corner.log scripts/check_clock_tree.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(PHYSICAL_DIR)/clock_$$corner.log; exit 1; }; \
 	done
@@ -89,6 +91,26 @@ check-utilization:
 	python3 scripts/check_utilization.py --def $(PHYSICAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending signoff/pending
 
+# SUPPLY PINS
+# Either revision fits the chip's one slot, so the final's VDD and VSS pins
+# must be the base's, shape by shape.
+SUPPLY_REFERENCE_DEF ?= build/flow/base/final/$(TOP).def
+
+check-supply-pins:
+	python3 scripts/check_supply_pins.py --reference $(SUPPLY_REFERENCE_DEF) --design $(PHYSICAL_DEF)
+
+# FLOW AGAINST SIGN-OFF
+# The last stage's worst endpoints against those of the whole sign-off of the
+# same run, as a table for the run record
+SLACK_FLOW ?= $(BUILD_DIR)/reports/6_eco.endpoints.tsv
+SLACK_SIGNOFF ?= $(SIGNOFF_DIR)/whole-$(RUN)
+SLACK_TOLERANCE ?= 0.05
+
+slack-table:
+	@mkdir -p $(PHYSICAL_DIR)
+	python3 scripts/compare_slack.py --signoff $(SLACK_SIGNOFF) --flow $(SLACK_FLOW) --tolerance $(SLACK_TOLERANCE) \
+	  --out $(PHYSICAL_DIR)/slack_table.rst
+
 # BAD INPUTS
 # Each check must fail on its deliberate fault, with the message that the
 # fault should give. These runs write to a folder of their own and leave the
@@ -122,5 +144,27 @@ test-physical-checks:
 	@printf 'not a stream\n' > $(FAULT_DIR)/unreadable.gds
 	$(call expect_failure,$(SUBMAKE) check-top-metal PHYSICAL_GDS=$(FAULT_DIR)/unreadable.gds,top_metal_unreadable,^FAIL .* cannot be read)
 	$(call expect_failure,$(SUBMAKE) check-utilization PHYSICAL_DEF=$(FAULT_DIR)/missing.def,utilization_missing,^FAIL .* does not exist)
+	python3 tests/faults/spares_removed.py --def $(PHYSICAL_DEF) --out $(FAULT_DIR)/no_spares.def
+	$(call expect_failure,$(SUBMAKE) check-utilization PHYSICAL_DEF=$(FAULT_DIR)/no_spares.def,utilization_spares,^FAIL no spare cells)
+	@rm -f $(FAULT_DIR)/no_spares.def
 	$(call expect_failure,python3 scripts/check_utilization.py --def $(BUILD_DIR)/3_place.def \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --settings tests/faults/utilization_target.mk,utilization,^FAIL utilization)
+	python3 tests/faults/supply_pin_moved.py --def $(SUPPLY_REFERENCE_DEF) --out $(FAULT_DIR)/supply_pins.def
+	$(call expect_failure,$(SUBMAKE) check-supply-pins \
+	  PHYSICAL_DEF=$(FAULT_DIR)/supply_pins.def,supply_pins,^FAIL VSS TopMetal1 .* only in the design)
+	$(call expect_failure,$(SUBMAKE) check-supply-pins \
+	  PHYSICAL_DEF=$(FAULT_DIR)/missing.def,supply_pins_missing,^FAIL supply pins: design .*: no such file)
+	@rm -f $(FAULT_DIR)/supply_pins.def
+
+# The slack table's bad inputs are copies of the flow's endpoint table, so
+# they need a run whose last stage wrote one, and its whole sign-off.
+test-slack-table:
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/slack_changed.py --table $(SLACK_FLOW) --out $(FAULT_DIR)/slack_changed.tsv
+	$(call expect_failure,$(SUBMAKE) slack-table SLACK_FLOW=$(FAULT_DIR)/slack_changed.tsv \
+	  PHYSICAL_DIR=$(FAULT_DIR)/slack,slack_changed,^FAIL .* over the tolerance)
+	python3 tests/faults/slack_changed.py --drop --table $(SLACK_FLOW) --out $(FAULT_DIR)/slack_dropped.tsv
+	$(call expect_failure,$(SUBMAKE) slack-table SLACK_FLOW=$(FAULT_DIR)/slack_dropped.tsv \
+	  PHYSICAL_DIR=$(FAULT_DIR)/slack,slack_dropped,^FAIL .* not in the flow.s table)
+	$(call expect_failure,$(SUBMAKE) slack-table SLACK_FLOW=$(FAULT_DIR)/missing.tsv \
+	  PHYSICAL_DIR=$(FAULT_DIR)/slack,slack_missing,^FAIL slack table: .* cannot be read)

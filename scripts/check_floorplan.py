@@ -288,17 +288,23 @@ def main():
           % (len(stray), ordered, west_edge - core[0], band))
 
     # UTILIZATION
+    # The target is judged on the function's cells, without the spare cells
     cell_area = 0.0
+    spare_area = 0.0
     for component in cells:
         width, height = sizes[component["master"]]
-        cell_area += width * height
+        if component["name"].startswith("spare_"):
+            spare_area += width * height
+        else:
+            cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
     utilization = 100.0 * cell_area / (core_area - macro_area)
+    with_spares = 100.0 * (cell_area + spare_area) / (core_area - macro_area)
     target = arguments.target if arguments.target is not None else float(settings["UTILIZATION"])
     check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-          "%.1f%% of the core less the macros, target %.0f%% within %.0f points"
-          % (utilization, target, UTILIZATION_TOLERANCE))
+          "%.1f%% of the core less the macros (%.1f%% with the spare cells), target %.0f%% within %.0f points"
+          % (utilization, with_spares, target, UTILIZATION_TOLERANCE))
 
     # STREETS
     halo = float(settings["MACRO_HALO"])

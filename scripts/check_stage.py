@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--routed", action="store_true", help="the summary must carry the router's counts")
+    parser.add_argument("--slack-shown", action="store_true", help="prints the slack without judging it")
     arguments = parser.parse_args()
     pending = read_pending(arguments.pending)
 
@@ -63,7 +64,9 @@ def main():
     for corner, (setup_wns, setup_tns, hold_wns, hold_tns) in sorted(corners.items()):
         for kind, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
             key = "flow_%s_%s" % (arguments.stage, kind)
-            if wns >= 0:
+            if arguments.slack_shown:
+                print("INFO %s %s %s wns %.3f ns, tns %.2f ns" % (arguments.stage, corner, kind, wns, tns))
+            elif wns >= 0:
                 print("PASS %s %s %s wns %.3f ns" % (arguments.stage, corner, kind, wns))
             elif key in pending:
                 print("OPEN %s %s %s wns %.3f ns, tns %.2f ns (%s: %s)" % (arguments.stage, corner, kind, wns, tns, key, pending[key]))

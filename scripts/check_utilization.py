@@ -10,6 +10,7 @@ from check_floorplan import NOT_LOGIC, UTILIZATION_TOLERANCE, oriented_size, rea
 # Cells that carry no logic, by LEF class, beside the floorplan check's names
 PHYSICAL_CLASSES = {("CORE", "SPACER"), ("CORE", "WELLTAP"), ("CORE", "ANTENNACELL"), ("ENDCAP",)}
 TAP_CELLS = ["*tap*"]
+SPARE_CELLS = "spare_*"  # spare cells and their tie cells, by instance name
 ROW_HEIGHT = 3.78
 
 
@@ -53,7 +54,8 @@ def main():
         return 1
     masters = read_lef_masters(arguments.lef)
     design = read_def(arguments.def_file)
-    target = arguments.target if arguments.target is not None else float(read_settings(arguments.settings)["UTILIZATION"])
+    settings = read_settings(arguments.settings)
+    target = arguments.target if arguments.target is not None else float(settings["UTILIZATION"])
     pending = read_pending(arguments.pending) if arguments.pending else {}
 
     rows = design["rows"]
@@ -67,8 +69,8 @@ def main():
     # AREAS
     unknown = set()
     unplaced = 0
-    macro_area = cell_area = left_out_area = 0.0
-    macros = cells = left_out = 0
+    macro_area = cell_area = spare_area = left_out_area = 0.0
+    macros = cells = spares = left_out = 0
     for component in design["components"]:
         master = masters.get(component["master"])
         if master is None or master["size"] is None:
@@ -83,6 +85,9 @@ def main():
         elif physical_only(component["master"], master["class"]):
             left_out_area += width * height
             left_out += 1
+        elif fnmatch.fnmatch(component["name"], SPARE_CELLS):
+            spare_area += width * height
+            spares += 1
         else:
             cell_area += width * height
             cells += 1
@@ -91,12 +96,21 @@ def main():
               % (len(unknown), sorted(unknown)[:3], unplaced))
         return 1
 
+    # The target holds for the function's cells; the spares are reported beside them.
     utilization = 100.0 * cell_area / (core_area - macro_area)
+    with_spares = 100.0 * (cell_area + spare_area) / (core_area - macro_area)
     print("core          %10.0f um2  (%.1f x %.1f um)" % (core_area, core[2] - core[0], core[3] - core[1]))
     print("macros        %10.0f um2  %d" % (macro_area, macros))
-    print("cells         %10.0f um2  %d" % (cell_area, cells))
+    print("cells         %10.0f um2  %d of the function" % (cell_area, cells))
+    print("spares        %10.0f um2  %d spare and tie cells, %.2f%% of the function's area"
+          % (spare_area, spares, 100.0 * spare_area / cell_area if cell_area else 0.0))
     print("left out      %10.0f um2  %d fill, decap, tap and antenna cells" % (left_out_area, left_out))
     print("utilization   %10.1f %%   target %.0f%% within %.0f points" % (utilization, target, UTILIZATION_TOLERANCE))
+    print("with spares   %10.1f %%" % with_spares)
+
+    if settings.get("SPARE_CELLS", "").strip() and not spares:
+        print("FAIL no spare cells (%s) in %s, but the settings ask for them (SPARE_CELLS)" % (SPARE_CELLS, arguments.def_file))
+        return 1
 
     passed = abs(utilization - target) <= UTILIZATION_TOLERANCE
     if "routed_utilization" in pending:
