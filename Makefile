@@ -10,10 +10,10 @@ include eco/final.mk
 export
 unexport RUN
 
-FLOW_TCL = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/memories.tcl flow/pxa/setup.tcl
+FLOW_TCL = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/memories.tcl flow/lib/power.tcl flow/lib/spares.tcl flow/pxa/setup.tcl
 STAGES = floorplan pdn place cts route eco
 
-.PHONY: all synth $(STAGES) gds check-floorplan clean-flow shell-script FORCE
+.PHONY: all synth $(STAGES) report gds check-floorplan clean-flow shell-script FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -58,20 +58,49 @@ FLOORPLAN_SETTINGS = $(KIT_SETTINGS) UTILIZATION DIE_MARGIN CONVERTER_BAND CHANN
   MACRO_HALO PLACE_GROWTH SIGNAL_LAYERS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SCAN_CHAINS SCAN_SWAP \
   STACKING STREET_DENSITY SPARE_STREETS REGISTER_COLUMN OUTLINE_DEF
 PDN_SETTINGS = $(KIT_SETTINGS) RAIL_WIDTH TOP_STRAP_WIDTH TOP_STRAP_PITCH \
-  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
-PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY FENCE_REACH MAX_WIRE_LENGTH RESET_REGISTERS HOLD_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_APB_CHAIN SYNC_FIRST_STAGE
+  MACRO_STRAP_WIDTH MACRO_STRAP_PITCH EAST_BAND
+PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY FENCE_REACH MAX_WIRE_LENGTH RESET_REGISTERS HOLD_MARGIN SETUP_MARGIN SCAN_CHAINS SCAN_APB_CHAIN SYNC_FIRST_STAGE \
+  SPARE_CELLS SPARE_DISTANCE SPARE_CLUSTER_WIDTH SPARE_TIE_FANOUT
 CTS_SETTINGS = $(KIT_SETTINGS) FENCE_REACH MAX_WIRE_LENGTH CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_BUFFERS CLOCK_TRUNK_LAYERS HOLD_MARGIN SETUP_MARGIN \
   CLOCK_SKEW_TARGET CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_SPLIT_LENGTH
-ROUTE_SETTINGS = $(KIT_SETTINGS) FENCE_REACH MAX_WIRE_LENGTH CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENTS SIGNAL_LAYERS HOLD_MARGIN RCX_RULES \
+ROUTE_SETTINGS = $(KIT_SETTINGS) RAIL_WIDTH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH EAST_BAND FENCE_REACH MAX_WIRE_LENGTH CLOCK_TRUNK_LAYERS ROUTE_ADJUSTMENTS SIGNAL_LAYERS HOLD_MARGIN RCX_RULES \
   ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN MACRO_METAL1_MARGIN
-ECO_SETTINGS = $(KIT_SETTINGS) FENCE_REACH HOLD_MARGIN RCX_RULES FILL_CELLS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN MACRO_MAX_SLEW MACRO_INPUT_BUFFER
+ECO_SETTINGS = $(KIT_SETTINGS) FENCE_REACH HOLD_MARGIN FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ELECTRICAL_MARGIN ECO_CLOCK_SKEW_TARGET ECO_ROUNDS RC_SCALE_slow RC_SCALE_fast CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP MACRO_MAX_SLEW MACRO_INPUT_BUFFER
 
 $(eval $(call stage,floorplan,1_floorplan,$(SYNTH_DIR)/$(TOP).v,$(FLOORPLAN_SETTINGS),$(MACRO_TABLE) $(OUTLINE_DEF)))
 $(eval $(call stage,pdn,2_pdn,$(BUILD_DIR)/1_floorplan.odb,$(PDN_SETTINGS)))
 $(eval $(call stage,place,3_place,$(BUILD_DIR)/2_pdn.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage,cts,4_cts,$(BUILD_DIR)/3_place.odb,$(CTS_SETTINGS)))
 $(eval $(call stage,route,5_route,$(BUILD_DIR)/4_cts.odb,$(ROUTE_SETTINGS)))
-$(eval $(call stage,eco,6_eco,$(BUILD_DIR)/5_route.odb,$(ECO_SETTINGS)))
+$(eval $(call stage,eco,6_eco,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.slow.spef $(BUILD_DIR)/5_route.fast.spef,$(ECO_SETTINGS),flow/pxa/extract.tcl))
+
+# EXTRACTION
+# Each routed stage's DEF, extracted as sign-off extracts it, and the RC
+# corners as the capacitance unit scaled
+$(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/pxa/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/5_route.def EXTRACT_SPEF=$@.new $(EXTRACT_CMD) -log $(BUILD_DIR)/logs/5_route_extract.log \
+	  flow/pxa/extract.tcl > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/logs/5_route_extract.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD_DIR)/final/$(TOP).spef: $(BUILD_DIR)/6_eco.odb flow/pxa/extract.tcl
+	EXTRACT_DEF=$(BUILD_DIR)/final/$(TOP).def EXTRACT_SPEF=$@.new $(EXTRACT_CMD) -log $(BUILD_DIR)/logs/6_eco_extract.log \
+	  flow/pxa/extract.tcl > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_eco_extract.log; exit 1; }
+	mv $@.new $@
+
+$(BUILD_DIR)/%.slow.spef $(BUILD_DIR)/%.fast.spef: $(BUILD_DIR)/%.spef
+	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" = 1 || { echo "FAIL extraction: $< has no single '*C_UNIT 1 PF' line"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_slow) PF/' $< > $(BUILD_DIR)/$*.slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_fast) PF/' $< > $(BUILD_DIR)/$*.fast.spef
+
+# REPORT
+# The routed layout timed on its extraction, as sign-off times it
+report: $(BUILD_DIR)/reports/6_eco.summary
+
+$(BUILD_DIR)/reports/6_eco.summary: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/final/$(TOP).slow.spef $(BUILD_DIR)/final/$(TOP).fast.spef \
+  flow/pxa/report.tcl $(FLOW_TCL) $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_shift.sdc constraints/pxa_common.sdc
+	STAGE=report $(PNR_CMD) -log $(BUILD_DIR)/logs/6_eco_report.log flow/pxa/report.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/6_eco_report.log; exit 1; }
+	@tail -3 $@
 
 # GDS
 # The routed DEF of the last stage, merged with the kit's cell and SRAM layouts

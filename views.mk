@@ -8,19 +8,14 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_DB ?= $(BUILD_DIR)/6_eco.odb
 VIEWS_NETLIST ?= $(BUILD_DIR)/final/$(TOP).v
 VIEWS_GDS ?= $(BUILD_DIR)/final/$(TOP).gds
+VIEWS_SPEF ?= $(BUILD_DIR)/final/$(TOP).spef
 VIEW_CORNERS = slow fast
 VIEW_MODES = func shift
-
-# The kit's extraction rules give nominal wires. Sign-off reads the slow
-# corner at maximum and the fast corner at minimum RC, 12% above and below
-# the nominal capacitance, and the views take the same corners.
-RC_SCALE_slow = 1.12
-RC_SCALE_fast = 0.88
 
 VIEW_FILES = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
-VIEW_SETTINGS = TOP $(KIT_SETTINGS) RCX_RULES RC_SCALE_slow RC_SCALE_fast
+VIEW_SETTINGS = TOP $(KIT_SETTINGS) RC_SCALE_slow RC_SCALE_fast
 
 .PHONY: views check-views test-view-checks pin-table
 
@@ -34,8 +29,9 @@ $(VIEWS_WORK)/views.sig: flow/pxa/views.tcl $(FLOW_TCL) $(PNR_HOOKS) constraints
 	$(call need_file,$(VIEWS_DB),views)
 	$(call need_file,$(VIEWS_NETLIST),views)
 	$(call need_file,$(VIEWS_GDS),views)
+	$(call need_file,$(VIEWS_SPEF),views)
 	@mkdir -p $(@D)
-	@{ sha256sum $(VIEWS_DB) $(VIEWS_NETLIST) $(VIEWS_GDS) $(filter-out FORCE,$^); \
+	@{ sha256sum $(VIEWS_DB) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_SPEF) $(filter-out FORCE,$^); \
 	  printf '%s\n' $(foreach name,$(VIEW_SETTINGS),'$(name)=$($(name))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -55,8 +51,9 @@ $(VIEWS_DIR)/$(TOP).v: $(VIEWS_WORK)/views.sig
 	cp $(VIEWS_NETLIST) $@
 
 # PARASITICS
+# The last stage's extraction, the same that the flow and sign-off time
 $(VIEWS_WORK)/$(TOP).nominal.spef: $(VIEWS_WORK)/views.sig
-	$(call view_session,parasitics,parasitics)
+	cp $(VIEWS_SPEF) $@
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP).nominal.spef
 	python3 scripts/scale_spef.py --spef $< --factor $(RC_SCALE_$*) --out $@

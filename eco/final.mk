@@ -14,7 +14,10 @@ SIGNOFF_VARS = -D variant=final -D design=$(FINAL_DIR)/design.json
 # FINAL LAYOUT
 # The final revision keeps the base's routed die and pins and lays its own
 # columns out inside, its tail street grown into column C's spare height.
-OUTLINE_DEF = build/flow/base/final/$(TOP).def
+# It reads them from an outline of the base's routed DEF, so that a new
+# routing of the base with the same die and pins leaves it as it is.
+BASE_DEF = build/flow/base/final/$(TOP).def
+OUTLINE_DEF = $(FINAL_DIR)/outline.def
 SPARE_STREETS = C,3
 UTILIZATION = 62
 # The final's tree came out with 0.99 ns of skew behind nets of up to 5.7 mm
@@ -25,8 +28,12 @@ UTILIZATION = 62
 CLOCK_SPLIT_LENGTH = 1500
 CLOCK_SKEW_TARGET = 0.45
 
+$(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
+	@mkdir -p $(@D)
+	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@
+
 # The base is built in a make of its own, without the final's settings.
-$(OUTLINE_DEF):
+$(BASE_DEF):
 	env -u RTL_FILES -u BUILD_DIR -u SYNTH_DIR -u OUTLINE_DEF -u SPARE_STREETS -u CLOCK_SPLIT_LENGTH -u CLOCK_SKEW_TARGET -u UTILIZATION -u DESIGN_JSON -u SIGNOFF_VARS \
 	  $(MAKE) gds RUN=base
 endif

@@ -62,8 +62,10 @@ proc scene_names {} {
 
 # The SRAMs' hold times are long and move with their clock pins' arrival, so
 # the flow asks for extra hold slack at their clock pins. This margin is the
-# flow's own and is not part of the constraints.
+# flow's own and is not part of the constraints, so the last report, which
+# sign-off's figures are compared with, leaves it out.
 proc memory_hold_margin {} {
+  if {[setting STAGE] eq "report"} return
   set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
   set clocks [get_pins -of_objects $memories -filter "name =~ ?_CLK"]
   set_clock_uncertainty -hold [expr {0.05 + [setting HOLD_MARGIN]}] $clocks
@@ -199,10 +201,33 @@ proc count_router_violations {report} {
   return $count
 }
 
+# The router's counts wait in a file of their own until the stage's timing
+# report is written on the extracted layout.
 proc note_route_checks {name router_violations antenna_violations} {
+  set file [open [stage_file reports/$name.routed] w]
+  puts $file "router violations $router_violations, antenna violations $antenna_violations"
+  close $file
+}
+
+proc append_route_checks {name} {
+  set file [open [stage_file reports/$name.routed]]
+  set line [gets $file]
+  close $file
+  if {![regexp {^router violations \d+, antenna violations \d+$} $line]} {
+    error "reports/$name.routed: no router counts"
+  }
   set summary [open [stage_file reports/$name.summary] a]
-  puts $summary "router violations $router_violations, antenna violations $antenna_violations"
+  puts $summary $line
   close $summary
+}
+
+# PARASITICS
+# Each scene reads the extraction at its corner, the slow corner at maximum
+# and the fast one at minimum RC, as sign-off times them.
+proc read_parasitics {slow fast} {
+  foreach scene [scene_names] {
+    read_spef -corner $scene [expr {[string match *fast $scene] ? $fast : $slow}]
+  }
 }
 
 # DICTIONARIES

@@ -1,5 +1,21 @@
 source flow/pxa/setup.tcl
 
+# SPARE FLIP-FLOPS
+# The spare flip-flops join the tree once it is built, on the nearest
+# free-running leaves that have room, so that they add no level to it. As
+# sinks of the builder they made the tree one level deeper and its latest
+# branch 0.45 ns later on sign-off's extraction (run 053).
+set spare_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![spare_cell $inst]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      lappend spare_clocks $iterm
+    }
+  }
+}
+
 # CLOCK TREE
 # The trunks run on Metal4 and Metal5, whose resistance is a quarter of the
 # lower layers', so fewer repeaters stand between the port and the leaves.
@@ -114,6 +130,28 @@ proc place_centered {inst x y} {
 set block [ord::get_db_block]
 set depth [clock_tree_depths {core_clk pclk}]
 set tree_cells {}
+
+# ROOTS AT THE CLOCK PINS
+# A timing view holds the wire from a clock pin to its first cell as a lumped
+# pin load, and the builder left pclk's root 1.1 mm from its pin, so the APB
+# arcs of release 1.0's views missed the netlist by up to 0.029 ns. Each
+# clock pin's first cell stands at the pin.
+set core [$block getCoreArea]
+foreach port {core_clk pclk} {
+  set pin [[$block findBTerm $port] getBBox]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set x [expr {min(max([$pin xCenter], [$core xMin] + [$master getWidth]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin] + [$master getHeight]), [$core yMax] - [$master getHeight])}]
+    if {[over_macro $x $y]} {
+      lassign [into_region $x $y] x y
+    }
+    place_centered $inst $x $y
+    dict set tree_cells [$inst getName] 1
+  }
+}
 foreach {name level} [lsort -stride 2 -index 1 -integer -decreasing $depth] {
   if {$level < 2} continue
   set inst [$block findInst $name]
@@ -315,6 +353,62 @@ for {set round 0} {$round < 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# SPARE FLIP-FLOPS ON THE LEAVES
+# Leaves are the nets of the free-running tree, behind no clock gate, that
+# drive registers and no tree cell. Each spare flop takes the nearest one
+# whose driver stays within the library's fanout of 8.
+set leaves {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  set registers 0
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      lappend nets [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+      incr branches
+    } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+      incr branches
+    } elseif {[$iterm isClocked] && ![$master isBlock]} {
+      incr registers
+    }
+  }
+  if {$registers && !$branches} {
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver ne ""} { lappend leaves [list $net $driver $loads] }
+  }
+}
+set joined 0
+foreach iterm $spare_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  set best -1
+  set distance inf
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net driver loads
+    if {$loads < 8} {
+      lassign [[$driver getInst] getLocation] leaf_x leaf_y
+      set away [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$away < $distance} {
+        set distance $away
+        set best $index
+      }
+    }
+    incr index
+  }
+  if {$best < 0} { error "spares: no free-running clock leaf with room for [[$iterm getInst] getName]" }
+  lassign [lindex $leaves $best] net driver loads
+  $iterm connect $net
+  lset leaves $best 2 [expr {$loads + 1}]
+  incr joined
+}
+puts "spares: $joined spare flip-flops on [llength $leaves] free-running leaves"
 
 # REPAIR
 estimate_parasitics -placement

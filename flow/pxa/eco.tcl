@@ -1,13 +1,13 @@
 source flow/pxa/setup.tcl
 
 # TIMING ON EXTRACTED WIRES
-# The routing stage's extraction is read back. Extracting again here would
-# drop the router's patches from the database that this stage writes.
-read_spef [stage_file 5_route.spef]
-# The port delays' reference register is picked again on the extracted
-# clock tree, as sign-off picks it.
+# The routed layout's extraction at both RC corners. The port delays'
+# reference register is picked again on the extracted clock tree, as
+# sign-off picks it.
+read_parasitics [stage_file 5_route.slow.spef] [stage_file 5_route.fast.spef]
 read_constraints
-report_stage 6_eco_before
+report_stage 5_route
+append_route_checks 5_route
 
 # SRAM INPUTS
 # Hold cells of the routing stage, pushed along a full street away from the
@@ -31,6 +31,108 @@ foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
   lappend weak [list $inst [$block findITerm [get_full_name $pin]]]
 }
 
+# CLOCK BRANCHES ON THE EXTRACTION
+# The clock tree stage balances the branches on placement estimates, which
+# sign-off's wire resistance makes late by up to 0.45 ns at the deepest
+# branches (run 053). On the extraction, each subtree of core_clk whose
+# sinks all arrive more than ECO_CLOCK_SKEW_TARGET ahead of the latest sink
+# gets buffers in front of its first cell, as far as its own latest sink
+# allows. Zero leaves the tree as it is.
+proc clock_subtree {inst children_name sinks_name} {
+  upvar $children_name children $sinks_name sinks
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set kind [[$load getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $kind] || ([string match sg13g2_slgcp_* $kind] && [[$iterm getMTerm] getName] eq "CLK")} {
+        dict lappend children [$inst getName] $load
+        clock_subtree $load children sinks
+      } else {
+        dict lappend sinks [$inst getName] "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+proc subtree_span {inst children sinks spans_name} {
+  upvar $spans_name spans
+  set early inf
+  set late -inf
+  foreach pin [dict_value $sinks [$inst getName] {}] {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  foreach child [dict_value $children [$inst getName] {}] {
+    lassign [subtree_span $child $children $sinks spans] child_early child_late
+    set early [expr {min($early, $child_early)}]
+    set late [expr {max($late, $child_late)}]
+  }
+  dict set spans [$inst getName] [list $early $late]
+  return [list $early $late]
+}
+set clock_plan {}
+if {[setting ECO_CLOCK_SKEW_TARGET] > 0} {
+  set roots {}
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend roots [$iterm getInst] }
+  }
+  set children {}
+  set sinks {}
+  set spans {}
+  set latest -inf
+  foreach root $roots {
+    clock_subtree $root children sinks
+    lassign [subtree_span $root $children $sinks spans] early late
+    set latest [expr {max($latest, $late)}]
+  }
+  set floor [expr {$latest - [setting ECO_CLOCK_SKEW_TARGET]}]
+  # From the root down, a subtree whose earliest sink is early takes as many
+  # steps as its latest sink allows, and its branches then go on from the
+  # arrivals that those steps give them.
+  set queue [lmap root $roots { list $root 0.0 }]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] inst offset
+    set queue [lrange $queue 1 end]
+    lassign [dict get $spans [$inst getName]] early late
+    set early [expr {$early + $offset}]
+    set late [expr {$late + $offset}]
+    if {$early >= $floor} continue
+    set count [expr {int(min($floor - $early, $latest - $late) / [setting CLOCK_DELAY_STEP])}]
+    if {$count >= 1} {
+      lappend clock_plan $inst $count
+      puts [format "eco: %s %.3f to %.3f ns against %.3f, %d buffers" [$inst getName] $early $late $latest $count]
+      set offset [expr {$offset + $count * [setting CLOCK_DELAY_STEP]}]
+    }
+    foreach child [dict_value $children [$inst getName] {}] {
+      lappend queue [list $child $offset]
+    }
+  }
+}
+proc delay_clock_cell {inst count serial_name} {
+  upvar $serial_name serial
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [setting CLOCK_DELAY_BUFFER]]
+  set input [expr {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $master "clock_skew_[incr serial]"]
+    set inner [odb::dbNet_create $block "clock_skew_${serial}_net"]
+    $inner setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $input disconnect
+    $input connect $inner
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set group [$inst getGroup]
+    if {$group ne "NULL"} { $group addInst $buffer }
+  }
+}
+
 # SLEW, SETUP AND HOLD ROUND
 # Only a check that fails is repaired, so that a clean route stays as it
 # is. Slew and capacitance come first: the hold cells that the earlier
@@ -38,18 +140,21 @@ foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
 # cost setup. Fill gives way to the new cells, and only the nets that the
 # round touches are routed again.
 #
-# Sign-off extracts the slow corner at maximum RC, 1.12 times this
-# extraction's capacitance, so a check counts as failed within a margin of
-# its limit. On run 038 a 329 fF load (294 fF here) and a converter-to-register
-# path over 2 mm of wire (-0.126 ns at sign-off, +0.38 ns here) passed this
-# stage's own checks.
+# This stage times both corners as sign-off does, and the margins below
+# cover only what its own repairs change after routing, as measured between
+# its estimate and the extraction of the routed result.
 set router_violations [count_router_violations [stage_file reports/5_route.drc]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [llength $weak]}]
 set setup_margin [setting ECO_SETUP_MARGIN]
-set hold_margin [setting ROUTE_HOLD_MARGIN]
-if {$electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+set hold_margin [setting ECO_HOLD_MARGIN]
+if {[llength $clock_plan] || $electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
+  set clock_delays 0
+  foreach {inst count} $clock_plan {
+    delay_clock_cell $inst $count clock_delays
+  }
+  puts "eco: $clock_delays clock buffers added on the extracted tree"
   set strong [[ord::get_db] findMaster [setting MACRO_INPUT_BUFFER]]
   set strengthened 0
   set buffered 0
@@ -114,18 +219,49 @@ if {$electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] 
   set router_violations [count_router_violations [stage_file reports/6_eco.drc]]
   filler_placement [setting FILL_CELLS]
   global_connect
+
+  # SECOND ROUND
+  # The first round's cells and wires are extracted, and what they left
+  # failing is repaired once more on that extraction. On run 055's final
+  # revision the first round ended at -0.17 ns on a clock gate's enable,
+  # which its own estimate had read at +0.11 ns before its hold cells.
+  for {set round 2} {$round <= [setting ECO_ROUNDS]} {incr round} {
+    set spef [stage_file 6_eco_round.spef]
+    write_def [stage_file 6_eco_round.def]
+    exec env EXTRACT_DEF=[stage_file 6_eco_round.def] EXTRACT_SPEF=$spef {*}[setting EXTRACT_CMD] \
+      -log [stage_file logs/6_eco_round${round}_extract.log] flow/pxa/extract.tcl > /dev/null 2>@1
+    foreach corner {slow fast} {
+      exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [setting RC_SCALE_$corner] PF/" $spef > [stage_file 6_eco_round.$corner.spef]
+    }
+    read_parasitics [stage_file 6_eco_round.slow.spef] [stage_file 6_eco_round.fast.spef]
+    read_constraints
+    report_stage 6_eco_round$round
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+    remove_fillers
+    global_route -start_incremental
+    if {[worst_slack -max] < 0} {
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[worst_slack -min] < 0} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    join_fences
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [stage_file reports/6_eco.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    set router_violations [count_router_violations [stage_file reports/6_eco.drc]]
+    filler_placement [setting FILL_CELLS]
+    global_connect
+  }
 }
 set antenna_violations [check_antennas -report_file [stage_file reports/6_eco.antenna]]
 
 # FINAL
 # The database and the DEF are written before extraction, which drops the
-# router's patches.
+# router's patches. The report stage times the routed layout's extraction.
 save_stage 6_eco 1
 file mkdir [stage_file final]
 write_def [stage_file final/[setting TOP].def]
 write_verilog [stage_file final/[setting TOP].v]
-extract_parasitics -ext_model_file [setting RCX_RULES]
-write_spef [stage_file final/[setting TOP].spef]
-read_spef [stage_file final/[setting TOP].spef]
-report_stage 6_eco
+report_stage 6_eco_repaired
 note_route_checks 6_eco $router_violations $antenna_violations

@@ -27,7 +27,19 @@ repair_timing -setup -setup_margin [setting SETUP_MARGIN]
 repair_timing -hold
 join_fences
 detailed_placement
+
+# SPARE CELLS
+# The spares come after the chains, which must not take them, and after the
+# last global placement, which they would otherwise move away from the
+# placement of release 1.0. Each cluster is legalized into its street.
+set spares [insert_spare_cells core_clk]
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
+join_fences
+detailed_placement
 check_placement
+report_spare_cells [stage_file reports/spares.txt]
 
 report_stage 3_place
 save_stage 3_place 1

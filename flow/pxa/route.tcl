@@ -1,5 +1,18 @@
 source flow/pxa/setup.tcl
 
+# EAST BAND STRAP
+# The grid is built again with the east band's VSS strap once the cells
+# stand. Seen by the placer, the strap's via stacks led it to another
+# placement, whose global route overflowed by 48,175 tracks against 13,573
+# and whose detours cost setup 0.9 ns at the slow corner (run 051), so the
+# placement stays that of release 1.0.
+pdngen -ripup
+pdngen -reset
+define_power_grid 1
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # METAL1 ALONG THE MACROS
 # The kit's deck wants 0.22 um between Metal1 lines wider than 0.15 um, but
 # the router kept 0.2 um from the SRAMs' edge Metal1, so a thin Metal1
@@ -50,15 +63,5 @@ filler_placement [setting FILL_CELLS]
 global_connect
 check_placement
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
 save_stage 5_route 1
-
-# EXTRACTION
-# Timing reads the extracted wires back from the SPEF, as sign-off does.
-extract_parasitics -ext_model_file [setting RCX_RULES]
-write_spef [stage_file 5_route.spef]
-read_spef [stage_file 5_route.spef]
-read_constraints
-report_stage 5_route
 note_route_checks 5_route $router_violations $antenna_violations

@@ -85,6 +85,16 @@ RESET_REGISTERS = *_reset.stage1*
 HOLD_MARGIN = 0.1
 SETUP_MARGIN = 0.0
 
+# SPARE CELLS
+# One cluster's spare cells as kind:cell:count. Every register has a spare
+# of each kind within SPARE_DISTANCE um, a cluster's cells lie along row
+# segments SPARE_CLUSTER_WIDTH um wide, and a tie cell drives at most
+# SPARE_TIE_FANOUT inputs, the library's fanout limit.
+SPARE_CELLS = flop:sg13g2_dfrbpq_1:2 inverter:sg13g2_inv_2:3 buffer:sg13g2_buf_2:1 nand:sg13g2_nand2_1:3 nor:sg13g2_nor2_1:2 andor:sg13g2_a21oi_1:5 mux:sg13g2_mux2_1:2
+SPARE_DISTANCE = 150
+SPARE_CLUSTER_WIDTH = 20
+SPARE_TIE_FANOUT = 8
+
 # CLOCK TREE
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 100
@@ -106,19 +116,33 @@ CLOCK_SPLIT_LENGTH = 0
 # vertical layers that cross the macro rows, so global routing may use half
 # of its tracks.
 ROUTE_ADJUSTMENTS = Metal2:0.5 Metal3:0.5 Metal4:0.15 Metal5:0.15
-# Sign-off extracts the slow corner at maximum RC, which reads 0.2 to 0.3 ns
-# worse on setup than the flow's nominal extraction.
 MACRO_METAL1_MARGIN = 0.3
+# Margins of the repair on global routing's estimate
 ROUTE_SETUP_MARGIN = 0.2
-# Sign-off's fast corner reads minimum RC, 0.04 ns worse on hold than the
-# flow, and its typical corner is not timed in the flow at all.
 ROUTE_HOLD_MARGIN = 0.06
-# The ECO stage on the extracted layout repairs setup within this margin and
-# slew and capacitance within this percentage of their limits, because
-# sign-off's maximum-RC extraction read long-wire paths up to 0.5 ns worse
-# and loads 12% higher (run 038).
-ECO_SETUP_MARGIN = 0.5
-ECO_ELECTRICAL_MARGIN = 15
+
+# EXTRACTION
+# The layout tool's own extraction gave about a quarter of the wire
+# resistance that the kit's extraction rules give with the cuts' resistance
+# from the technology LEF, which sign-off reads (run 049: the worst path
+# +0.49 ns in the flow against +0.03 ns at sign-off), so the routed stages
+# are extracted as sign-off extracts them. Sign-off reads the slow
+# corner at maximum and the fast corner at minimum RC, 12% above and below
+# the nominal capacitance, and so do the flow and the views.
+RC_SCALE_slow = 1.12
+RC_SCALE_fast = 0.88
+
+# ECO
+# The ECO stage times as sign-off does, so its margins cover only what its
+# own repairs change once they are routed and extracted.
+ECO_SETUP_MARGIN = 0.1
+ECO_HOLD_MARGIN = 0.03
+ECO_ELECTRICAL_MARGIN = 5
+# Rounds of repair, each on the extraction of the one before
+ECO_ROUNDS = 3
+# Clock branches are balanced again on the extraction to within this of the
+# latest sink; 0 leaves the tree as routed.
+ECO_CLOCK_SKEW_TARGET = 0.45
 # The SRAMs' input slew limit at the slow corner, from the kit's Liberty
 MACRO_MAX_SLEW = 0.5952
 MACRO_INPUT_BUFFER = sg13g2_buf_4

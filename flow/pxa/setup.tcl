@@ -1,6 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/memories.tcl
+source flow/lib/power.tcl
+source flow/lib/spares.tcl
 
 # DESIGN
 set previous_stage {
@@ -10,6 +12,7 @@ set previous_stage {
   cts 3_place.odb
   route 4_cts.odb
   eco 5_route.odb
+  report 6_eco.odb
 }
 set stage [setting STAGE]
 if {$stage eq "floorplan"} {

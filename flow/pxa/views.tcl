@@ -63,14 +63,6 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }
 
-# PARASITICS
-# The kit's extraction rules hold one nominal model. The corners are made
-# from this extraction outside the session.
-if {$view eq "parasitics"} {
-  extract_parasitics -ext_model_file [setting RCX_RULES]
-  write_spef [setting VIEWS_WORK]/$top.nominal.spef
-}
-
 # CONSTRAINTS
 # Each mode as the timer resolves it on the extracted layout at both corners,
 # port delays referred to the register nearest the mean clock arrival.
