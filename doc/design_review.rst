@@ -722,3 +722,95 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
        faulty DEFs above, which must fail
 
        Covered by: sign-off's frozen check on run 050.
+
+Late changes
+------------
+
+Release 1.1 adds spare cells, one VSS strap in the east band and the
+clock roots at their pins (``doc/plan.rst``, "Late changes"). Before they
+were built, the working tree was read against the requirements and the
+plan, with the trial databases of runs 051 to 053 and the spare cells'
+sign-off trial on run 049's database (structure and equivalence pass). The
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The east band's seven clusters are centred on the band's middle,
+       where the new VSS strap stands (x 2,851.08 to 2,853.28 um). On run
+       053, 23 spare cells lie under the strap, whose via stacks on every
+       rail block Metal2 to Metal4 over 2.2 um, and a metal-only change
+       may use only Metal2 to Metal5.
+     - Medium
+     - No change in this release. The spares under the strap keep their
+       Metal1 pins, which the router reached (0 violations), and each of
+       them has a twin in the channel B-C clusters within 150 um of the
+       same registers.
+     - Open: a check that no spare stands under a TopMetal1 strap.
+   * - L2
+     - The ``pclk`` root now stands at its pin and drives 1,746 um of wire
+       to the next level, over three times the flow's 500 um wire limit,
+       which clock nets do not get.
+     - Medium
+     - No change. The root is a 16x buffer and the APB domain runs at
+       20 ns. Sign-off's clock slew bar and ``clocks`` check pass, and the
+       APB arcs of the views agree with the netlist within 0.003 ns.
+     - ``make check-views`` and sign-off's ``clocks`` on runs 060 and 059.
+   * - L3
+     - As sinks of the tree builder, the 166 spare flip-flops cost
+       insertion delay: the tree came out one level deeper.
+     - Medium
+     - The clock tree stage takes the spares off the clock before the
+       builder and puts each on the nearest free-running leaf with room
+       for it, and the ECO stage balances the branches again on the
+       extraction (``runs/056-spares-on-the-leaves.rst``).
+     - ``make check-clock-tree`` on runs 060 and 059: 0.511 ns and
+       0.564 ns of skew at slow, 2.612 ns and 2.814 ns of insertion.
+   * - L4
+     - The plan forbids Metal1 in a metal-only change, yet short tie
+       wires inside a cluster are likely laid on Metal1, and the change
+       sequence has never been run on the block.
+     - Medium
+     - No change in this release. A change may take another spare of the
+       kind within reach, and the plan says that the sequence has not been
+       run.
+     - Open: a dry-run change on the signed-off base.
+   * - L5
+     - Spare coverage is reported only at placement, and an over-distance
+       spare does not fail it.
+     - Low
+     - No change. The report stands in the place stage's reports, and
+       later stages move spares only by legalization.
+     - Open.
+   * - L6
+     - A spare flip-flop that is put to use stays outside every scan chain.
+     - Low
+     - No change: a used spare is a late change, which the plan's
+       "Late changes" section lists as outside the chains. Scan-type
+       spares would keep full scan, at about 30% more flop area.
+     - Open.
+   * - L7
+     - The routing stage's comment blames the strap's via stacks for run
+       051's congestion, which lay in the lane streets, far from the band.
+     - Low
+     - The comment says that the stacks moved the placement, which then
+       overflowed. Run 054 (the strap in the grid stage with the spares
+       ahead of the incremental placement) routed clean, so the placer's
+       result swings on small changes of its input
+       (``runs/053-timed-as-signed-off.rst``).
+     - Runs 051 and 054.
+   * - L8
+     - The integration notes describe three VSS pieces at the east edge,
+       which the strap replaces, so the VSS pin differs from release 1.0's
+       abstract.
+     - Low
+     - The integration notes give the new strap and say that the VSS pin
+       changed from release 1.0.
+     - ``make check-supply-pins RUN=final`` on run 059 against run 060.

@@ -1056,7 +1056,8 @@ north-east corner.
 Scan
 ----
 
-Every flip-flop is a scan flop (``sg13g2_sdfrbp``). Outside the reset
+Every flip-flop of the function is a scan flop (``sg13g2_sdfrbp``); the
+spare flip-flops are not ("Late changes"). Outside the reset
 synchronizers its asynchronous reset pin is tied inactive, because the
 other flops are reset synchronously. There are 16 chains: 0 to 14 on
 ``core_clk``, about 620 flops each (estimate), and 15 on ``pclk``. No chain
@@ -1101,3 +1102,256 @@ placed and globally routed in the candidate outline, because only that
 shows that the final revision fits it. The outline's figures, and the
 final revision's utilization once it is measured, belong to the floorplan
 sections ("Outline" and "As built").
+
+Closure on sign-off's parasitics
+--------------------------------
+
+The routed stages are extracted with the kit's rules and the cuts'
+resistance from the technology LEF, as sign-off extracts them, and every
+scene reads that SPEF at its corner: the slow corner at 1.12 and the fast
+corner at 0.88 times the nominal capacitance. The flow's last report then
+agrees with sign-off's within 0.005 ns on the five worst endpoints of each
+mode and check (run 053, ``make slack-table``). Release 1.0's own
+extraction had a quarter of the wire resistance, which read the base's
+worst path 0.5 ns better than sign-off did.
+
+The ECO stage closes what routing leaves:
+
+- It balances ``core_clk``'s branches again on the extraction, to within
+  0.45 ns of the latest sink, since the clock tree stage balances them on
+  placement estimates.
+- It repairs slew, capacitance, setup and hold in up to three rounds, each
+  on the extraction of the one before, and stops once setup and hold meet.
+  Setup is repaired to a margin of 0.1 ns and hold to 0.03 ns, and the
+  rounds cover what the estimate of each round's own changes misses
+  (+0.03 to -0.23 ns on runs 052 to 054, -0.008 ns on run 059's last
+  round).
+
+The routed base read -0.825 ns at slow (run 056) and closed in two rounds
+at +0.039 ns; the final revision read -0.694 ns and closed in three at
++0.063 ns (run 059). The records are ``runs/053-timed-as-signed-off.rst``
+and ``runs/056-spares-on-the-leaves.rst``.
+
+Late changes
+------------
+
+Both revisions carry spare cells, so that a correction found after the
+masks are made can be done in the metal layers alone. The place stage
+inserts them after its last global placement and repair, each cluster at
+its point of a grid, and legalizes them into their streets, so that the
+function's placement stays that of release 1.0 and its cells move by
+23 um at most (run 053).
+
+Spare cells
+~~~~~~~~~~~
+
+Every cluster holds the same cells. Their mix follows the synthesized
+function's cells of the base revision (82,776 of them, the 20 clock gates
+and two tie cells aside), each kind standing for a family of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 12 20
+
+   * - Kind, and the function's cells that it stands for
+     - Cell
+     - Function's cells
+     - Share
+     - Per cluster
+   * - Flip-flop
+     - ``sg13g2_dfrbpq_1``
+     - 10,975
+     - 13.3%
+     - 2
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 12,112
+     - 14.6%
+     - 3
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 1,627
+     - 2.0%
+     - 1
+   * - NAND2 (NAND and AND, up to four inputs)
+     - ``sg13g2_nand2_1``
+     - 13,687
+     - 16.5%
+     - 3
+   * - NOR2 (NOR and OR, up to four inputs)
+     - ``sg13g2_nor2_1``
+     - 11,379
+     - 13.7%
+     - 2
+   * - AND-OR (``a21o``, ``a21oi``, ``a221oi``, ``a22oi``, ``o21ai``)
+     - ``sg13g2_a21oi_1``
+     - 25,553
+     - 30.9%
+     - 5
+   * - MUX2 (multiplexers, XOR and XNOR)
+     - ``sg13g2_mux2_1``
+     - 7,443
+     - 9.0%
+     - 2
+
+The inverter and the buffer are the 2x cells, because a spare may have to
+drive up to 150 um of new wire. The flip-flop is the plain reset flop, not
+a scan flop, so that no chain and no chain check ever counts it.
+
+We budget 1.5% of the base revision's routed cell area (1,618,218 um2 in
+run 049), 24,270 um2, which is about 290 um2 for each of the 83 clusters
+below. The shares are rounded to 18 spares by largest remainder, with at
+least one of each kind, which gives the column above: 246.8 um2 of spares
+and six tie cells of 7.3 um2, 290.3 um2 a cluster and 24,095 um2 in all
+(1.49%). Seventeen or nineteen spares would give 1.45% or 1.54%.
+
+Clusters stand on a grid over each street's region, the converter band
+included, and over each strip that the regions leave free (the two
+channels and the east band). Each grid has the fewest clusters that keep
+every point of its box within 140 um of a centre, which is the 150 um goal
+less half the 20-um row segment over which a cluster's cells are laid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Region
+     - Clusters
+   * - Lane streets (A1, A3, A4, B1 to B4), each
+     - 4
+   * - Street A2
+     - 4
+   * - Converter band
+     - 11
+   * - Streets C1, C2 and C3
+     - 6, 5 and 8
+   * - Channels A-B and B-C, and the east band, each
+     - 7
+   * - Total
+     - 83
+
+A spare in a street joins the street's group, so that the fenced
+legalizer keeps it there, and no spare changes group afterwards.
+
+On run 056 (base) the place stage reported these distances from each of
+the 10,995 registers to the nearest spare of each kind (um). The final
+revision's run 059 has 82 clusters and 1,968 cells (23,805 um2), and its
+largest distance is 142.3 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Kind
+     - Median
+     - 99%
+     - Largest
+   * - Flip-flop
+     - 74.4
+     - 122.7
+     - 130.7
+   * - Inverter
+     - 75.0
+     - 123.7
+     - 135.4
+   * - Buffer
+     - 76.7
+     - 126.3
+     - 140.6
+   * - NAND2
+     - 69.3
+     - 117.8
+     - 126.6
+   * - NOR2
+     - 75.6
+     - 124.8
+     - 138.0
+   * - AND-OR
+     - 72.9
+     - 121.6
+     - 134.8
+   * - MUX2
+     - 74.8
+     - 123.8
+     - 136.1
+
+The spares raise the base's placed utilization from 53.5% to 54.3% and
+its routed utilization from 57.3% to 58.1% (run 056). The utilization
+checks judge the target on the function's cells alone.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+- Every input of a spare is tied and every output is left open. A tie
+  cell drives at most 8 inputs, the library's fanout limit, so a cluster
+  has one ``sg13g2_tiehi`` and five ``sg13g2_tielo``.
+- Inverter and buffer inputs are tied high, all other inputs low. Both
+  levels are then at hand in every cluster, for a spare that needs a
+  constant input once it is used (a NAND2 as an inverter, a flip-flop's
+  reset held off).
+- The flip-flops' data and reset are tied low. The reset is active low,
+  so the flop holds 0 from the start, and a four-state simulation of the
+  netlist never shows an unknown on it.
+- Spare cells, their tie cells and the tie nets are named ``spare_*``,
+  so that checks can tell them from the function's cells.
+- Tie cells, tie nets and every spare but the flip-flops are marked
+  do-not-touch, so that repair leaves them alone. The flip-flops are not
+  marked, because the clock tree stage reconnects their clock pins, which
+  the database refuses on an untouchable cell. Nothing else reaches them,
+  since their outputs are open and their inputs constant.
+
+Clock of the spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops take ``core_clk`` from the free-running tree, behind
+no clock gate. The clock tree stage takes them off the clock before the
+tree is built and then puts each on the nearest free-running leaf whose
+driver stays within the library's fanout of 8.
+
+- A spare flop put to use needs only new data and reset wires. The clock
+  tree keeps its cells, wires and skew. A tied clock would need a new
+  branch from a leaf, and would leave 166 registers without a clock, whose
+  pins no timing check covers.
+- Leaves with room are few, so a spare's clock wire runs 105 um (median)
+  and up to 1,551 um on run 056, and 117 um to 1,142 um on run 059.
+- As sinks of the tree builder, the spares made the tree one level deeper
+  and its latest branch 0.45 ns later on sign-off's extraction (run 053).
+  On the leaves they add only their pin load.
+- The project's clock check counts them as sinks, so they are held to the
+  3.0 ns insertion delay and 0.6 ns skew like every other register.
+- They are not in any scan chain. They are inserted after the chains are
+  stitched, and the stitching takes only scan flops, so the chain report,
+  the floorplan check's chain count and the shift simulation are
+  unchanged. In shift mode their reset still holds them at 0.
+
+A spare flop that is put to use stays outside the scan chains. A
+correction that needs an enable builds it from a spare MUX2 in front of
+the flop, not from a clock gate.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change may use Metal2 to Metal5 and the vias up to Metal5. Metal1, the
+cells and fill, the supply rails, straps and stripes, and TopMetal1 and
+TopMetal2 stay as they are. A spare whose tie connection the router laid
+on Metal1 therefore cannot be freed, and the change takes another spare
+of that kind within reach.
+
+A change is a script on the signed-off database, in this order:
+
+1. Clear do-not-touch on each spare that is used and on each net that it
+   leaves or joins (``unset_dont_touch``).
+2. ``global_route -start_incremental``.
+3. Disconnect the spare's inputs from their tie nets and connect them,
+   and its output, to the function's nets. Loads that the spare takes
+   over leave their old driver.
+4. ``odb::dbWire_destroy`` on the wire of every net that was touched, the
+   tie nets included, so that the router lays them again.
+5. ``global_route -end_incremental``.
+6. ``detailed_route -bottom_routing_layer Metal2 -top_routing_layer
+   Metal5``, so that new wires reach the cells' pins through Via1 only.
+
+No placement, fill or antenna cell is added, and no cell moves. The
+change is then extracted, timed and signed off like a revision, with a
+``[frozen]`` table that holds the cells and Metal1 to the start database.
+This sequence has not yet been run on the block.

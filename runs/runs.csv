@@ -100,3 +100,13 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 048,final revision in the frozen outline of run 047 (tail street 443.9 um from column C's spare height; tree nets split; branches balanced to 0.25 ns),eco,-0.553,-1.50,0.044,0.00,0,1680289,206773,u_seq.vec_read_half to u_vecbuf.read_written; lanes' gated registers clocked 0.24 ns after the free ones they feed
 049,base run of record: run 047 with the scan enable's and test mode's trees repaired with their case analysis lifted,eco,0.491,0.00,0.059,0.00,0,1618218,224237,SIGNOFF PASS pxa-base (29 passed): setup +0.029 and hold +0.072 ns; skew 0.508 ns; 57.2% routed; die 5104517 um2
 050,final revision of record: run 048 with the branches balanced to 0.45 ns,eco,0.285,0.00,0.049,0.00,0,1670651,205107,59.1% routed; insertion 2.490 ns and skew 0.558 ns at slow (1.173 and 0.298 fast); equivalence proved; 16 chains shift
+051,east band VSS strap in the grid stage; clock roots at their pins; routed stages extracted as sign-off extracts them (no spares),route,0.270,0.00,0.003,0.00,8171,1598671,108779,placement moved by the strap's via stacks; global route overflowed (48175 tracks at first; GRT-0232) in lane streets A3 and B3
+052,run 051's clock tree routed with the overflow allowed; ECO on sign-off's extraction,eco,-0.490,-10.33,0.039,0.00,0,1645147,224470,router clean in 5 minutes but detoured: lane 11's matrix read behind 1382 um of wire for a 362-um hop (-0.868 ns routed)
+053,release 1.0's placement; spares legalized after the last placement; strap added in the routing stage; ECO on sign-off's extraction,eco,0.151,0.00,0.053,0.00,0,1648938,223051,routed -0.304 ns (vector buffer read to element[6]) closed by the ECO; clock skew 0.866 ns at slow on sign-off's parasitics (spare flops on the builder's sinks)
+054,strap in the grid stage and spares ahead of the incremental placement (alternative order),eco,0.115,0.00,0.030,0.00,0,1619298,202570,routed clean from a global route that overflowed less than run 049's: run 051's congestion was the placer's swing
+055,spare flip-flops on free-running leaves once the tree is built (leaves taken as any net driving a register),route,0.214,0.00,0.044,0.00,,1617356,109550,stopped in detailed routing: global route 49329 tracks over at first; 1017 router violations after 22 minutes
+056,base: spare flops on leaves that drive no tree cell; ECO balances core_clk on the extraction (0.45 ns) and repairs in rounds,eco,0.039,0.00,0.057,0.00,0,1644928,223374,routed -0.825 ns (lane 4's clock gate enable) closed in two rounds; skew 0.514 ns and insertion 2.614 ns at slow on sign-off's parasitics
+057,final revision with run 055's leaves and one ECO round,eco,-0.170,-0.17,0.064,0.00,0,1705512,202946,a spare flop on an upper tree net (0.96 ns): skew 1.689 ns at slow; -0.170 ns at the converter's clock gate enable after the round's hold cells
+058,final revision with run 056's leaves and two ECO rounds,eco,-0.033,-0.04,0.011,0.00,0,1705786,204372,-0.033 ns on the tail's recharge product (u_pixel.total_value to u_tail.charge_high)
+059,final: run 058 with a third ECO round,eco,0.063,0.00,0.011,0.00,0,1705877,204356,skew 0.564 ns and insertion 2.814 ns at slow on sign-off's parasitics; supply pins equal to run 056's
+060,base of record: run 056 with the ECO rounds also repairing slew and capacitance (max_cap55726 drove 2.8 mm at 361 fF against 300),eco,0.033,0.00,0.057,0.00,0,1644968,223380,no slew or capacitance violation left outside the SRAM outputs; skew and insertion as run 056
