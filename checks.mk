@@ -5,7 +5,7 @@ SIGNOFF_DIR = build/signoff
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 DESIGN_JSON ?= design.json
-DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+DESIGN_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
 # Sign-off variables of the revision, beyond its run
 SIGNOFF_VARS ?=
 

@@ -96,7 +96,11 @@ SPARE_CLUSTER_WIDTH = 20
 SPARE_TIE_FANOUT = 8
 
 # CLOCK TREE
-CTS_CLUSTER_SIZE = 8
+# A leaf takes at most 7 registers, one under the library's fanout of 8, so
+# that every leaf has room for a spare flip-flop beside it: with 8, the
+# spares' clock wires ran up to 1.55 mm and their clock pins' slew reached
+# 207 ps at typical against sign-off's 150 ps (run 060).
+CTS_CLUSTER_SIZE = 7
 CTS_CLUSTER_DIAMETER = 100
 CTS_MAX_SKEW = 0.15
 CTS_BUFFERS = sg13g2_buf_16 sg13g2_buf_8
