@@ -1127,10 +1127,11 @@ The ECO stage closes what routing leaves:
   (+0.03 to -0.23 ns on runs 052 to 054, -0.008 ns on run 059's last
   round).
 
-The routed base read -0.825 ns at slow (run 056) and closed in two rounds
-at +0.039 ns; the final revision read -0.694 ns and closed in three at
-+0.063 ns (run 059). The records are ``runs/053-timed-as-signed-off.rst``
-and ``runs/056-spares-on-the-leaves.rst``.
+The routed base read -0.617 ns at slow and closed at +0.097 ns (run 061),
+the final revision read -0.418 ns and closed at +0.152 ns (run 062), each
+after one round of timing repair and a second of slew and capacitance. The
+records are ``runs/053-timed-as-signed-off.rst`` and
+``runs/056-spares-on-the-leaves.rst``.
 
 Late changes
 ------------
@@ -1233,9 +1234,9 @@ less half the 20-um row segment over which a cluster's cells are laid.
 A spare in a street joins the street's group, so that the fenced
 legalizer keeps it there, and no spare changes group afterwards.
 
-On run 056 (base) the place stage reported these distances from each of
+On run 061 (base) the place stage reported these distances from each of
 the 10,995 registers to the nearest spare of each kind (um). The final
-revision's run 059 has 82 clusters and 1,968 cells (23,805 um2), and its
+revision's run 062 has 82 clusters and 1,968 cells (23,805 um2), and its
 largest distance is 142.3 um.
 
 .. list-table::
@@ -1276,7 +1277,7 @@ largest distance is 142.3 um.
      - 136.1
 
 The spares raise the base's placed utilization from 53.5% to 54.3% and
-its routed utilization from 57.3% to 58.1% (run 056). The utilization
+its routed utilization from 57.3% to 58.1% (run 061). The utilization
 checks judge the target on the function's cells alone.
 
 Ties and names
@@ -1312,8 +1313,10 @@ driver stays within the library's fanout of 8.
   tree keeps its cells, wires and skew. A tied clock would need a new
   branch from a leaf, and would leave 166 registers without a clock, whose
   pins no timing check covers.
-- Leaves with room are few, so a spare's clock wire runs 105 um (median)
-  and up to 1,551 um on run 056, and 117 um to 1,142 um on run 059.
+- Leaves take at most 7 registers, so that one nearby has room. A spare's
+  clock wire runs 100 um (median) and up to 576 um on run 061. In the
+  final revision (run 062) it runs up to 1,114 um, because the lane
+  streets' registers are gated and free-running leaves stand elsewhere.
 - As sinks of the tree builder, the spares made the tree one level deeper
   and its latest branch 0.45 ns later on sign-off's extraction (run 053).
   On the leaves they add only their pin load.

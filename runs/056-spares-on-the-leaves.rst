@@ -93,3 +93,37 @@ such a wire. The final revision keeps the base's supply pins
 (``make check-supply-pins RUN=final``: VDD 114 and VSS 117 shapes, equal).
 The final's hold at fast, +0.011 ns, is the thinnest margin of both
 revisions.
+
+Runs 060 to 062
+---------------
+
+Run 060 is run 056 with the ECO rounds repairing slew and capacitance too:
+a buffer of the routing stage drove 2.8 mm of wire at 361 fF against
+300 fF, which sign-off's ``electrical`` failed and the first round's repair
+had left. Its whole sign-off then failed ``clocks``::
+
+  fail slew/func/typ_1p20V_25C: 207.43 ps (at most 150), spare_81_flop_0/CLK; 10 of 11141 pins over
+
+The ten pins were spare flip-flops at the ends of clock wires of up to
+1.55 mm, because the free-running leaves near them were full at 8 loads.
+Runs 061 (base) and 062 (final) build leaves of at most 7 registers
+(``CTS_CLUSTER_SIZE``), so that a leaf nearby has room. The longest spare
+clock wire fell to 576 um in the base. In the final it is still 1,114 um,
+because the lane streets' registers are gated and free-running leaves stand
+elsewhere, and run 059, with 1,142 um, had passed ``clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at slow, hold at fast (flow)
+     - Slow: insertion, skew
+     - Fast: insertion, skew
+   * - 061, base
+     - +0.097 ns, +0.055 ns
+     - 2.737 ns, 0.467 ns
+     - 1.328 ns, 0.325 ns
+   * - 062, final
+     - +0.152 ns, +0.028 ns
+     - 2.861 ns, 0.493 ns
+     - 1.308 ns, 0.292 ns

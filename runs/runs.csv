@@ -110,3 +110,5 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 058,final revision with run 056's leaves and two ECO rounds,eco,-0.033,-0.04,0.011,0.00,0,1705786,204372,-0.033 ns on the tail's recharge product (u_pixel.total_value to u_tail.charge_high)
 059,final: run 058 with a third ECO round,eco,0.063,0.00,0.011,0.00,0,1705877,204356,skew 0.564 ns and insertion 2.814 ns at slow on sign-off's parasitics; supply pins equal to run 056's
 060,base of record: run 056 with the ECO rounds also repairing slew and capacitance (max_cap55726 drove 2.8 mm at 361 fF against 300),eco,0.033,0.00,0.057,0.00,0,1644968,223380,no slew or capacitance violation left outside the SRAM outputs; skew and insertion as run 056
+061,base of record: run 060 with leaves of at most 7 registers so that spare flip-flops find room near them,eco,0.097,0.00,0.055,0.00,0,1645532,222247,skew 0.467 ns and insertion 2.737 ns at slow on sign-off's parasitics; spare clock wires at most 576 um (1551 on run 060)
+062,final of record: run 059 with the same leaves,eco,0.152,0.00,0.028,0.00,0,1708693,203526,skew 0.493 ns and insertion 2.861 ns at slow; spare clock wires at most 1114 um; supply pins equal to run 061's
