@@ -112,3 +112,5 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 060,base of record: run 056 with the ECO rounds also repairing slew and capacitance (max_cap55726 drove 2.8 mm at 361 fF against 300),eco,0.033,0.00,0.057,0.00,0,1644968,223380,no slew or capacitance violation left outside the SRAM outputs; skew and insertion as run 056
 061,base of record: run 060 with leaves of at most 7 registers so that spare flip-flops find room near them,eco,0.097,0.00,0.055,0.00,0,1645532,222247,skew 0.467 ns and insertion 2.737 ns at slow on sign-off's parasitics; spare clock wires at most 576 um (1551 on run 060)
 062,final of record: run 059 with the same leaves,eco,0.152,0.00,0.028,0.00,0,1708693,203526,skew 0.493 ns and insertion 2.861 ns at slow; spare clock wires at most 1114 um; supply pins equal to run 061's
+063,run 061 with the ECO stage repairing setup in both modes,eco,0.097,0.00,0.055,0.00,0,1645532,222247,shift mode -0.144 ns from presetn behind 40 buffers in series (5.8 ns on run 060's 9); setup repair finds nothing to change
+064,base of record: run 063 with the ECO rounds taking a failing reset port's buffer chain out before their electrical repair,eco,0.119,0.00,0.055,0.00,0,1644761,222277,presetn's 43 buffers removed and the net buffered again: shift setup +2.562 ns at slow; no slew or capacitance violation outside the SRAM outputs

@@ -9,6 +9,67 @@ read_constraints
 report_stage 5_route
 append_route_checks 5_route
 
+# Setup of both modes counts: run 061's first round left shift mode's reset
+# path at -0.144 ns while the functional mode met, and sign-off failed it.
+proc mode_worst_setup {mode} {
+  set worst inf
+  foreach scene [scene_names] {
+    if {($mode eq "shift") == [string match shift_* $scene]} {
+      set worst [expr {min($worst, [worst_slack -max -scene $scene])}]
+    }
+  }
+  return $worst
+}
+proc repair_setup_by_mode {margin} {
+  foreach mode {func shift} {
+    if {[mode_worst_setup $mode] < $margin} {
+      set_mode $mode
+      repair_timing -setup -setup_margin $margin
+    }
+  }
+  set_mode func
+}
+
+# RESET PORT CHAINS
+# Repair of the routed stages can string buffers in series on a reset
+# port's path, which scan mode times up to its bound: run 063 had 40 from
+# presetn and read -0.144 ns against 10 ns in shift mode, with nothing left
+# that setup repair could change. Such a chain is taken out, and the
+# electrical repair that follows buffers the net again. The port's own
+# buffer stays, since sign-off wants one at every port.
+proc remove_reset_chains {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach port {presetn core_rst_n} {
+    set worst inf
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -scenes shift_slow -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    if {$worst >= 0} continue
+    set chain {}
+    set port_net [[$block findBTerm $port] getNet]
+    set nets [list $port_net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[$net isDoNotTouch]} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        if {[$inst getName] in $chain} continue
+        if {$net ne $port_net} { lappend chain [$inst getName] }
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+    puts [format "eco: %s %.3f ns in shift mode behind %d buffers" $port $worst [llength $chain]]
+    if {[llength $chain]} {
+      remove_buffers {*}[lmap name $chain { get_cells $name }]
+      incr removed [llength $chain]
+    }
+  }
+  return $removed
+}
+
 # SRAM INPUTS
 # Hold cells of the routing stage, pushed along a full street away from the
 # SRAM inputs that they drive, reach them over up to 1 mm of wire with a 1x
@@ -147,9 +208,10 @@ set router_violations [count_router_violations [stage_file reports/5_route.drc]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [llength $weak]}]
 set setup_margin [setting ECO_SETUP_MARGIN]
 set hold_margin [setting ECO_HOLD_MARGIN]
-if {[llength $clock_plan] || $electrical > 0 || [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
+if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mode_worst_setup shift]) < $setup_margin || [worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
+
   set clock_delays 0
   foreach {inst count} $clock_plan {
     delay_clock_cell $inst $count clock_delays
@@ -199,9 +261,7 @@ if {[llength $clock_plan] || $electrical > 0 || [worst_slack -max] < $setup_marg
   set_mode func
   repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
   read_constraints
-  if {[worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
+  repair_setup_by_mode $setup_margin
   if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     # The hold cells of this round stand where legalization puts them, up to
@@ -236,11 +296,23 @@ if {[llength $clock_plan] || $electrical > 0 || [worst_slack -max] < $setup_marg
     read_parasitics [stage_file 6_eco_round.slow.spef] [stage_file 6_eco_round.fast.spef]
     read_constraints
     report_stage 6_eco_round$round
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} break
+    # The SRAMs' outputs stand over their own tiny capacitance limit with
+    # any wire, which no repair changes and sign-off does not judge, so they
+    # are left out of the count.
+    set file [open [stage_file reports/6_eco_round$round.drv]]
+    set electrical [llength [lmap line [split [read $file] \n] {
+      expr {[string match *VIOLATED* $line] && ![string match *u_macro/* $line] ? 1 : [continue]}
+    }]]
+    close $file
+    set setup [expr {min([mode_worst_setup func], [mode_worst_setup shift])}]
+    if {$setup >= 0 && [worst_slack -min] >= 0 && !$electrical} break
     remove_fillers
     global_route -start_incremental
-    if {[worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin $setup_margin
+    if {[remove_reset_chains] || $electrical} {
+      repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
+    }
+    if {$setup < 0} {
+      repair_setup_by_mode $setup_margin
     }
     if {[worst_slack -min] < 0} {
       repair_timing -hold -hold_margin $hold_margin
