@@ -762,7 +762,7 @@ findings:
      - No change. The root is a 16x buffer and the APB domain runs at
        20 ns. Sign-off's clock slew bar and ``clocks`` check pass, and the
        APB arcs of the views agree with the netlist within 0.003 ns.
-     - ``make check-views`` and sign-off's ``clocks`` on runs 061 and 062.
+     - ``make check-views`` and sign-off's ``clocks`` on runs 064 and 062.
    * - L3
      - As sinks of the tree builder, the 166 spare flip-flops cost
        insertion delay: the tree came out one level deeper.
@@ -772,7 +772,7 @@ findings:
        for it, leaves take at most 7 registers so that one nearby has
        room, and the ECO stage balances the branches again on the
        extraction (``runs/056-spares-on-the-leaves.rst``).
-     - ``make check-clock-tree`` on runs 061 and 062: 0.467 ns and
+     - ``make check-clock-tree`` on runs 064 and 062: 0.467 ns and
        0.493 ns of skew at slow, 2.737 ns and 2.861 ns of insertion.
    * - L4
      - The plan forbids Metal1 in a metal-only change, yet short tie
@@ -814,4 +814,4 @@ findings:
      - Low
      - The integration notes give the new strap and say that the VSS pin
        changed from release 1.0.
-     - ``make check-supply-pins RUN=final`` on run 062 against run 061.
+     - ``make check-supply-pins RUN=final`` on run 062 against run 064.

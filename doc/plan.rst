@@ -1127,11 +1127,13 @@ The ECO stage closes what routing leaves:
   (+0.03 to -0.23 ns on runs 052 to 054, -0.008 ns on run 059's last
   round).
 
-The routed base read -0.617 ns at slow and closed at +0.097 ns (run 061),
-the final revision read -0.418 ns and closed at +0.152 ns (run 062), each
-after one round of timing repair and a second of slew and capacitance. The
-records are ``runs/053-timed-as-signed-off.rst`` and
-``runs/056-spares-on-the-leaves.rst``.
+The rounds also take out a reset port's buffer chain that misses its
+bound in shift mode, which setup repair cannot change (run 063). The
+routed base read -0.617 ns at slow and closed at +0.119 ns (run 064), the
+final revision read -0.418 ns and closed at +0.152 ns (run 062), and
+sign-off read +0.120 ns and +0.152 ns. The records are
+``runs/053-timed-as-signed-off.rst``, ``runs/056-spares-on-the-leaves.rst``
+and ``runs/signoff-064.rst``.
 
 Late changes
 ------------
@@ -1234,7 +1236,7 @@ less half the 20-um row segment over which a cluster's cells are laid.
 A spare in a street joins the street's group, so that the fenced
 legalizer keeps it there, and no spare changes group afterwards.
 
-On run 061 (base) the place stage reported these distances from each of
+On run 064 (base) the place stage reported these distances from each of
 the 10,995 registers to the nearest spare of each kind (um). The final
 revision's run 062 has 82 clusters and 1,968 cells (23,805 um2), and its
 largest distance is 142.3 um.
@@ -1277,7 +1279,7 @@ largest distance is 142.3 um.
      - 136.1
 
 The spares raise the base's placed utilization from 53.5% to 54.3% and
-its routed utilization from 57.3% to 58.1% (run 061). The utilization
+its routed utilization from 57.3% to 58.1% (run 064). The utilization
 checks judge the target on the function's cells alone.
 
 Ties and names
@@ -1314,7 +1316,7 @@ driver stays within the library's fanout of 8.
   branch from a leaf, and would leave 166 registers without a clock, whose
   pins no timing check covers.
 - Leaves take at most 7 registers, so that one nearby has room. A spare's
-  clock wire runs 100 um (median) and up to 576 um on run 061. In the
+  clock wire runs 100 um (median) and up to 576 um on run 064. In the
   final revision (run 062) it runs up to 1,114 um, because the lane
   streets' registers are gated and free-running leaves stand elsewhere.
 - As sinks of the tree builder, the spares made the tree one level deeper
