@@ -7,11 +7,13 @@ the 256-bit sample bus on its west edge, sends closed pixels from its east
 edge, is configured over APB from the north and is tested through 16 scan
 chains on the south edge. These notes give what the chip team needs to
 place, connect, time and power it. Every figure names the flow run that
-gave it. The base revision's figures come from flow run 049, its run of
-record, which passed the whole sign-off in the outline sized for 57%
-utilization. The final revision's come from flow run 050, which keeps run
-049's outline and signal pins (see "Revisions"). The outline and pin
-tables are generated from the routed layout.
+gave it. The figures are those of release 1.1. The base revision's come
+from flow run 064, in the outline sized for 57% utilization. Run 064 is
+run 061 with a later ECO stage, so its placement, scan chains and clock
+tree are run 061's. The final revision's come from flow run 062, which
+keeps the base's outline, signal pins and supply pins (see "Revisions").
+The outline and pin tables are generated from the routed layout of
+run 064.
 
 The ports' behaviour, the registers and the reset rules are specified in
 the interface note. The figures here come from the layout.
@@ -20,16 +22,25 @@ Outline and pins
 ----------------
 
 The outline is a rectangle, with the block's own cells kept inside the core
-rows. The outline and the signal pins are frozen for both revisions. Pins
-sit on the die edge, 0.72 um deep, on Metal3 on the west and east edges
-and on Metal2 on the north and south edges. The supply pins are the
-TopMetal1 stripes of the block's grid.
+rows. The outline and the signal pins are frozen for both revisions, and
+since release 1.1 both revisions also have the same supply pins. Pins sit
+on the die edge, 0.72 um deep, on Metal3 on the west and east edges and on
+Metal2 on the north and south edges. The supply pins are the TopMetal1
+stripes of the block's grid.
 
 .. include:: pin_table.inc
 
-One VSS stripe near the east edge is drawn in three pieces, and each piece
-is part of the VSS pin. Two of the pieces lie at other heights in the
-final revision (see "Revisions").
+The last VSS stripe is a full-height strap in the middle of the east band,
+at x = 2,851.08 to 2,853.28 um (run 064), which the routing stage draws
+with the grid. In release 1.0 that stripe lay at x = 2,854.14 to
+2,856.34 um and was drawn in three pieces at heights that followed the
+macros (10.71 to 140.49 um, 373.59 to 503.37 um and 1,159.83 to
+1,297.17 um on run 049). The VSS pin therefore differs from release 1.0's
+abstract in these shapes, and a chip grid that was drawn to release 1.0
+must be checked against the new abstract. The VDD pin and the other 38
+VSS stripes of run 064 are unchanged from run 049
+(``scripts/check_supply_pins.py`` with run 049's routed DEF as the
+reference).
 
 Clocks
 ------
@@ -75,8 +86,9 @@ sample bus is captured without retiming. The port delays below count from
 the mean clock arrival at the block's registers, and the constraints refer
 them to the register nearest that mean. The table gives the arrival of
 the rising ``core_clk`` edge at the registers of each interface, without
-derates, read from the hand-off netlist and parasitics of flow run 049 by
-``make check-views``.
+derates, read from the hand-off netlist and parasitics of flow run 064 by
+``make check-views``. The parasitics are sign-off's own extraction (see
+"Views").
 
 .. list-table::
    :header-rows: 1
@@ -86,42 +98,58 @@ derates, read from the hand-off netlist and parasitics of flow run 049 by
      - Count
      - Slow (ns)
      - Fast (ns)
-   * - ``core_clk``, every register (SRAMs aside)
-     - 10,887
-     - 1.794 to 2.357, mean 2.006
-     - 0.737 to 0.978, mean 0.844
+   * - ``core_clk``, every register (SRAMs aside, the 166 spare
+       flip-flops included)
+     - 11,053
+     - 2.270 to 2.737, mean 2.459
+     - 1.003 to 1.328, mean 1.141
    * - Reference of the port delays
-       (``u_conv.queue_word[1][45]``)
+       (``u_mac.g_lane[13].u_lane.product[11]``)
      - 1
-     - 2.006
-     - 0.843
+     - 2.465
+     - 1.136
    * - Capture of ``smp_*`` (west)
      - 258
-     - 1.896 to 2.074
-     - 0.810 to 0.860
+     - 2.381 to 2.549
+     - 1.067 to 1.122
    * - Capture of ``pix_ready`` (east)
      - 253
-     - 1.914 to 2.041
-     - 0.858 to 0.901
+     - 2.404 to 2.515
+     - 1.215 to 1.263
    * - Launch of ``pix_*`` (east)
      - 66
-     - 1.916 to 2.030
-     - 0.859 to 0.898
+     - 2.434 to 2.515
+     - 1.224 to 1.263
    * - ``pclk``, every register and the APB ports'
      - 88
-     - 0.956 to 1.024
-     - 0.393 to 0.414
+     - 0.934 to 1.025
+     - 0.460 to 0.492
 
-Over every sink of ``core_clk``, the 26 SRAM clock pins included, the
-insertion delay is 2.226 ns at slow and 1.041 ns at fast and the skew
-0.508 ns and 0.267 ns (``make check-clock-tree`` on flow run 049, nominal
-wires). The specification allows 3.0 ns and 0.6 ns. The whole sign-off of
-flow run 049 read the mean ``core_clk`` arrival at 2.122 ns at slow and
-0.971 ns at fast, and the port registers within 0.150 ns of it. Sign-off's
-extraction gives the clock nets more resistance than the views' (see
-"Views"), and its arrivals are about 0.12 ns later than those in the table
-at both corners. The chip should allow for that difference when it
-balances to the block.
+The east edge's registers take the clock about 0.02 ns after the mean at
+slow and 0.10 ns after it at fast. The port slacks below include that.
+
+Over every sink of ``core_clk`` (11,079 on run 064, the 26 SRAM clock
+pins and the 166 spare flip-flops included), the insertion delay is
+2.737 ns at slow and 1.328 ns at fast and the skew 0.467 ns and 0.325 ns
+(``make check-clock-tree`` on flow run 064, on sign-off's parasitics), as
+on run 061. The specification allows 3.0 ns and 0.6 ns. The latest sink at
+slow is a spare flip-flop (``spare_12_flop_1``). A clock leaf takes at most
+7 registers, so that every spare flip-flop finds a leaf with room near it.
+The spare flip-flops' clock wires are 100 um long at the median and 576 um
+at most (run 061, whose tree run 064 keeps). The whole sign-off of run 064
+read the mean ``core_clk`` arrival at 2.459 ns at slow and 1.141 ns at
+fast, and the 511 port registers within 0.090 ns and 0.122 ns of it. In
+release 1.0 sign-off read the arrivals about 0.12 ns later than the views,
+whose extraction then differed from sign-off's. The views now carry
+sign-off's extraction, and sign-off's mean arrival lies within 0.001 ns of
+the views' mean on both revisions (run 064 above, and run 062 at 2.579 ns
+at slow and 1.140 ns at fast).
+
+Release 1.0 quoted 2.226 ns of insertion and 0.508 ns of skew at slow for
+run 049. Those figures came from the layout tool's own extraction, which
+gave about a quarter of sign-off's wire resistance. Read on sign-off's
+parasitics, run 049's tree had 2.524 ns and 0.609 ns (run record "051 to
+054 Closure timed as sign-off times it").
 
 Port budgets
 ------------
@@ -148,33 +176,33 @@ with 10 fF, and the block has its own buffer at every pin.
      - ``core_clk``
      - 3.5 ns
      - functional
-     - 1.140 ns
-     - 0.062 ns
+     - 1.315 ns
+     - 0.061 ns
    * - ``pix_ready`` in
      - ``core_clk``
      - 3.8 ns
      - functional
-     - 0.513 ns
-     - 0.210 ns
+     - 0.134 ns
+     - 0.340 ns
    * - ``pix_data``, ``pix_valid``, ``pix_last`` out
      - ``core_clk``
      - 3.1 ns
      - functional
-     - 2.469 ns
-     - 0.148 ns
+     - 2.453 ns
+     - 0.175 ns
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
        ``apb_pwdata`` in
      - ``pclk``
      - 10.0 ns
      - functional
-     - 5.753 ns
-     - 0.139 ns
+     - 5.872 ns
+     - 0.119 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``pclk``
      - 9.0 ns
      - functional
-     - 8.373 ns
-     - 0.150 ns
+     - 8.308 ns
+     - 0.157 ns
    * - ``scan_in`` in, ``scan_out`` out
      - own chain's
      - 6.0 ns
@@ -183,10 +211,10 @@ with 10 fF, and the block has its own buffer at every pin.
      -
 
 The slacks are those of the hand-off netlist, parasitics and constraints of
-flow run 049 (``make check-views``). ``pix_ready`` has the least setup
+flow run 064 (``make check-views``). ``pix_ready`` has the least setup
 slack, since its budget is the largest of ``core_clk`` and it reaches 253
-registers. The samples have the least hold slack, and their capture
-registers hold the block's worst hold path at fast in the views.
+registers. The samples have the least hold slack at fast, ahead of the APB
+inputs.
 
 Ports without a clock relation keep only a bound on their wire, with no
 hold check. ``core_rst_n`` and ``laser_trig`` have 3.0 ns to their first
@@ -230,7 +258,9 @@ Scan
 Functional mode holds ``scan_en`` and ``scan_mode`` low. Shift holds both
 high, with both clocks at 20 ns, and every clock gate is then open. Chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and their positions are
-in the pin table. The chains were stitched by placement in flow run 049.
+in the pin table. The chains of flow run 064 were stitched by placement
+(run 061's placement). The spare flip-flops (166 on run 064) are in no
+chain, and their reset holds them at 0 in shift as well.
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +281,15 @@ in the pin table. The chains were stitched by placement in flow run 049.
 
 No chain crosses a clock domain or ends on a synchronizer's first stage.
 ``make check-scan-shift`` shifts through all 16 chains of the routed
-netlist.
+netlist, and passed on runs 064 and 062.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the
-TopMetal1 stripes in the pin table. The stripes run the whole height of the
-die and feed Metal5 straps and the Metal1 rails below. The chip's grid
-joins them from TopMetal2.
+TopMetal1 stripes in the pin table, the east band's VSS strap included.
+The stripes run the whole height of the die and feed Metal5 straps and the
+Metal1 rails below. The chip's grid joins them from TopMetal2.
 
 The specification allows a static IR drop of 3% per rail, shared between
 the chip's grid and the block, since their drops add. We take 0.5% of the
@@ -270,13 +300,31 @@ the chip's share.
 
 The block's share rests on sign-off's static analysis on the sustained
 workload, with ideal supplies on every TopMetal1 pin shape, so that each
-stripe is fed along its whole length. On flow run 049 (56.1 mW) it read
-0.25% (3.0 mV) on VSS, at the Metal1 rails of channel B-C near
-x = 1,950 um and y = 1,244 um, and 0.11% (1.3 mV) on VDD. The final
-revision reads less (see "Revisions"). The worst rail thus takes half of
-the block's share, and the other half is margin, because the analysis is
-static and takes the workload's activity alone. There is no dynamic
-analysis of the block.
+stripe is fed along its whole length.
+
+.. list-table:: Static IR drop, sign-off
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Run
+     - Power
+     - VSS
+     - VDD
+   * - 064, base
+     - 59.5 mW
+     - 0.15% (1.8 mV), at the clock root buffer near x = 1,134 um,
+       y = 1,751 um
+     - 0.10% (1.2 mV), at a clock leaf buffer near x = 1,949 um,
+       y = 1,316 um
+   * - 062, final
+     - 60.5 mW
+     - 0.12% (1.5 mV), at a clock buffer near x = 823 um, y = 616 um
+     - 0.11% (1.4 mV)
+
+The worst rail takes less than a third of the block's share. On release
+1.0's run 049 the base read 0.25% on VSS. The rest of the share is margin,
+because the analysis is static and takes the workload's activity alone.
+There is no dynamic analysis of the block.
 
 Keep-outs and TopMetal2
 -----------------------
@@ -286,7 +334,7 @@ Keep-outs and TopMetal2
 - TopMetal1 holds nothing but the supply stripes, which are pins. The gaps
   between them are empty in the abstract and in the layout.
 - TopMetal2 belongs to the chip, and the block draws nothing on it
-  (``make check-top-metal`` on the GDS of flow runs 049 and 050). The
+  (``make check-top-metal`` on the GDS of flow runs 064 and 062). The
   chip's own TopMetal2 must keep 5 um between lines where one is wider
   than 5 um and they run side by side for more than 50 um (the kit's
   TM2.bR), over the block as elsewhere.
@@ -328,7 +376,8 @@ with their checksums, and the GDS that ``make gds`` wrote beside them.
      - Functional mode, one corner to a session, from the extracted layout
    * - Parasitics
      - ``pxa_slow.spef``, ``pxa_fast.spef``
-     - The kit's nominal extraction with 12% more and 12% less capacitance
+     - The last stage's extraction, made as sign-off makes it, with 12%
+       more and 12% less capacitance
    * - Constraints
      - ``pxa_func.sdc``, ``pxa_shift.sdc``
      - Each mode as the timer resolves it at both corners, flat, port
@@ -351,10 +400,16 @@ with their checksums, and the GDS that ``make gds`` wrote beside them.
      - 1.32 V, -55 C
      - nominal capacitance times 0.88
 
-Sign-off scales the capacitance of its own extraction by the same factors.
-The kit's trusted rules hold one nominal model. Its open-source minimum and
-maximum rules gave 2.3 and 3 times the nominal capacitance on this layout,
-so we left them out.
+Since release 1.1 the routed stages are extracted as sign-off extracts
+them, by OpenROAD's extractor (OpenRCX) with the kit's rules and the cuts'
+resistance from the technology LEF. The views copy that extraction of the
+last stage, and sign-off scales the capacitance of its own by the same
+factors, so the views, the flow's last report and sign-off time the same
+wires. Release 1.0's views carried the layout tool's own extraction, which
+gave about a quarter of sign-off's wire resistance. The kit's trusted
+rules hold one nominal model. Its open-source minimum and maximum rules
+gave 2.3 and 3 times the nominal capacitance on this layout, so we left
+them out.
 
 The models' checks carry the block's 5% derates, and their delay arcs
 (clock to output and the clock tree paths) are written without them. The
@@ -374,177 +429,158 @@ Read-back
 
 ``make check-views`` reads every view once into the tool that takes it,
 and ``make test-view-checks`` shows each of its checks failing on a
-doctored view. On flow run 049 ``make views`` took under two minutes and
-``make check-views`` about 20 s. The abstract, the netlist, the parasitics
-and the constraints passed at both corners, and the models failed on their
-APB arcs (below). ``make test-view-checks`` passed, each check failing on
-its doctored view.
+doctored view. On flow run 064 ``make views`` took about one and a half
+minutes and ``make check-views`` about 30 s, at two threads. The abstract,
+the netlist, the parasitics, the constraints and the models passed at both
+corners. ``make test-view-checks`` was last run on flow run 049, where each
+check failed on its doctored view. It was not run on runs 064 and 062.
 
 - **Abstract.** The layout tool reads ``pxa.lef`` beside the routed
   database, and our own script (``scripts/check_abstract.tcl``) compares
   them. The size is the die's, each of the 449 signal pins and 2 supply
   pins has the routed port's shapes on Metal2, Metal3 or TopMetal1,
   Metal1 to Metal5 are closed over the outline, and no other layer has an
-  obstruction. A copy with one pin moved to Metal4 and a copy with a
-  TopMetal2 obstruction both failed.
+  obstruction. On run 049 a copy with one pin moved to Metal4 and a copy
+  with a TopMetal2 obstruction both failed.
 - **Netlist, parasitics and constraints.** The timer reads ``pxa.v`` with
   each corner's SPEF and each mode's SDC. Every driver with loads has
-  parasitics (a SPEF without one net failed). Only 72 unused SRAM outputs
-  have none.
+  parasitics (a SPEF without one net failed on run 049). Only drivers
+  without loads have none: on run 064 the open outputs of the 1,494 spare
+  cells that are not ties, 72 unused SRAM outputs and three inputs that
+  the logic does not use (``apb_penable`` and ``apb_paddr[1:0]``).
 - **Timing models.** Each model is one cell of a small wrapper netlist
   (``tests/views/pxa_wrapper.v``), timed under port arc constraints with no
   port delay and no uncertainty (``tests/views/port_arcs.sdc``), which give
   each interface's setup, hold and clock-to-output arcs. The same
   constraints on the netlist give the arcs of the layout, and the two must
-  agree within 0.02 ns. The fast model against the slow netlist failed.
+  agree within 0.02 ns. The fast model against the slow netlist failed
+  (run 049).
 
-On flow run 049 the models' ``core_clk`` arcs agree with the netlist's
-within 0.002 ns, but their APB arcs miss the 0.02 ns at both corners, by
-up to 0.029 ns at slow and 0.020 ns at fast, so ``make check-views``
-fails. The ``pclk`` pin sits near the north-west corner, and its wire runs
-1.1 mm to the root of the ``pclk`` tree at the west end of the APB
-registers (0.106 pF and 540 ohm at nominal). A model can hold that wire
-only as the pin's capacitance, 0.135 pF at slow (0.036 pF on run 039),
-and the driving buffer is slower on that lumped load than on the wire's
-resistance in the netlist. The models therefore put the APB registers'
-clock about 0.025 ns late, which makes their APB hold and clock-to-output
-arcs pessimistic and their APB input setup arc optimistic by up to
-0.021 ns, against 5.753 ns of setup slack at the budget. Where that
-matters, the chip should time the APB ports with the netlist and
-parasitics. The check stays as it is and fails on this run.
+On flow run 064 the models' arcs agree with the netlist's within 0.006 ns
+at both corners, the APB arcs included. Each clock pin's root buffer now
+stands at the pin, so the ``pclk`` pin drives a short wire and the input of
+one ``sg13g2_buf_16`` (0.019 pF at slow in the model). In release 1.0 the
+``pclk`` pin drove a 1.1-mm wire to the root of its tree, which a model can
+hold only as the pin's capacitance (0.135 pF at slow on run 049), and the
+APB arcs missed the netlist's by up to 0.029 ns.
 
 The block's own constraints cannot be read on the wrapper, because their
 port delays refer to registers inside the block. The chip times the model
 under its own constraints.
 
-.. list-table:: Worst slack of flow run 049 (ns)
+.. list-table:: Worst slack of flow run 064 (ns)
    :header-rows: 1
    :widths: 30 20 26 24
 
    * - Check
      - Hand-off views
-     - Flow's own reports (``6_eco``)
+     - Flow's report stage (``6_eco``)
      - Sign-off
    * - Functional setup, slow
-     - +0.007
-     - +0.491
-     - +0.029
+     - +0.119
+     - +0.119
+     - +0.120
    * - Functional hold, slow
-     - +0.248
-     - +0.234
-     - +0.271
+     - +0.167
+     - +0.167
+     - +0.162
    * - Functional setup, fast
-     - +2.189
-     - +2.145
-     - +2.187
+     - +2.156
+     - +2.156
+     - +2.156
    * - Functional hold, fast
-     - +0.062
-     - +0.059
-     - +0.072
+     - +0.055
+     - +0.055
+     - +0.056
    * - Shift setup, slow
-     - +1.952
-     - +2.427
-     - +1.915
+     - +2.562
+     - +2.562
+     - +2.559
    * - Shift setup, fast
-     - +6.929
-     - +6.773
-     - +6.806
+     - +7.294
+     - +7.294
+     - +7.294
 
-The flow's reports read nominal wires at both corners, which is why its
-slow setup is 0.46 ns better. The worst path at slow in the views and in
-sign-off, from ``u_vecbuf.half_busy[1]`` to the converter's
-``cycle_count``, has 1x cells driving 0.1 pF of wire, so the 12% more
-capacitance costs it most. The
-flow also asks 0.1 ns more hold slack at the SRAM clock pins, which lowers
-its hold figures. The views come within 0.022 ns of sign-off's setup at
-slow and 0.010 ns of its hold at fast, on the pessimistic side.
+Since release 1.1 the flow's report stage times the last stage's
+extraction at sign-off's corners under the block's constraints alone,
+without the 0.1 ns of extra hold margin that the flow asks at the SRAM
+clock pins, so its worst slacks are the views'. On run 064 sign-off's
+worst slacks lie within 0.005 ns of them, and ``make slack-table`` found
+the flow's 200 worst endpoints of each mode and check within 0.017 ns of
+sign-off's. Run 061, the base before it, missed setup in shift mode from
+``presetn`` at sign-off, which run 064's ECO stage repaired
+(``runs/signoff-064.rst``). On run 049 the flow's reports read the layout
+tool's own extraction, and its slow setup was 0.46 ns better than
+sign-off's (+0.491 ns against +0.029 ns).
 
-.. list-table:: Port arcs of flow run 049 (ns)
+.. list-table:: Port arcs of flow run 064 (ns)
    :header-rows: 1
-   :widths: 26 14 14 14 16 16
+   :widths: 30 17 17 18 18
 
    * - Arc
      - Model, slow
      - Netlist, slow
      - Model, fast
      - Netlist, fast
-     - Flow's reports
    * - ``smp_*`` setup
-     - 0.714
-     - 0.715
-     - 0.085
-     - 0.086
-     -
+     - 0.056
+     - 0.059
+     - -0.227
+     - -0.225
    * - ``smp_*`` hold
-     - 1.609
-     - 1.608
-     - 0.690
-     - 0.689
-     -
+     - 2.128
+     - 2.125
+     - 0.970
+     - 0.968
    * - ``pix_ready`` setup
-     - 1.043
-     - 1.043
-     - 0.288
-     - 0.288
-     -
+     - 0.939
+     - 0.940
+     - 0.086
+     - 0.087
    * - ``pix_*`` clock to output, most
-     - 3.839
-     - 3.838
-     - 1.542
-     - 1.541
-     -
+     - 4.272
+     - 4.266
+     - 1.889
+     - 1.886
    * - ``pix_*`` clock to output, least
-     - 2.473
-     - 2.472
-     - 1.069
-     - 1.068
-     -
+     - 2.944
+     - 2.942
+     - 1.413
+     - 1.411
    * - APB input setup (``apb_psel``)
-     - 2.954
-     - 2.975
-     - 1.027
-     - 1.044
-     - 2.828 at slow
+     - 2.865
+     - 2.865
+     - 0.964
+     - 0.964
    * - APB input hold (``apb_pwdata``)
-     - 0.478
-     - 0.452
-     - 0.219
-     - 0.200
-     - 0.214 at fast
+     - 0.476
+     - 0.474
+     - 0.288
+     - 0.287
    * - APB output clock to output, most
-     - 3.437
-     - 3.408
-     - 1.279
-     - 1.259
-     -
+     - 3.463
+     - 3.461
+     - 1.357
+     - 1.356
    * - APB output clock to output, least
-     - 1.519
-     - 1.496
-     - 0.620
-     - 0.602
-     - 0.624 at fast (``apb_prdata[29]``)
+     - 1.520
+     - 1.518
+     - 0.680
+     - 0.679
 
 A setup or hold arc is the time the data must arrive before or stay after
-the clock edge at the block's clock pin. The samples' setup arc is small
-because their capture registers sit about 2 ns down the tree. The flow's
-reports hold only the APB paths among their worst, and we derived those
-arcs from the printed paths (the hold arc at ``apb_pwdata[24]``, where the
-views' worst is ``apb_pwdata[23]`` at slow and ``apb_pwdata[22]`` at
-fast). They read nominal wires, hence the 0.15 ns on the long ``apb_psel``
-path.
-
-On the first three nets below the ``core_clk`` root of flow run 049,
-sign-off's extraction gives 1.6 to 1.7 times the resistance of the views'
-extraction, at the same capacitance. On flow run 039, extracting with the
-technology LEF's resistance brought the mean ``core_clk`` arrival within
-0.05 ns of sign-off's and the fast hold slack to +0.068 ns, but it read a
-setup miss of 0.085 ns at a lane's clock gate that sign-off does not see,
-so the views keep the flow's own extraction.
+the clock edge at the block's clock pin. The samples' setup arc is small,
+and negative at fast, because their capture registers sit about 2.4 ns
+down the tree at slow. The flow's report stage prints the APB input paths
+among its worst, at the same slack as the views (5.872 ns at the budget
+from ``apb_psel`` at slow), so the flow's reports no longer get a column
+of their own here.
 
 Not checked:
 
-- The GDS was not read back here. Sign-off's DRC and LVS read it for flow
-  run 049, and ``make check-top-metal`` reads its TopMetal2.
+- The GDS was not read back here. Sign-off's DRC and LVS passed on the
+  GDS of runs 064 and 062, and ``make check-top-metal`` read the
+  TopMetal2 of both.
 - No other timer or router read the views, and the abstract was not placed
   or routed in a chip. Its antenna figures were written but not checked.
 - The models cover the functional mode. Shift timing at the chip needs the
@@ -560,113 +596,149 @@ Revisions
 
 The final revision adds the slow tail component ("Slow tail component" in
 the interface note), with its state in the unused half of the tail SRAM.
-It is flow run 050: the base RTL with the final RTL patch, laid out inside
-the routed outline and pins of run 049. Its columns, streets, clock tree
-and scan chains are its own, so the chip must take run 050's views and
-figures for the final revision and never the base's.
+It is flow run 062: the base RTL with the final RTL patch, laid out inside
+the base's routed outline and pins, which it reads from the base's routed
+DEF. Its columns, streets, clock tree, scan chains and spare cells are its
+own, so the chip must take run 062's views and figures for the final
+revision and never the base's.
 
-Comparing the two routed DEFs, the die, the 449 signal pins (layer, shape,
-position and order) and the supply stripes' positions are the same in both
-revisions. The VSS stripe near the east edge differs. Its piece at 10.71
-to 140.49 um is common, but its two other pieces lie at 313.11 to
-450.45 um and 1,046.43 to 1,183.77 um in run 050, against 373.59 to
-503.37 um and 1,159.83 to 1,297.17 um in run 049. The chip's grid should
-therefore land on the full stripes, or take each revision's abstract.
+Both revisions fit the same slot in the chip. Comparing the two routed
+DEFs, the die and the 449 signal pins (layer, shape, position and order)
+are the same in both, and so are the supply pins, shape by shape: 114
+TopMetal1 shapes of VDD and 117 of VSS (``make check-supply-pins
+RUN=final``, which CI also runs). In release 1.0 two pieces of the east
+VSS stripe lay at other heights in the final revision than in the base.
+The full-height strap in the east band has removed that difference, so
+either revision's abstract serves for both.
 
 .. list-table:: The two revisions
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Base, run 049
-     - Final, run 050
+     - Base, run 064
+     - Final, run 062
    * - Synthesized cells (registers)
      - 82,820 (10,975)
      - 88,524 (11,246)
-   * - Utilization, routed (``make check-utilization``)
-     - 57.2%
-     - 59.1%, target 62%
+   * - Spare cells (``spare_*``), clusters and cells
+     - 83, 1,992 (166 flip-flops)
+     - 82, 1,968 (164 flip-flops)
+   * - Utilization, routed, the function's cells
+       (``make check-utilization``)
+     - 57.3% (58.1% with the spare cells)
+     - 59.6% (60.4% with the spare cells), target 62%
    * - Flip-flops per ``core_clk`` chain
      - 725 or 726
      - 743 or 744
+   * - ``core_clk`` sinks, SRAM clock pins and spare flip-flops included
+     - 11,079
+     - 11,348
    * - ``core_clk`` insertion and skew over every sink, slow
-       (``make check-clock-tree``)
-     - 2.226 ns, 0.508 ns
-     - 2.490 ns, 0.558 ns
+       (``make check-clock-tree``, sign-off's parasitics)
+     - 2.737 ns, 0.467 ns
+     - 2.861 ns, 0.493 ns
    * - The same at fast
-     - 1.041 ns, 0.267 ns
-     - 1.173 ns, 0.298 ns
-   * - Setup at slow, flow's ECO stage (nominal wires)
-     - +0.491 ns
-     - +0.285 ns
+     - 1.328 ns, 0.325 ns
+     - 1.308 ns, 0.292 ns
+   * - Setup at slow and hold at fast, flow's report stage
+     - +0.119 ns, +0.055 ns
+     - +0.152 ns, +0.028 ns
    * - Functional setup at slow, views
-     - +0.007 ns
-     - +0.026 ns
+     - +0.119 ns
+     - +0.152 ns
    * - Functional hold at fast, views
-     - +0.062 ns
-     - +0.075 ns
+     - +0.055 ns
+     - +0.028 ns
+   * - Shift setup at slow, views
+     - +2.562 ns
+     - +1.785 ns
    * - ``core_clk`` at its registers, slow, views
-     - 1.794 to 2.357 ns, mean 2.006 ns
-     - 1.975 to 2.594 ns, mean 2.178 ns
+     - 2.270 to 2.737 ns, mean 2.459 ns
+     - 2.369 to 2.861 ns, mean 2.580 ns
    * - ``core_clk`` at its registers, fast, views
-     - 0.737 to 0.978 ns, mean 0.844 ns
-     - 0.854 to 1.122 ns, mean 0.940 ns
+     - 1.003 to 1.328 ns, mean 1.141 ns
+     - 1.017 to 1.308 ns, mean 1.140 ns
    * - Reference of the port delays
-     - ``u_conv.queue_word[1][45]``
-     - ``u_tail.slow_state_recharged[3]``
+     - ``u_mac.g_lane[13].u_lane.product[11]``
+     - ``u_mac.g_lane[11].u_lane.partial_low[0]``
    * - ``pclk`` at its registers, slow and fast, views
-     - 0.956 to 1.024 ns, 0.393 to 0.414 ns
-     - 0.889 to 0.922 ns, 0.366 to 0.385 ns
+     - 0.934 to 1.025 ns, 0.460 to 0.492 ns
+     - 0.947 to 0.992 ns, 0.455 to 0.478 ns
    * - Setup slack at the budget, slow, views: ``smp_*``, ``pix_ready``,
        ``pix_*``, APB in, APB out
-     - 1.140, 0.513, 2.469, 5.753, 8.373 ns
-     - 1.924, 0.425, 2.544, 5.559, 8.289 ns
+     - 1.315, 0.134, 2.453, 5.872, 8.308 ns
+     - 1.593, 0.319, 2.275, 4.974, 8.173 ns
    * - Hold slack at the budget, fast, views, same order
-     - 0.062, 0.210, 0.148, 0.139, 0.150 ns
-     - 0.126, 0.260, 0.139, 0.147, 0.169 ns
+     - 0.061, 0.340, 0.175, 0.119, 0.157 ns
+     - 0.280, 0.206, 0.170, 0.136, 0.153 ns
    * - Whole sign-off
      - SIGNOFF PASS, 29 groups
      - SIGNOFF PASS, 30 groups (``frozen`` included)
    * - Setup at slow and hold at fast, sign-off
-     - +0.029 ns, +0.072 ns
-     - +0.123 ns, +0.028 ns
+     - +0.120 ns, +0.056 ns
+     - +0.152 ns, +0.028 ns
+   * - Shift setup at slow, sign-off
+     - +2.559 ns
+     - +1.778 ns
    * - Mean ``core_clk`` arrival at slow and fast, sign-off
-     - 2.122 ns, 0.971 ns
-     - 2.274 ns, 1.036 ns
+     - 2.459 ns, 1.141 ns
+     - 2.579 ns, 1.140 ns
    * - Port registers from that mean, sign-off
-     - within 0.150 ns
-     - within 0.233 ns
+     - within 0.090 ns at slow, 0.122 ns at fast
+     - within 0.219 ns at slow, 0.089 ns at fast
+   * - Clock-pin slew at typical, sign-off (at most 150 ps)
+     - 77 ps (``spare_11_flop_0``)
+     - 139 ps (``spare_49_flop_1``)
    * - Static IR drop, VSS and VDD, sign-off
-     - 0.25%, 0.11%
-     - 0.18%, 0.11%
+     - 0.15%, 0.10%
+     - 0.12%, 0.11%
+   * - Power on the sustained workload, sign-off
+     - 59.5 mW
+     - 60.5 mW
+   * - DRC (kit deck, extra rules not run) and LVS, sign-off
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
 
-The final revision's clock reaches its registers 0.15 to 0.17 ns later at
-slow and 0.07 to 0.10 ns later at fast than the base's, on average (by
-sign-off and by the views), and its port delays refer to that later mean.
-The digitizer and host-link blocks must therefore balance to the revision
-that is placed.
+On average the final revision's clock reaches its registers 0.12 ns later
+than the base's at slow and at the same time at fast (means of 2.580 ns
+against 2.459 ns and 1.140 ns against 1.141 ns in the views), and its port
+delays refer to its own mean. The digitizer and host-link blocks must
+therefore balance to the revision that is placed.
 
 The final revision's longest scan chain takes 14.88 us to load at 20 ns.
 ``make check-scan-shift`` and ``make check-equivalence`` passed on run
-050, and ``make check-top-metal`` found no TopMetal2 shape in its GDS.
+062, and ``make check-top-metal`` found no TopMetal2 shape in its GDS.
 
-The whole sign-off of run 050 passed, its ``frozen`` group finding no
-change of ports, pins, pin order or outline against run 049. It did not
-flag the VSS pieces above. Its worst hold at fast, +0.028 ns, lies on
-paths from the converter into the vector buffer's ``written`` flags, which
-the views read at +0.075 ns or more. There, sign-off's extraction makes
-the capturing branch of the tree 0.13 ns later than the views' extraction
-does, so on run 050 the views' hold figures at fast are about 0.05 ns
-optimistic. The chip should take sign-off's hold slack for the final
-revision.
+The whole sign-off of run 062 passed (``SIGNOFF PASS pxa-final: 30
+passed``). Its ``frozen`` group found no change of ports, pins, pin order
+or outline against the base's routed DEF. On run 060 sign-off's
+``clocks`` group had failed on the clock-pin slew at the typical corner,
+sign-off's own bar of 150 ps and not the specification's: 207 ps at the
+spare flip-flop ``spare_81_flop_0``, at the end of a clock wire of up to
+1.55 mm. With leaves of at most 7 registers, the final's spare clock wires
+run 114 um at the median and 1,114 um at most. On run 062 the worst clock
+pin of the block is a spare flip-flop's (``spare_49_flop_1``), at 139 ps.
+The latest sink of the final's tree at slow is a lane register
+(``u_mac.g_lane[5].operand[17]``).
 
-``make views`` and ``make check-views`` ran on run 050 as on run 049. The
-abstract has the same size and pins, and the netlist, parasitics and
-constraints read back at both corners. As on run 049, the slow model's APB
-arcs miss the netlist's, by up to 0.022 ns, for the same ``pclk`` wire
-(0.112 pF at the model's pin), and the fast model agrees within 0.016 ns.
+The whole sign-off of the base's run 064 passed (``SIGNOFF PASS pxa-base:
+29 passed``, ``frozen`` not applying to the base). Its thinnest margins
+are the hold at fast, +0.056 ns at the scan input of
+``u_mac.g_lane[12].u_lane.partial_high[19]``, and the setup at slow,
++0.120 ns at the enable of lane 1's clock gate. The views read the same
+endpoints at +0.055 ns and +0.119 ns.
 
-.. list-table:: Port arcs of flow run 050 (ns)
+The final revision's thinnest margin in the views is the hold at fast,
++0.028 ns at the scan input of ``u_mac.g_lane[15].operand[10]``, which
+sign-off reads alike.
+
+``make views`` and ``make check-views`` ran on run 062 as on run 064 and
+passed. The abstract has the same size and pins, the netlist, parasitics
+and constraints read back at both corners, and the models agree with the
+netlist within 0.002 ns.
+
+.. list-table:: Port arcs of flow run 062 (ns)
    :header-rows: 1
    :widths: 30 17 17 18 18
 
@@ -676,47 +748,47 @@ arcs miss the netlist's, by up to 0.022 ns, for the same ``pclk`` wire
      - Model, fast
      - Netlist, fast
    * - ``smp_*`` setup
-     - -0.251
-     - -0.249
-     - -0.248
-     - -0.247
+     - -0.342
+     - -0.341
+     - -0.316
+     - -0.315
    * - ``smp_*`` hold
-     - 1.625
-     - 1.624
-     - 0.714
-     - 0.714
+     - 1.583
+     - 1.581
+     - 0.754
+     - 0.752
    * - ``pix_ready`` setup
-     - 0.949
-     - 0.949
-     - 0.312
-     - 0.312
+     - 0.632
+     - 0.633
+     - 0.126
+     - 0.126
    * - ``pix_*`` clock to output, most
-     - 3.966
-     - 3.964
-     - 1.543
-     - 1.543
+     - 4.575
+     - 4.573
+     - 1.873
+     - 1.872
    * - ``pix_*`` clock to output, least
-     - 2.811
-     - 2.810
-     - 1.139
-     - 1.139
+     - 3.264
+     - 3.262
+     - 1.400
+     - 1.400
    * - APB input setup (``apb_psel``)
-     - 3.235
-     - 3.253
-     - 1.135
-     - 1.149
+     - 3.779
+     - 3.781
+     - 1.269
+     - 1.270
    * - APB input hold (``apb_pwdata``)
-     - 0.368
-     - 0.348
-     - 0.180
-     - 0.164
+     - 0.412
+     - 0.410
+     - 0.263
+     - 0.262
    * - APB output clock to output, most
-     - 3.433
-     - 3.411
-     - 1.275
-     - 1.259
+     - 3.575
+     - 3.573
+     - 1.413
+     - 1.411
    * - APB output clock to output, least
-     - 1.460
-     - 1.442
-     - 0.599
-     - 0.585
+     - 1.502
+     - 1.500
+     - 0.669
+     - 0.668
