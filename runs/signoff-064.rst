@@ -79,6 +79,12 @@ Verdicts
      - 0, clean
      - 0, clean
 
+The release runs, ``signoff run signoff/pxa.toml --release`` on each
+revision, gave ``SIGNOFF PASS pxa-base: 30 passed`` and ``SIGNOFF PASS
+pxa-final: 31 passed`` (record included, and frozen for the final). A first
+release run of the final revision was stopped by the machine's memory limit
+while three sign-off runs and a CI run shared it, and was run again alone.
+
 Flow against sign-off
 ---------------------
 
