@@ -6,6 +6,7 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 include tools/tools.mk
 include flow/pxa/settings.mk
 include eco/final.mk
+include eco/eco1.mk
 
 export
 unexport RUN
