@@ -73,20 +73,26 @@ $(eval $(call stage,pdn,2_pdn,$(BUILD_DIR)/1_floorplan.odb,$(PDN_SETTINGS)))
 $(eval $(call stage,place,3_place,$(BUILD_DIR)/2_pdn.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage,cts,4_cts,$(BUILD_DIR)/3_place.odb,$(CTS_SETTINGS)))
 $(eval $(call stage,route,5_route,$(BUILD_DIR)/4_cts.odb,$(ROUTE_SETTINGS)))
+# The eco1 revision's last stage is a change in metal on the final's layout (eco/eco1.mk)
+ifneq ($(RUN),eco1)
 $(eval $(call stage,eco,6_eco,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.slow.spef $(BUILD_DIR)/5_route.fast.spef,$(ECO_SETTINGS),flow/pxa/extract.tcl))
+endif
 
 # EXTRACTION
+# The extraction's date is left out, so that a stage that reads it reruns
+# only when the parasitics change.
+SPEF_UNDATED = sed 's/^\*DATE .*/*DATE "-"/'
 # Each routed stage's DEF, extracted as sign-off extracts it, and the RC
 # corners as the capacitance unit scaled
 $(BUILD_DIR)/5_route.spef: $(BUILD_DIR)/5_route.odb flow/pxa/extract.tcl
 	EXTRACT_DEF=$(BUILD_DIR)/5_route.def EXTRACT_SPEF=$@.new $(EXTRACT_CMD) -log $(BUILD_DIR)/logs/5_route_extract.log \
 	  flow/pxa/extract.tcl > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/logs/5_route_extract.log; exit 1; }
-	mv $@.new $@
+	$(SPEF_UNDATED) $@.new > $@ && rm $@.new
 
 $(BUILD_DIR)/final/$(TOP).spef: $(BUILD_DIR)/6_eco.odb flow/pxa/extract.tcl
 	EXTRACT_DEF=$(BUILD_DIR)/final/$(TOP).def EXTRACT_SPEF=$@.new $(EXTRACT_CMD) -log $(BUILD_DIR)/logs/6_eco_extract.log \
 	  flow/pxa/extract.tcl > /dev/null 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_eco_extract.log; exit 1; }
-	mv $@.new $@
+	$(SPEF_UNDATED) $@.new > $@ && rm $@.new
 
 $(BUILD_DIR)/%.slow.spef $(BUILD_DIR)/%.fast.spef: $(BUILD_DIR)/%.spef
 	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $<)" = 1 || { echo "FAIL extraction: $< has no single '*C_UNIT 1 PF' line"; exit 1; }

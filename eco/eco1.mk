@@ -44,3 +44,31 @@ $(ECO1_RTL_FILES) $(ECO1_DIR)/design.json &: $(ECO1_DIR)/sources.sig
 	patch -d $(ECO1_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/eco1-rtl.patch
 	$(if $(wildcard eco/eco1-tb.patch),patch -d $(ECO1_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/eco1-tb.patch)
 	python3 -c "$$ECO1_DESIGN"
+
+# ECO1 LAYOUT
+# The change is made in metal on the final revision's routed database,
+# which a make of its own builds first. No stage before it is run here.
+ifeq ($(RUN),eco1)
+FINAL_BUILD_DIR = build/flow/final
+METAL_START_DB = $(FINAL_BUILD_DIR)/6_eco.odb
+METAL_START_DEF = $(FINAL_BUILD_DIR)/final/$(TOP).def
+ECO_CHANGE = eco/eco1-netlist.txt
+UTILIZATION = 62
+METAL_SETTINGS = $(KIT_SETTINGS) ECO_CHANGE METAL_START_DB METAL_START_DEF SIGNAL_LAYERS RCX_RULES SPARE_REACH
+PHYSICAL_STAGE = 6_eco
+
+$(METAL_START_DB) $(METAL_START_DEF) &: FORCE
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory gds RUN=final
+
+eco: $(BUILD_DIR)/6_eco.odb
+
+$(BUILD_DIR)/metal.sig: $(METAL_START_DB) $(METAL_START_DEF) $(ECO_CHANGE) flow/pxa/metal.tcl $(wildcard flow/lib/metal*.tcl) $(FLOW_TCL) \
+  $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_shift.sdc constraints/pxa_common.sdc scripts/check_metal_change.py scripts/trace_scan_chains.py FORCE
+	$(call signature,$(METAL_SETTINGS))
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/metal.sig
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/final
+	STAGE=metal $(PNR_CMD) -log $(BUILD_DIR)/logs/6_eco.log flow/pxa/metal.tcl > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/logs/6_eco.log; exit 1; }
+	python3 scripts/check_metal_change.py --start $(METAL_START_DEF) --result $(BUILD_DIR)/final/$(TOP).def --change $(ECO_CHANGE)
+	python3 scripts/trace_scan_chains.py --netlist $(BUILD_DIR)/final/$(TOP).v --chains $(SCAN_CHAINS) --out $(BUILD_DIR)/reports/scan_chains.txt
+endif
