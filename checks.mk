@@ -25,11 +25,13 @@ test-model:
 CASES_BUILD ?= build/cases
 
 cases-check:
-	rm -rf $(CASES_BUILD) $(CASES_BUILD)_final && mkdir -p $(CASES_BUILD) $(CASES_BUILD)_final
+	rm -rf $(CASES_BUILD) $(CASES_BUILD)_final $(CASES_BUILD)_eco1 && mkdir -p $(CASES_BUILD) $(CASES_BUILD)_final $(CASES_BUILD)_eco1
 	python3 model/gen_cases.py --out $(CASES_BUILD)
 	diff -r tests/cases $(CASES_BUILD)
 	python3 model/gen_cases.py --revision 1 --out $(CASES_BUILD)_final
 	diff -r tests/cases_final $(CASES_BUILD)_final
+	python3 model/gen_cases.py --revision 2 --out $(CASES_BUILD)_eco1
+	diff -r tests/cases_eco1 $(CASES_BUILD)_eco1
 
 # FOUR-STATE RESET
 reset-check:

@@ -12,9 +12,12 @@ internal structure is in the design plan.
 The build described here has 16 MAC lanes (``LANES = 16``). The digitizer
 sends a push every 1,690 ``core_clk`` cycles (13 us at 130 MHz).
 
-The note covers both revisions. They have the same ports, registers and
-memory map, and differ only in the tail, where the final revision adds the
-component given in "Slow tail component".
+The note covers both revisions and the eco1 revision, a metal-only change
+of the final revision. All three have the same ports, registers and memory
+map. The base and final revisions differ only in the tail, where the final
+revision adds the component given in "Slow tail component". The eco1
+revision adds ``CTRL.slow``, which turns that component on and off ("Eco1
+revision").
 
 Ports
 -----
@@ -214,12 +217,13 @@ no pixel.
 Slow tail component
 ~~~~~~~~~~~~~~~~~~~
 
-In the final revision (``CONFIG`` revision 1) each isotope ``k`` also has a
-slow tail component, held in tail word ``128 + k`` in the layout of word
-``k``: a state ``Ts[k]`` (unsigned, 32 bits, 8 of them fractional), a decay
-``as[k]`` and a recharge ``bs[k]`` (both unsigned Q0.16). It takes the same
-three steps as ``T[k]``, and the subtraction takes both components. For
-each push, in this order:
+In the final revision (``CONFIG`` revision 1), and in the eco1 revision
+while ``CTRL.slow`` is set, each isotope ``k`` also has a slow tail
+component, held in tail word ``128 + k`` in the layout of word ``k``: a
+state ``Ts[k]`` (unsigned, 32 bits, 8 of them fractional), a decay ``as[k]``
+and a recharge ``bs[k]`` (both unsigned Q0.16). It takes the same three
+steps as ``T[k]``, and the subtraction takes both components. For each push,
+in this order:
 
 1. If a pixel close is served by this push, recharge both with the same
    ``P[k]``: ``T[k]`` as above, and
@@ -261,8 +265,36 @@ example, ``Ts[k] = 0xFFFFFFFF`` with ``as[k] = 0xFFFF`` subtracts
 16,777,215 from the next push of isotope ``k`` and still subtracts 100 or
 more 739,000 pushes (9.6 s) later.
 
+In the eco1 revision ``slow`` is 0 after a core reset, and a set-up written
+for the base revision never sets it. Such a set-up therefore gives the base
+revision's pixel values and tail states on the eco1 revision, whatever
+words 128 to 255 hold. Its timing is still the final revision's, as in the
+example above.
+
 In the base revision tail words 128 to 255 are spare storage, which the
 engine never reads or writes.
+
+Eco1 revision
+~~~~~~~~~~~~~
+
+The eco1 revision (``CONFIG`` revision 2) is the final revision with
+``CTRL.slow`` added. With ``slow`` set the block behaves exactly as the final
+revision. With ``slow`` clear:
+
+- The subtraction takes ``T[k]`` alone, and ``Ts[k]`` is neither recharged
+  nor decayed. Pixel values and the states ``T[k]`` therefore equal the base
+  revision's for the same accepted pushes and triggers.
+- The engine never writes tail words 128 to 255, so they read back exactly
+  as the host wrote them.
+- The timing stays the final revision's. The engine still reads both tail
+  words of every isotope, and a close served by a pass of its own still
+  takes 512 cycles, so a marker can be refused where the base revision
+  accepts it.
+
+The host's clear (``CTRL.clear``) writes zeros to all 256 tail words with
+``slow`` set or clear. ``slow`` can change only while the engine is idle
+("Registers"), so it holds for a whole run, from the push that follows
+``run`` being set to the last close after it is cleared.
 
 Pixels
 ------
@@ -294,18 +326,18 @@ has begun at the later of two times, the close itself and the tail
 finishing every push that ended before the close. Either way the recharge
 comes before the subtraction of every push that ends after the close.
 
-A pass of its own takes 256 cycles in the base revision and 512 in the
-final, and the compensation of a push does not start during it. A push
-whose vector is complete while the pass runs is compensated from the cycle
-after the pass, so it waits less than the pass's length, and its count in
-``PUSH_CYCLES`` is at most 1,281 in the base revision and 1,537 in the
-final. Such a pass needs a trigger that closes a pixel after that pixel's
-last push has ended and before the next marker. That happens after a break
-in pushes, and also at the push period when a push ends early in its
-period. For example, a push that has 300 cycles with ``smp_valid`` low and
-ends 555 cycles after its marker, closed by a trigger after its end, holds
-the next push, marked 1,690 cycles after it, for about 229 cycles in the
-final revision.
+A pass of its own takes 256 cycles in the base revision and 512 in the final
+and eco1 revisions, and the compensation of a push does not start during it.
+A push whose vector is complete while the pass runs is compensated from the
+cycle after the pass, so it waits less than the pass's length, and its count
+in ``PUSH_CYCLES`` is at most 1,281 in the base revision and 1,537 in the
+final and eco1 revisions. Such a pass needs a trigger that closes a pixel
+after that pixel's last push has ended and before the next marker. That
+happens after a break in pushes, and also at the push period when a push
+ends early in its period. For example, a push that has 300 cycles with
+``smp_valid`` low and ends 555 cycles after its marker, closed by a trigger
+after its end, holds the next push, marked 1,690 cycles after it, for about
+229 cycles in the final revision.
 
 Clearing ``run`` stops the acceptance of markers and triggers. The push in
 progress, if any, is completed and joins the open pixel. The open pixel is
@@ -377,7 +409,9 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
      - ``CTRL``
      - RW
      - Bit 0 ``run``. Bit 1 ``clear``: writing 1 fills the matrix, window
-       and tail memories with zeros, and the bit reads 1 until that ends
+       and tail memories with zeros, and the bit reads 1 until that ends.
+       Bit 2 ``slow`` in the eco1 revision, reset 0: enables the slow tail
+       component
    * - 0x0004
      - ``STATUS``
      - RO
@@ -423,8 +457,9 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
    * - 0x002C
      - ``CONFIG``
      - RO
-     - Bits 7:0 lane count (16). Bits 15:8 revision (0 base, 1 final), so
-       it reads ``0x0010`` in the base revision and ``0x0110`` in the final
+     - Bits 7:0 lane count (16). Bits 15:8 revision (0 base, 1 final, 2
+       eco1), so it reads ``0x0010`` in the base revision, ``0x0110`` in the
+       final and ``0x0210`` in the eco1 revision
    * - 0x1000 to 0x13FF
      - ``WINDOW[k]``
      - RW
@@ -433,7 +468,8 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
      - ``TAIL[k]``
      - RW
      - Tail word ``k`` at ``0x2000 + 8k``. Words 128 to 255 are spare in
-       the base revision and hold the slow tail component in the final
+       the base revision and hold the slow tail component in the final and
+       eco1 revisions
    * - 0x4000 to 0x43FF
      - ``PIXEL[h][k]``
      - RO
@@ -447,6 +483,16 @@ Setting ``run`` clears the counters and ``PUSH_CYCLES``. A write to
 ``CTRL`` while ``clearing`` is set, or one that sets ``clear`` while
 ``run`` is set or while the engine is not idle, or that sets ``run`` and
 ``clear`` together, ends with ``PSLVERR`` and has no effect.
+
+In the eco1 revision a write to ``CTRL`` updates ``slow`` only while the
+engine is idle (``STATUS.idle`` set). A write at any other time, such as one
+in a run or while the engine finishes after ``run`` is cleared, leaves
+``slow`` as it is. Its other bits act as usual, and it does not end with
+``PSLVERR`` for that reason. A refused write changes nothing, ``slow``
+included. Every write that is accepted while the engine is idle, one that
+sets ``run`` or ``clear`` among them, gives ``slow`` its bit 2, so the host
+keeps bit 2 at the value it wants in every write to ``CTRL``. ``CTRL`` reads
+``slow`` in bit 2, ``clearing`` in bit 1 and ``run`` in bit 0.
 
 The engine is idle when ``run`` is clear and no push, close or clear is in
 progress. The output queue may still hold pixels.
@@ -492,13 +538,14 @@ through both resets.
      - Recharge ``b[k]``, Q0.16
    * - ``TAIL[128+k]``
      - 31:0
-     - Final revision: slow state ``Ts[k]``, unsigned with 8 fractional bits
+     - Final and eco1 revisions: slow state ``Ts[k]``, unsigned with 8
+       fractional bits
    * -
      - 47:32
-     - Final revision: slow decay ``as[k]``, Q0.16
+     - Final and eco1 revisions: slow decay ``as[k]``, Q0.16
    * -
      - 63:48
-     - Final revision: slow recharge ``bs[k]``, Q0.16
+     - Final and eco1 revisions: slow recharge ``bs[k]``, Q0.16
    * - ``MATRIX[r][w]``
      - 15:0
      - ``M[r][4w]``, signed Q2.14
@@ -516,17 +563,19 @@ through both resets.
 half ``h``, as the engine left it. The half that a pixel uses is not
 specified.
 
-Tail words 128 to 255 are reached like every other memory word in both
-revisions, and a clear writes zeros to all 256 tail words. In the base
-revision they hold what the host last wrote. In the final revision word
-``128 + k`` is isotope ``k``'s slow component. The engine writes only
-bits 31:0 of the tail words that it uses, so a state reads as the last push
-or close left it and the coefficients read as the host wrote them. Because
-the two states of an isotope are written by separate accesses, a core reset
-during a run can leave ``T[k]`` updated by a push or a close and ``Ts[k]``
-not, as it can leave two isotopes one push apart. In the final revision the
-host therefore rewrites both states of every isotope after a core reset in
-a run, before it sets ``run`` again.
+Tail words 128 to 255 are reached like every other memory word in every
+revision, and a clear writes zeros to all 256 tail words. In the base
+revision, and in the eco1 revision after runs with ``slow`` clear, they hold
+what the host last wrote. In the final revision, and in the eco1 revision
+with ``slow`` set, word ``128 + k`` is isotope ``k``'s slow component. The
+engine writes only bits 31:0 of the tail words that it uses, so a state
+reads as the last push or close left it and the coefficients read as the
+host wrote them. Because the two states of an isotope are written by
+separate accesses, a core reset during a run can leave ``T[k]`` updated by a
+push or a close and ``Ts[k]`` not, as it can leave two isotopes one push
+apart. The host therefore rewrites both states of every isotope after a
+core reset in a run, before it sets ``run`` again, in the final revision
+and in the eco1 revision when ``slow`` was set in that run.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -544,9 +593,10 @@ least 8 ``pclk`` cycles (160 ns, 21 ``core_clk`` cycles).
 ``core_rst_n`` alone:
 
 - Every core register returns to its reset value (``run`` clear, counters
-  zero, ``BASELINE`` and ``PEAK_THRESHOLD`` zero) and the output queue is
-  emptied. Memory contents are kept. A memory access in flight when the
-  reset is asserted either completes to its own word or does not happen.
+  zero, ``BASELINE`` and ``PEAK_THRESHOLD`` zero, ``slow`` clear in the eco1
+  revision) and the output queue is emptied. Memory contents are kept. A
+  memory access in flight when the reset is asserted either completes to its
+  own word or does not happen.
 - ``pix_valid`` falls at the first ``core_clk`` edge after the reset is
   asserted and stays low. A pixel cut short is lost. The host link is reset with ``core_rst_n``, so it never
   merges a cut pixel with the next one.

@@ -28,8 +28,9 @@ model computes it, and the bench only drives the ports and compares.
   ``--revision 1`` it writes the final revision's cases into
   ``tests/cases_final``: the same sessions, with nonzero slow tail words
   and their read-back, and the final revision's own checks ("Final
-  revision" below). The files are committed, and CI regenerates both
-  folders and compares. A session
+  revision" below). With ``--revision 2`` it writes the eco1 revision's
+  cases into ``tests/cases_eco1`` ("Eco1 revision" below). The files are
+  committed, and CI regenerates the three folders and compares. A session
   describes pushes (start, length, level, noise seed, peak set, gaps and
   stray markers), trigger pulses, ``pix_ready`` modes and timed APB
   transfers. It is followed by the expected pixel records, counters and
@@ -351,6 +352,161 @@ places of the slow path by hand (the slow recharge's pixel total, the end
 flag of a pass of its own, the slow saturation's carry bit and the write
 mask of word ``128 + k``), and each failed between 1 and 12 runs, the
 saturation bit in ``limits`` alone.
+
+Eco1 revision
+-------------
+
+The eco1 revision's bench is the final bench with ``eco/eco1-tb.patch``
+applied to a copy (``make eco1-src``). It keeps the twelve runs, because a
+bench may have no more, and reads ``tests/cases_eco1``, which the generator
+writes with ``--revision 2``. The model takes ``CTRL.slow`` as the interface
+note gives it. The engine uses the slow words in a run only if the write
+that set ``run`` set ``slow``, and the timing is the final revision's either
+way.
+
+- **Revision.** Every run first reads ``CONFIG`` and ends with
+  ``BENCH FAIL`` unless it gives revision 2 and 16 lanes.
+- **Final cases with slow set.** Every case file starts by reading ``CTRL``
+  as 0 after the bench's first reset, then writes ``slow`` while the
+  engine is idle and reads it back. Every ``CTRL`` write of the final
+  revision's sessions carries bit 2, the bench's clear included (bit 2 of
+  the case's clear command). Sessions, pixels and reads are otherwise those
+  of ``tests/cases_final``, except that ``CTRL`` reads show bit 2 and
+  ``CONFIG`` reads ``0x0210``.
+- **Slow clear** (``limits``, case 22). Every slow word is at
+  ``0xFFFFFFFF`` and a run of eight pushes has ``slow`` clear. Its two
+  pixels are served by the next push and by a pass of its own. The
+  generator asserts that the pixels and all 256 tail words equal the base
+  model's for the same session and differ from the final model's. Both
+  halves of all 256 tail words are read back. The two held-push sessions of
+  the ``spacing`` run follow with ``slow`` still clear, and ``PUSH_CYCLES``
+  must lie from 1,026 to 1,537. The base revision's 256-cycle pass gives
+  1,025 there. A clear with bit 2 clear must then zero both halves of words
+  128 to 255.
+- **Slow set after a run with it clear** (``limits``, case 22). A write of
+  ``0x4`` to ``CTRL`` at idle must read back, and the next run's pixels and
+  states must follow the final model, which the generator asserts differs
+  from the base model there.
+- **Register rules** (``apb``, case 21). At idle, writes of 0 and ``0x4``
+  read back. ``run`` and ``clear`` together are refused and keep ``slow``.
+  A clear with bit 2 clear takes ``slow`` with it, a write during the clear
+  is refused and keeps it, and a clear with bit 2 set sets it. Two runs
+  follow, one with ``slow`` set and one with it clear. In each, a write with
+  ``run`` and the other ``slow`` value must end without ``PSLVERR``, writes
+  that also set ``clear`` must be refused, and ``CTRL`` is read after each.
+  The write that clears ``run`` carries the other ``slow`` value too, and
+  another such write comes while the engine finishes. ``run`` must clear,
+  ``slow`` must read as set at the start of the run throughout, and each
+  run's pixels, counters and states must follow the model.
+- **Resets.** In ``reset_sweep`` the bench writes ``0x4`` to ``CTRL`` before
+  each of the 84 steps and reads ``CTRL`` after the step. It must read 0
+  after a core reset or both, and ``0x4`` after ``presetn`` alone. In
+  ``reset_apb`` the case sets ``slow`` before each of the four resets alone
+  and reads ``CTRL`` after it, and each of the nine ``presetn`` resets in
+  the run is followed 400 cycles later by a read that must give ``0x5``. In
+  ``reset_core`` the run sets ``slow``, and ``CTRL`` must read 0 after the
+  core reset in mid-traffic. The first reset of every run is covered by the
+  read of 0 at the start.
+
+Results on the eco1 RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off ran the bench on the copy that ``make eco1-src`` makes from
+``eco/eco1-rtl.patch``, ``eco/eco1-tb.patch`` and ``tests/cases_eco1``, with
+``-D variant=eco1 -D design=build/eco1/design.json --only
+lock,design,bench`` and 4 cores, in ``build/signoff/eco1-bench``. All twelve
+runs pass, in 18.5 s of simulation together (30 s of wall time for the
+bench check). ``bench_push_cycles`` is 1,025.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Run
+     - Result
+     - Time (s)
+     - What the eco1 revision showed
+   * - ``limits``
+     - pass
+     - 2.7
+     - 12 pixels. With ``slow`` clear the slow words read back as all ones
+       and ``PUSH_CYCLES`` reads 1,253 and 1,153, as in the final revision
+   * - ``apb``
+     - pass
+     - 1.4
+     - Every ``CTRL`` read and ``PSLVERR`` as the model gives them
+   * - ``reset_sweep``, ``reset_apb``, ``reset_core``
+     - pass
+     - 1.1, 0.8, 1.1
+     - ``slow`` cleared by every core reset and kept by every ``presetn``
+       alone
+   * - ``workload``, ``random`` (two seeds), ``spacing``, ``membership``,
+       ``cut``, ``queue``
+     - pass
+     - 1.0, 1.4, 1.7, 3.8, 1.0, 1.2, 1.3
+     - The final revision's pixels, counters, tail words and close service
+
+We also saw each new check fail. The builds are copies with the final, base
+or eco1 RTL and the eco1 bench, run through sign-off as above. Where noted,
+``CONFIG`` was forced to revision 2 in the copy, so that the runs go past
+the revision check, and the bench's limit of 40 printed errors was lifted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Build (``build/signoff/...``)
+     - Outcome
+   * - Final RTL (``eco1-bench-neg``)
+     - Every run fails at the revision check, ``CONFIG reads 00000110:
+       revision 1 and 16 lanes, not revision 2 and 16 lanes``
+   * - Final RTL, ``CONFIG`` forced (``eco1-bench-neg-config``)
+     - Every run fails at the first read of ``slow`` (``read of 0000 gave
+       00000000, expected 00000004``). Eight runs fail there alone, so the
+       final revision's sessions pass with ``slow`` set. ``limits`` fails
+       262 times on the slow-clear pixels (``isotope 1: 0, model 868``) and
+       the read-back of words 128 to 255. ``apb`` fails 34 times on ``CTRL``
+       and on the run with ``slow`` clear. ``reset_apb`` fails after each
+       ``presetn`` in the run (``gave 00000001, expected 00000005``), and
+       ``reset_sweep`` at all 28 steps with ``presetn`` alone
+   * - Base RTL, ``CONFIG`` forced (``eco1-bench-neg-base``)
+     - In ``limits`` the slow-clear run passes, pixels and all 256 words,
+       and both held pushes fail with ``PUSH_CYCLES is 1025, outside 1026
+       to 1537``. The run after ``slow`` is set fails on pixels and states.
+       All twelve runs fail
+   * - Eco1 RTL, ``slow`` without its reset (``eco1-bench-mut-reset``)
+     - ``reset_core``, ``reset_apb`` and ``reset_sweep`` fail with ``read
+       of 0000 gave 00000004, expected 00000000`` (1, 4 and 58 times)
+   * - Eco1 RTL, ``slow`` written by every ``CTRL`` write
+       (``eco1-bench-mut-anytime``)
+     - ``apb`` fails 39 times, first with ``read of 0000 gave 00000001,
+       expected 00000005`` in the run
+   * - Eco1 RTL, ``slow`` written whenever ``run`` is clear
+       (``eco1-bench-mut-notrun``)
+     - ``apb`` fails 24 times, first with ``read of 0000 gave 00000000,
+       expected 00000004`` after the write while the engine finishes, then
+       on the pixel that follows
+
+The final RTL cannot show the reset checks failing after a core reset,
+because its bit 2 always reads 0. The three eco1 copies were changed by
+hand in the ``slow`` register alone, after the tests were written.
+
+The model's tests (``make test-model``) give 26 passed, seven of them on the
+eco1 revision. A copy of the model in which every ``CTRL`` write sets
+``slow`` fails two of them. ``make cases-check`` regenerates all three case
+folders and finds them equal, in about 2 minutes.
+
+Not covered by the eco1 bench:
+
+- A write of ``slow`` in the cycle in which ``STATUS.idle`` rises. The
+  note ties the outcome to the idle state at the write, and the model
+  cannot place a transfer that closely, so the bench's writes in and after
+  a run keep well away from that edge.
+- Closes served by a pass of their own, swept around the pass's start, with
+  ``slow`` clear. Only the held pushes check the final revision's timing
+  then.
+- Coverage and mutants of the eco1 RTL, and the netlist runs. Sign-off ran
+  only ``lock``, ``design`` and ``bench`` here.
 
 Figures
 -------

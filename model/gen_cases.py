@@ -67,6 +67,24 @@ class Program:
         # The slow words draw from a generator of their own, so that the final
         # revision's sessions are the base revision's.
         self.slow_rng = random.Random(name + " slow")
+        # The eco1 revision runs the final revision's sessions with slow set,
+        # and every CTRL write of the program carries it. Its own parts clear it.
+        self.slow_mode = revision == m.ECO1
+
+    def slow_bit(self):
+        return m.SLOW if self.revision == m.ECO1 and self.slow_mode else 0
+
+    def slow_words_used(self):
+        return self.revision == m.FINAL or (self.revision == m.ECO1 and self.slow_mode)
+
+    def begin(self):
+        """The eco1 revision's slow bit reads 0 after the bench's first reset and
+        is set while the engine is idle, before anything else."""
+        if self.revision == m.ECO1:
+            self.wait_idle()
+            self.read(m.CTRL, 0)
+            self.write(m.CTRL, m.SLOW)
+            self.read(m.CTRL, m.SLOW)
 
     def emit(self, *words):
         for word in words:
@@ -78,9 +96,10 @@ class Program:
 
     # APB
     def clear(self, wait=True):
-        ok, _ = self.chip.access(True, m.CTRL, 2)
+        """Bit 2 of the command is the slow bit of the bench's write."""
+        ok, _ = self.chip.access(True, m.CTRL, 2 | self.slow_bit())
         assert ok
-        self.emit(command(CLEAR, 0 if wait else 1))
+        self.emit(command(CLEAR, (0 if wait else 1) | self.slow_bit()))
 
     def wait_clear(self):
         self.emit(command(WAIT_CLEAR))
@@ -117,8 +136,8 @@ class Program:
     def configure(self, windows=None, matrix=None, tails=None, baseline=None, threshold=None,
                   slow_tails=None):
         """slow_tails go to tail words 128 to 255 in both revisions, where the base
-        revision keeps them as spare words. The final revision draws its own when
-        tails are given without them."""
+        revision keeps them as spare words. The final and eco1 revisions draw
+        their own when tails are given without them."""
         if windows is not None:
             for k, fields in enumerate(windows):
                 self.write_word(self.chip.window, m.WINDOW_BASE, k, m.window_word(*fields))
@@ -132,7 +151,7 @@ class Program:
         if tails is not None:
             for k, fields in enumerate(tails):
                 self.write_word(self.chip.tail, m.TAIL_BASE, k, m.tail_word(*fields))
-            if self.revision == m.FINAL and slow_tails is None:
+            if self.revision != m.BASE and slow_tails is None:
                 slow_tails = self.slow_tails(tails)
         if slow_tails is not None:
             for k, fields in enumerate(slow_tails):
@@ -164,7 +183,7 @@ class Program:
 
     def tail_states(self, isotopes=range(m.ISOTOPES), high=False, spare=False):
         words = list(isotopes)
-        if self.revision == m.FINAL or spare:
+        if self.revision != m.BASE or spare:
             words += [m.ISOTOPES + k for k in isotopes]
         for k in words:
             self.read(m.tail_address(k))
@@ -188,14 +207,24 @@ class Program:
         self.emit(command(FIGURE))
 
     def reset(self, kind):
+        """In the eco1 revision slow is set before the reset and read after it,
+        so that a reset that leaves it is told from one that clears it."""
+        if self.revision == m.ECO1 and self.slow_mode:
+            self.write(m.CTRL, m.SLOW)
         if kind & RESET_CORE:
             self.chip.core_reset()
         self.emit(command(RESET, kind << 52))
+        if self.revision == m.ECO1:
+            self.read(m.CTRL)
 
     def reset_sweep(self, kind, write, addr, offsets):
         memory, index = self.chip._memory(addr)
         neighbour = index + 1 if index % 2 == 0 else index - 1
         self.emit(command(RESET_SWEEP, (kind << 52) | (int(write) << 48) | (addr << 32) | offsets))
+        if self.revision == m.ECO1:
+            # the eco1 bench sets slow before each step of the sweep
+            ok, _ = self.chip.access(True, m.CTRL, m.SLOW)
+            assert ok
         if kind & RESET_CORE:
             self.chip.core_reset()
         memory[index] = [None, None]
@@ -235,7 +264,11 @@ class Program:
 
     def session(self, session):
         """Runs a session on the model and emits its expected pixels and timeline."""
-        if self.revision == m.FINAL:
+        if self.revision == m.ECO1:
+            for op in session.ops:
+                if op.write and op.addr & 0xFFFC == m.CTRL and not op.exact:
+                    op.data |= self.slow_bit()
+        if self.slow_words_used():
             self.check_slow_words()
         first = copy.deepcopy(self.chip)
         outcome = m.simulate(first, session, self.peaksets)
@@ -279,8 +312,8 @@ class Program:
         return outcome
 
     def check_slow_words(self):
-        """Every final session runs with slow words in nearly every isotope, and
-        with a slow recharge wherever the fast one is nonzero. The limits run
+        """Every session that uses the slow words has them in nearly every
+        isotope, with a slow recharge wherever the fast one is nonzero. The limits run
         leaves isotopes 4 and 5 without one on purpose, and a slow decay is zero
         where the slow recharge is the largest."""
         slow = self.chip.slow_tails()
@@ -491,7 +524,7 @@ def random_test(program, rng, seed):
             tails[k] = (rng.randint(0, m.MAX32), rng.choice([0, 0xFFFF]), 0xFFFF)
         # The first part writes the final revision's slow words in both
         # revisions, so that the base revision is seen to ignore them.
-        slow = program.slow_tails(tails) if part == 0 or program.revision == m.FINAL else None
+        slow = program.slow_tails(tails) if part == 0 or program.revision != m.BASE else None
         program.configure(random_windows(rng, rng.randint(0, 400), last_end), random_matrix(rng),
                           tails, baseline=rng.randint(0, 40), threshold=rng.randint(0, 30), slow_tails=slow)
         session = Session()
@@ -585,7 +618,7 @@ def spacing(program, rng):
     program.counters()
     program.tail_states(range(0, m.ISOTOPES, 5))
     close_service(program, rng)
-    if program.revision == m.FINAL:
+    if program.revision != m.BASE:
         held_push(program, rng)
     program.drain()
 
@@ -618,7 +651,7 @@ def close_service(program, rng):
     # that both ways are taken, as is a pass that starts just after its marker.
     usual = m.PUSH_PERIOD - PUSH_END
     around = [CLOSE_PASS_MARKER + d for d in (-20, -2, -1, 0, 1, 2, 20)]
-    if program.revision == m.FINAL:
+    if program.revision != m.BASE:
         # from 20 before the base revision's start to 60 after it, in steps of
         # one cycle around the final revision's own
         around = [CLOSE_PASS_MARKER + d for d in (-20, 0, 60)]
@@ -643,7 +676,7 @@ def close_service(program, rng):
         assert outcome.counters["triggers_ignored"] == 0
         program.counters()
         program.tail_states(high=part == 1)
-        if program.revision == m.FINAL:
+        if program.revision != m.BASE:
             # Closes at the push period and after a break of three push
             # periods are served one way only, those of the sweep either way.
             ways = [2 if delay == usual else 1 if delay == 3 * m.PUSH_PERIOD else 0 for delay in delays]
@@ -893,6 +926,9 @@ def reset_apb(program, rng):
     first = place(ends[0] + 600, ends)
     session.triggers = [(place(first + 7000 * n, ends), 2) for n in range(4)]
     session.apb_resets = [(1000 + 3000 * n, n) for n in range(9)]
+    if program.revision == m.ECO1:
+        # slow, set at run, is kept through presetn alone
+        session.ops += [Op(cycle + 400, False, m.CTRL) for cycle, _ in session.apb_resets]
     session.ready = [(0, READY_RANDOM, 40)]
     session.end = session_end(session)
     program.session(session)
@@ -940,12 +976,13 @@ def apb(program, rng):
     program.note(9)
     program.clear(wait=False)
     program.read(m.STATUS, 2, mask=2, clearing=True)
-    program.read(m.CTRL, 2, clearing=True)
-    program.write(m.CTRL, 1, error=True, clearing=True)
-    program.write(m.CTRL, 0, error=True, clearing=True)
+    slow = program.slow_bit()
+    program.read(m.CTRL, 2 | slow, clearing=True)
+    program.write(m.CTRL, 1 | slow, error=True, clearing=True)
+    program.write(m.CTRL, slow, error=True, clearing=True)
     program.read(m.tail_address(0), error=True, clearing=True)
     program.wait_clear()
-    program.read(m.CTRL, 0)
+    program.read(m.CTRL, slow)
     program.read(m.STATUS, 1)
 
     # registers
@@ -960,8 +997,8 @@ def apb(program, rng):
     program.read(m.BASELINE, 0xFF)
     program.write(m.PEAK_THRESHOLD + 3, 0x12345678)
     program.read(m.PEAK_THRESHOLD + 1, 0x78)
-    program.write(m.CTRL, 3, error=True)
-    program.read(m.CTRL, 0)
+    program.write(m.CTRL, 3 | slow, error=True)
+    program.read(m.CTRL, slow)
     for addr in (0x0030, 0x0FFC, 0x1400, 0x1FFC, 0x2800, 0x3000, 0x4400, 0x7FFC):
         program.read(addr, error=True)
         program.write(addr, 0xA5A5A5A5, error=True)
@@ -1027,12 +1064,14 @@ def apb(program, rng):
              m.matrix_address(5, 7), m.tail_address(128), m.tail_address(255, True)]
     for n, addr in enumerate(words):
         program.write(addr, 0x5A5A0000 + n)
-    program.write(m.CTRL, 2)
+    program.write(m.CTRL, 2 | slow)
     program.wait_clear()
     program.read(m.tail_address(3), 0)
     for addr in words:
         program.read(addr, 0)
     program.drain()
+    if program.revision == m.ECO1:
+        slow_control(program, rng)
 
 
 def limits(program, rng):
@@ -1059,7 +1098,7 @@ def limits(program, rng):
     tails[2] = (0, 0xFFFF, 0x8000)
     tails[3] = (0xFFFFFFFF, 0x8000, 0x0001)
     slow = None
-    if program.revision == m.FINAL:
+    if program.revision != m.BASE:
         slow = program.slow_tails(tails)
         slow[0] = (0x00000100, 0xFFFF, 0x0001)   # 1.0 off what T leaves, then a tiny recharge
         slow[1] = (0xFF000000, 0xFFFF, 0xFFFF)   # saturates at the first close, while T does not
@@ -1091,6 +1130,134 @@ def limits(program, rng):
     program.counters()
     program.tail_states(range(8), high=True)
     program.drain()
+    if program.revision == m.ECO1:
+        slow_switch(program, rng)
+
+
+# ECO1 REVISION
+
+def slow_control(program, rng):
+    """CTRL's slow bit is written only while the engine is idle. A write at any
+    other time keeps it and still acts on run, and a refused write keeps it."""
+    program.note(21)
+    program.write(m.CTRL, 0)
+    program.read(m.CTRL, 0)
+    program.write(m.CTRL, m.SLOW)
+    program.read(m.CTRL, m.SLOW)
+    program.write(m.CTRL, m.SLOW ^ 3, error=True)
+    program.read(m.CTRL, m.SLOW)
+
+    # a clear that clears slow, a refused write while it runs, one that sets it
+    program.write(m.CTRL, 2)
+    program.read(m.CTRL, 2, clearing=True)
+    program.write(m.CTRL, m.SLOW, error=True, clearing=True)
+    program.read(m.CTRL, 2, clearing=True)
+    program.wait_clear()
+    program.read(m.CTRL, 0)
+    program.write(m.CTRL, m.SLOW | 2)
+    program.wait_clear()
+    program.read(m.CTRL, m.SLOW)
+
+    # writes of slow in a run and after run is cleared, with slow set and clear
+    for n in (2, 3):
+        program.peakset(n, random_peaks(rng, 30, span=9000))
+    program.configure(spread_windows(rng, 0, 9000, width=(64, 68)), spill_matrix(),
+                      random_tails(rng, recharge=(0x0400, 0x1000)), baseline=6, threshold=5)
+    for slow in (True, False):
+        program.slow_mode = slow
+        other = 0 if slow else m.SLOW
+        session = Session()
+        session.pushes = push_train(rng, 5, level=(8, 30), peaksets=(2, 3))
+        run_clear = session.pushes[-1].start + 600
+        busy = session.pushes[1].start + 150
+        session.ops = [
+            Op(RUN_SET, True, m.CTRL, 1),
+            Op(busy, True, m.CTRL, other | 1, exact=True),
+            Op(busy + 100, False, m.CTRL),
+            Op(busy + 200, True, m.CTRL, other | 2, error=True, exact=True),
+            Op(busy + 300, False, m.CTRL),
+            Op(busy + 400, True, m.CTRL, other | 3, error=True, exact=True),
+            Op(run_clear, True, m.CTRL, other, exact=True),
+            Op(run_clear + 150, False, m.CTRL),
+            Op(run_clear + 300, True, m.CTRL, other, exact=True),
+            Op(run_clear + 400, False, m.CTRL),
+        ]
+        settle(program, session, rng)
+        ends = push_ends(program, session)
+        session.triggers = [(place(ends[0] + 400, ends), 2)]
+        session.ready = [(0, READY_ALWAYS, 0)]
+        session.end = session_end(session)
+        program.session(session)
+        assert program.chip.slow == slow
+        program.read(m.CTRL, program.slow_bit())
+        program.counters()
+        program.tail_states(range(0, m.ISOTOPES, 11))
+    program.drain()
+
+    # slow set after a run with it clear
+    program.write(m.CTRL, m.SLOW)
+    program.read(m.CTRL, m.SLOW)
+    program.slow_mode = True
+
+
+def slow_switch(program, rng):
+    """Runs with slow clear and every slow word at all ones, which the engine
+    must neither use nor write, then a run after slow is set."""
+    program.note(22)
+    program.slow_mode = False
+    program.clear()
+    program.read(m.CTRL, 0)
+    for n in (2, 3):
+        program.peakset(n, random_peaks(rng, 30, span=9000))
+    windows = spread_windows(rng, 0, 9000, width=(64, 68))
+    matrix = spill_matrix(0x4000, -0x0300, 0x0100)
+    full = [(m.MAX32, m.MAX16, m.MAX16)] * m.ISOTOPES
+    for slow in (False, True):
+        if slow:
+            program.write(m.CTRL, m.SLOW)
+            program.read(m.CTRL, m.SLOW)
+            program.slow_mode = True
+        tails = random_tails(rng, recharge=(0x0400, 0x1800), decay=(0xA000, 0xF000))
+        program.configure(windows, matrix, tails, baseline=8, threshold=4,
+                          slow_tails=None if slow else full)
+        session = Session()
+        session.pushes = push_train(rng, 8, level=(8, 30), peaksets=(2, 3))
+        session.ops = run_ops(session.pushes[-1].start + m.PUSH_PERIOD)
+        settle(program, session, rng)
+        ends = push_ends(program, session)
+        first = place(ends[0] + 500, ends)
+        session.triggers = [(first, 2), (place(first + m.HOLD_OFF, ends), 2)]
+        session.ready = [(0, READY_RANDOM, 200)]
+        session.end = session_end(session)
+
+        # the same session on the base and final models
+        others = []
+        for revision in (m.BASE, m.FINAL):
+            chip = copy.deepcopy(program.chip)
+            chip.revision = revision
+            others.append((chip, m.simulate(chip, copy.deepcopy(session), program.peaksets)))
+        outcome = program.session(session)
+        beats = [[r.beats() for r in o.records] for o in (outcome, others[0][1], others[1][1])]
+        assert outcome.counters["pixels_closed"] == 2
+        if slow:
+            assert beats[0] == beats[2] and beats[0] != beats[1]
+            assert program.chip.tail == others[1][0].tail
+        else:
+            assert beats[0] == beats[1] and beats[0] != beats[2]
+            assert program.chip.tail == others[0][0].tail
+            assert program.chip.slow_tails() == full
+        program.counters()
+        program.tail_states(high=not slow)
+        program.drain()
+
+        # the final revision's timing with slow clear, and the host's clear
+        # still reaching every slow word
+        if not slow:
+            held_push(program, rng)
+            program.clear()
+            for k in range(m.ISOTOPES, 2 * m.ISOTOPES):
+                program.read(m.tail_address(k), 0)
+                program.read(m.tail_address(k, True), 0)
 
 
 TESTS = {
@@ -1109,17 +1276,18 @@ TESTS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the testbench's case files.")
-    parser.add_argument("--revision", type=int, choices=(m.BASE, m.FINAL), default=m.BASE)
+    parser.add_argument("--revision", type=int, choices=(m.BASE, m.FINAL, m.ECO1), default=m.BASE)
     parser.add_argument("--out")
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
-    folder = "cases_final" if arguments.revision == m.FINAL else "cases"
+    folder = {m.BASE: "cases", m.FINAL: "cases_final", m.ECO1: "cases_eco1"}[arguments.revision]
     out = Path(arguments.out or Path(__file__).resolve().parent.parent / "tests" / folder)
     out.mkdir(parents=True, exist_ok=True)
     names = list(TESTS) + ["random_1", "random_2"]
     for name in arguments.only or names:
         rng = random.Random(name)
         program = Program(name, arguments.revision)
+        program.begin()
         if name.startswith("random_"):
             random_test(program, rng, int(name.split("_")[1]))
         else:

@@ -5,6 +5,7 @@ import numpy as np
 LANES = 16
 BASE = 0
 FINAL = 1
+ECO1 = 2
 SAMPLES_PER_CYCLE = 32
 PUSH_PERIOD = 1690
 HOLD_OFF = 4 * PUSH_PERIOD
@@ -20,6 +21,7 @@ MAX32 = (1 << 32) - 1
 
 # Register map
 CTRL = 0x0000
+SLOW = 0x4                 # CTRL bit 2 in the eco1 revision
 STATUS = 0x0004
 BASELINE = 0x0008
 PEAK_THRESHOLD = 0x000C
@@ -264,7 +266,7 @@ class Chip:
     """Registers and memories as the APB port sees them. A memory half of None is unknown."""
 
     def __init__(self, revision=BASE):
-        assert revision in (BASE, FINAL)
+        assert revision in (BASE, FINAL, ECO1)
         self.revision = revision
         self.window = [[None, None] for _ in range(256)]
         self.tail = [[None, None] for _ in range(256)]
@@ -273,16 +275,22 @@ class Chip:
 
     def core_reset(self):
         self.run = False
+        self.slow = False
         self.baseline = 0
         self.peak_threshold = 0
         self.counters = {name: 0 for name, _ in COUNTERS.values()}
         self.push_cycles = 0
 
-    def tail_words_used(self):
-        return range(2 * ISOTOPES if self.revision == FINAL else ISOTOPES)
+    def slow_enabled(self):
+        return self.revision == FINAL or (self.revision == ECO1 and self.slow)
 
-    def forget_tail_states(self):
-        for index in self.tail_words_used():
+    def tail_words_used(self, slow=None):
+        if slow is None:
+            slow = self.slow_enabled()
+        return range(2 * ISOTOPES if slow else ISOTOPES)
+
+    def forget_tail_states(self, slow=None):
+        for index in self.tail_words_used(slow):
             self.tail[index][0] = None
 
     def clear(self):
@@ -305,10 +313,16 @@ class Chip:
         data &= MAX32
         if addr == CTRL:
             if not write:
-                return True, int(self.run) | (int(clearing) << 1)
+                value = int(self.run) | (int(clearing) << 1)
+                if self.revision == ECO1:
+                    value |= int(self.slow) << 2
+                return True, value
             run, clear = bool(data & 1), bool(data & 2)
             if clearing or (run and clear) or (clear and (self.run or not idle)):
                 return False, 0
+            # slow follows a write only while the engine is idle
+            if self.revision == ECO1 and idle and not self.run:
+                self.slow = bool(data & SLOW)
             if clear:
                 self.clear()
             if run and not self.run:
@@ -398,11 +412,12 @@ CLOSE_TO_QUEUE = 3 * PUSH_PERIOD
 # fill, so the engine stays busy that long after a push ends.
 RELEASE_MIN = 1000
 RELEASE_MAX = 1300
-# In the final revision a stand-alone close pass can hold the sequencer 256
-# cycles longer. A pass serves a close that is still pending after the
-# closing pixel's last push and starts only while no push is converted, so it
-# can only hold a push when an accepted trigger that closes a pixel lies
-# between the previous push's end, less one cycle, and the push's marker.
+# In the final and eco1 revisions a stand-alone close pass can hold the
+# sequencer 256 cycles longer, with slow set or not. A pass serves a close
+# that is still pending after the closing pixel's last push and starts only
+# while no push is converted, so it can only hold a push when an accepted
+# trigger that closes a pixel lies between the previous push's end, less one
+# cycle, and the push's marker.
 RELEASE_MAX_FINAL = RELEASE_MAX + 256
 
 
@@ -414,6 +429,7 @@ class Op:
     data: int = 0
     error: bool = False
     mask: int = MAX32
+    exact: bool = False        # a CTRL write whose slow bit the generator leaves as given
 
 
 @dataclass
@@ -455,18 +471,23 @@ class Outcome:
 
 
 def _run_window(session):
+    """Cycles of the writes that set and clear run, and the slow bit of the
+    first, which the engine keeps for the whole run."""
     run_set = run_clear = None
-    for op in session.ops:
+    slow = False
+    for op in sorted(session.ops, key=lambda op: op.cycle):
         if op.write and op.addr & 0xFFFC == CTRL and not op.error:
+            assert run_set is not None or op.data & 1, "a write that clears run before the run"
             if op.data & 1:
-                assert run_set is None, "one run per session"
-                run_set = op.cycle
-            else:
+                assert run_clear is None, "one run per session"
+                if run_set is None:
+                    run_set, slow = op.cycle, bool(op.data & SLOW)
+            elif run_clear is None:
                 run_clear = op.cycle
     if run_clear is None and session.core_reset is not None:
         run_clear = session.core_reset + (1 << 40)
     assert run_set is not None and run_clear is not None and run_clear > run_set
-    return run_set, run_clear
+    return run_set, run_clear, slow
 
 
 def _inside_run(cycle, run_set, run_clear, what):
@@ -479,7 +500,10 @@ def simulate(chip, session, peaksets, variant=None):
     """Runs one session on the chip model. variant maps an ambiguous trigger
     index to 0 (its push joins the closing pixel) or 1 (the opening one)."""
     variant = variant or {}
-    run_set, run_clear = _run_window(session)
+    run_set, run_clear, run_slow = _run_window(session)
+    # The eco1 revision's engine uses the slow words only with slow set, which
+    # the write that sets run also sets while the engine is idle.
+    slow_on = chip.revision == FINAL or (chip.revision == ECO1 and run_slow)
     limit = session.core_reset
     start_baseline, start_threshold = chip.baseline, chip.peak_threshold
     ops = sorted(session.ops, key=lambda op: op.cycle)
@@ -566,7 +590,7 @@ def simulate(chip, session, peaksets, variant=None):
         if accepted:
             previous = accepted[-1]
             releases.append(release(previous.start + conversion_of(previous, push.start).end, held[-1]))
-        if chip.revision != FINAL:
+        if chip.revision == BASE:
             held.append(False)
         else:
             after = min(natural, push.start) - 1 if accepted else run_set
@@ -608,7 +632,7 @@ def simulate(chip, session, peaksets, variant=None):
 
     # tail and pixels in order of events
     states = [list(t) for t in chip.tails()]
-    if chip.revision == FINAL:
+    if slow_on:
         slow = [list(t) for t in chip.slow_tails()]
     else:
         slow = [[0, 0, 0] for _ in range(ISOTOPES)]
@@ -679,7 +703,8 @@ def simulate(chip, session, peaksets, variant=None):
         address = op.addr & 0xFFFC
         if not op.write and (address in COUNTERS or address == PUSH_CYCLES):
             raise AssertionError("counters are only read after a session")
-        if idle is None and (address >= WINDOW_BASE or (address == CTRL and op.write and op.data & 2)):
+        slow_change = chip.revision == ECO1 and bool(op.data & SLOW) != chip.slow
+        if idle is None and (address >= WINDOW_BASE or (address == CTRL and op.write and (op.data & 2 or slow_change))):
             raise AssertionError("transfer at 0x%04x while the engine may or may not be idle" % address)
         ok, data = chip.access(op.write, op.addr, op.data, idle=bool(idle))
         assert ok == (not op.error), "transfer at 0x%04x: model gives %s" % (op.addr, ok)
@@ -687,13 +712,13 @@ def simulate(chip, session, peaksets, variant=None):
             op.data = data if ok else 0
     if limit is not None:
         chip.core_reset()
-        chip.forget_tail_states()
+        chip.forget_tail_states(slow_on)
     else:
         assert not chip.run, "a session ends with run clear"
         chip.counters = counters
         chip.push_cycles = None
         for k in range(ISOTOPES):
             chip.tail[k][0] = states[k][0]
-            if chip.revision == FINAL:
+            if slow_on:
                 chip.tail[ISOTOPES + k][0] = slow[k][0]
     return Outcome(records, sorted(ambiguous), counters, conversions)

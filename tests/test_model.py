@@ -279,3 +279,112 @@ def test_longer_close_pass_leaves_a_refusal_open():
     assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
     with pytest.raises(AssertionError, match="marker at 9761 may or may not be refused"):
         m.simulate(tail_chip(m.FINAL), session, {})
+
+
+# ECO1 REVISION
+
+def test_eco1_slow_bit():
+    chip = m.Chip(m.ECO1)
+    assert chip.access(False, m.CONFIG) == (True, 0x0210)
+    assert chip.access(False, m.CTRL) == (True, 0)
+    assert chip.access(True, m.CTRL, m.SLOW) == (True, 0)
+    assert chip.access(False, m.CTRL) == (True, m.SLOW)
+
+    # refused writes leave it: run and clear together, any write while clearing
+    assert chip.access(True, m.CTRL, 3)[0] is False
+    assert chip.access(True, m.CTRL, 0, clearing=True)[0] is False
+    assert chip.access(False, m.CTRL, clearing=True) == (True, m.SLOW | 2)
+    assert chip.slow
+
+    # a clear while idle takes the bit with it
+    assert chip.access(True, m.CTRL, 2) == (True, 0)
+    assert not chip.slow
+    assert chip.access(True, m.CTRL, m.SLOW | 2) == (True, 0)
+    assert chip.slow
+
+    # set together with run, then kept by every write until the engine is idle
+    assert chip.access(True, m.CTRL, 1) == (True, 0)
+    assert chip.access(False, m.CTRL) == (True, 1)
+    assert chip.access(True, m.CTRL, m.SLOW | 1, idle=False) == (True, 0)
+    assert chip.access(True, m.CTRL, m.SLOW | 2, idle=False)[0] is False
+    assert chip.access(True, m.CTRL, m.SLOW, idle=False) == (True, 0)
+    assert chip.access(False, m.CTRL, idle=False) == (True, 0)
+    assert chip.access(True, m.CTRL, m.SLOW, idle=False) == (True, 0)
+    assert not chip.slow
+    assert chip.access(True, m.CTRL, m.SLOW | 1) == (True, 0)
+    assert chip.access(False, m.CTRL) == (True, m.SLOW | 1)
+
+    # the core reset clears it
+    chip.core_reset()
+    assert chip.access(False, m.CTRL) == (True, 0)
+
+
+def test_other_revisions_have_no_slow_bit():
+    for revision in (m.BASE, m.FINAL):
+        chip = m.Chip(revision)
+        assert chip.access(True, m.CTRL, m.SLOW) == (True, 0)
+        assert chip.access(False, m.CTRL) == (True, 0)
+
+
+def slow_session(ctrl):
+    session = tail_session()
+    session.ops = [Op(op.cycle, True, m.CTRL, op.data | ctrl) for op in session.ops]
+    return session
+
+
+def run_revisions(ctrl):
+    results = {}
+    for revision in (m.BASE, m.FINAL, m.ECO1):
+        chip = tail_chip(revision)
+        slow_words(chip)
+        outcome = m.simulate(chip, slow_session(ctrl), {})
+        results[revision] = ([r.beats() for r in outcome.records], [word[:] for word in chip.tail], chip)
+    return results
+
+
+def test_eco1_slow_clear_gives_base_results():
+    results = run_revisions(0)
+    assert results[m.ECO1][:2] == results[m.BASE][:2]
+    assert results[m.ECO1][0] != results[m.FINAL][0]
+    assert results[m.ECO1][1][128] == [0x0A00, 0x8000 | (0x0200 << 16)]
+    assert not results[m.ECO1][2].slow
+
+
+def test_eco1_slow_set_gives_final_results():
+    # the write that sets run also sets slow, and the one that clears run keeps it
+    results = run_revisions(m.SLOW)
+    assert results[m.ECO1][:2] == results[m.FINAL][:2]
+    assert results[m.ECO1][2].slow
+
+
+def test_eco1_slow_written_in_a_run_is_kept():
+    chip = tail_chip(m.ECO1)
+    slow_words(chip)
+    session = tail_session()
+    session.ops.append(Op(3000, True, m.CTRL, m.SLOW | 1))
+    session.ops.append(Op(3100, False, m.CTRL))
+    outcome = m.simulate(chip, session, {})
+    assert outcome.counters["pushes"] == 7
+    assert session.ops[-1].data == 1
+    assert chip.tail[128] == [0x0A00, 0x8000 | (0x0200 << 16)]
+    with pytest.raises(AssertionError, match="one run per session"):
+        session.ops.append(Op(13000, True, m.CTRL, 1))
+        m.simulate(tail_chip(m.ECO1), session, {})
+
+
+def test_eco1_core_reset_forgets_only_the_words_in_use():
+    for ctrl, forgotten in ((0, False), (m.SLOW, True)):
+        chip = tail_chip(m.ECO1)
+        slow_words(chip)
+        session = tail_session()
+        session.ops = [Op(20, True, m.CTRL, 1 | ctrl)]
+        session.core_reset = 5000
+        m.simulate(chip, session, {})
+        assert chip.tail[0][0] is None and not chip.slow
+        assert (chip.tail[128][0] is None) == forgotten
+
+
+def test_eco1_timing_stays_final_with_slow_clear():
+    triggers = [(400, 2), (7470, 2)]
+    with pytest.raises(AssertionError, match="marker at 10200 may or may not be refused"):
+        m.simulate(tail_chip(m.ECO1), release_session(triggers), {})
