@@ -815,3 +815,357 @@ findings:
      - The integration notes give the new strap and say that the VSS pin
        changed from release 1.0.
      - ``make check-supply-pins RUN=final`` on run 062 against run 064.
+
+Metal-only change eco1
+----------------------
+
+The eco1 change (``eco/eco1-rtl.patch`` and the gate-level list
+``eco/eco1-netlist.txt``, 22 spare cells) was read against the interface
+note's "Eco1 revision", the plan's "Late changes" and rows L1 to L8. The
+cases were worked on run 062, the final revision's signed-off layout: its
+routed DEF and netlist, the whole sign-off's timing at both corners, and the
+kit's LEF and Liberty. The change has not been applied to the database, so
+nothing below was routed, extracted or signed off.
+
+- Spare counts use each cell's target. That is the centre of the existing
+  pins that it joins, the ``at=`` point for a repeater, and the register
+  block near ``u_regs.run`` (x 1,105, y 1,165 um) for the flip-flop and its
+  four gates. Each cell takes the nearest usable spare left by the cells
+  before it in the list.
+- A spare is usable when every input that the change frees is free of
+  Metal1 wire (E2) and it does not overlap a supply via stack on Metal2 to
+  Metal4. Of the 1,476 spares, 234 overlap one.
+- Delays are estimates from the kit's NLDM tables and a wire model fitted
+  on 40 routed nets of run 062's extraction. That gives 0.210 fF/um at slow,
+  0.165 fF/um at fast and 1.07 ohm/um with vias. No derate is applied.
+- The functional checks are random simulations of run 062's netlist with
+  the change applied, 2,048 vectors each. They compare each changed
+  register's data input with the RTL and every other one with run 062's
+  netlist. They are not proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - MUX2 runs short at the read-back. On 131 of the 164 spare MUX2
+       cells the router joined ``A0`` and ``A1`` with a Metal1 wire on their
+       tie net, and 30 overlap a supply via stack. Near the read-back flops
+       (x 1,952 to 1,984, y 1,391 to 1,402 um) 2 spare MUX2 lie within
+       150 um and 12 within 300 um, but only 1 and 3 of them are usable.
+       The change needs three MUX2 there, so ``config_bit_8`` and
+       ``config_bit_9`` take MUX2 cells 177 and 205 um away. Each
+       ``o21ai_1`` that drives a data input then also drives a further 360
+       to 410 um of wire, which adds an estimated 1.45 and 1.60 ns at slow.
+       Sign-off's setup slack is +1.561 ns on ``response_rdata[8]`` and
+       +1.672 ns on ``response_rdata[9]``, so about 0.1 ns would be left,
+       before derates. Every other cell finds a usable spare of its kind
+       within 150 um of its target (see the table below).
+     - Serious
+     - Change ``eco/eco1-netlist.txt``. ``ctrl_bit_2`` keeps the one
+       usable MUX2 at the read-back. Bits 8 and 9 are built from the read-back
+       cluster's spare inverters and AND-OR cells, each AND-OR used as a
+       NOR2 with ``A1`` and ``A2`` on one net. AND-OR cells whose ``A1``
+       and ``A2`` are joined on Metal1 also suit this use. Bit 8 becomes
+       ``config_hold_8`` (inverter of the old data net) and
+       ``config_bit_8`` (AND-OR with ``A1=A2=eco1_config_read`` and
+       ``B1`` on that inverter). Bit 9 becomes ``config_set_9`` (AND-OR with
+       ``A1=A2=eco1_config_read`` and ``B1`` on the old data net) and
+       ``config_bit_9`` (inverter). The change then has 24 cells, and each
+       data path grows by an estimated 0.29 ns at slow.
+     - Random simulation of the list changed this way agrees with the
+       intended function on bits 2, 8 and 9 and changes no other register's
+       data input. A copy without bit 9's inverter fails it. The change's
+       own sign-off timing (open)
+   * - E2
+     - A tie connection that cannot be freed without Metal1. Run 062 has
+       492 tie nets. They run on Metal2 and Metal3 (top layer Metal3 on 375,
+       Metal4 on 71, Metal2 on 46) and reach the spares' inputs through
+       Via1, and 381 of them also carry Metal1 wire or patches. Of the 3,198
+       spare inputs, 2,295 have a Via1 on the pin and 145 reach a Via1
+       through a Metal1 stub that touches no other pin. The other 758
+       share Metal1 wire with another pin of their tie net:
+       ``A0`` with ``A1`` on 131 MUX2 cells, ``A1`` with ``A2`` on 118
+       AND-OR cells, and pins of neighbouring cells (82 AND-OR and 26 NAND2
+       pairs). Within 300 um of the register block, the read-back and the
+       tail, a Metal1-bound input is found on 0 of 34 flip-flops, 0 of 51
+       inverters, 0 of 18 buffers, 8 of 51 NAND2, 1 of 34 NOR2, 33 of 86
+       AND-OR and 23 of 35 MUX2 cells. On 209 pins the Via1's Metal1 pad
+       extends beyond the pin, so removing that via would change Metal1
+       too. The plan's fourth step also removes the whole wire of every
+       net that the change touches. The 25 function nets that this change
+       touches hold 47 Metal1 wires and patches, and the 21 tie nets of the
+       spares taken in the table below hold 30 more. The router cannot lay
+       them again below Metal2.
+     - Medium
+     - No change to the list beyond E1. The change picks no spare whose
+       freed input shares Metal1 with another pin. It cuts only the
+       branches that lead to the freed or moved pins, and keeps an existing
+       Via1 on a freed pin. Every other wire stays as it is. The plan's
+       "Metal-only changes" must say this in place of removing whole
+       wires.
+     - The ``[frozen]`` table of the eco1 sign-off, which holds Metal1 to
+       run 062 (open)
+   * - E3
+     - The ``slow`` enable's long wire. The flip-flop (near x 1,097,
+       y 1,140 um) drives ``u_regs.slow`` (592 um). It leads through
+       repeaters at x 1,620, 1,962 and 2,275 um to ``eco1_slow_1``
+       (622 um), ``eco1_slow_2`` (452 um) and ``eco1_slow_3`` (732 um),
+       which reach the tail NAND2 cells (x 2,454 to 2,607 um) and the decay
+       NAND2 (x 2,140, y 1,283 um). Three of the four nets exceed the flow's
+       500-um wire limit. The estimated slew is 0.82 ns at the end of
+       ``u_regs.slow``, where a ``dfrbpq_1`` drives 130 fF, and then 0.44,
+       0.35 and 0.52 ns at slow. At fast it is 0.29 ns at most. The
+       slow-corner estimate is 3.58 ns from the clock to the tail
+       registers' data inputs, which leaves about +3.5 ns of setup slack,
+       and 2.8 ns to ``response_rdata[2]``. Each new functional path into
+       a register passes three or more cells (about 0.4 ns or more at
+       fast), against hold requirements below 0.1 ns, so hold is not at
+       risk. E6 gives the shift paths. Two nets reach the fanout limit of
+       8, ``net40052`` (7 to 8) and ``eco1_tail_hold_1``. ``net13013`` goes
+       from 4 to 7 and the others stay at 7 or less. The +0.176-ns
+       endpoint is ``response_rdata[18]``, whose path comes from
+       ``u_conv.window_cfg_rdata[18]`` and meets no net of the change.
+       Bits 2, 8 and 9 stand at +1.640, +1.561 and +1.672 ns, and a MUX2
+       within 40 um adds about 0.33 ns.
+     - Low
+     - None needed for timing. ``net26369`` loses all five of its loads,
+       which leaves its ``buf_1`` driving nothing. That is harmless but
+       shows in a count of unloaded nets.
+     - The change's own sign-off at both corners (open)
+   * - E4
+     - An antenna on a new wire, where no diode may be added. The metal
+       rule allows a ratio of 200 with no diffusion, or about 210 to 240 um
+       of 0.2-um wire on a ``buf_2``, ``mux2`` or ``nand2`` input. The
+       longest run that a gate may see before it reaches its driver is
+       therefore a third to a half of each segment of ``slow``. Those gates
+       are the repeaters' ``A``, ``run``'s ``SCD``, the MUX2's ``A0``,
+       ``ctrl_slow``'s ``B`` and the four hold NAND2's ``A``. With the
+       spares chosen for E1, ``eco1_ctrl_index_n`` (255 um) and
+       ``eco1_config_read`` (up to 820 um) are long too, and so are the old
+       data nets of bits 8 and 9 (200 to 280 um).
+     - Medium
+     - The router jumps layers instead. Each long run lies on the highest
+       layer of its net and drops to the far gate through a via stack at
+       the gate, so it meets the gate in the same layer step that joins
+       the driver's diffusion. A violation is rerouted, never mended with
+       a diode. E1's fix keeps bits 8 and 9 within the read-back cluster.
+     - The antenna check on every net that the change touches, and
+       sign-off's antenna check on the eco1 layout (open)
+   * - E5
+     - The used flip-flop's reset. ``RESET_B`` goes to the cluster's
+       tie-high, and the data input is ``rst_n & (load ? wdata[2] :
+       slow)``, where ``load`` is a CTRL write accepted while idle.
+       Simulation agrees with ``pxa_regs.sv``. The reset net is
+       ``net16146``, which is ``core_rst_n`` in scan mode and the reset
+       synchronizer's output otherwise. ``slow`` is therefore 0 from the
+       first ``core_clk`` edge of a core reset (at least 21 cycles long)
+       in functional and scan capture mode. ``presetn`` leaves it alone,
+       as it leaves ``run``. Scan shift takes the scan path whatever the
+       reset is, like every other register. In four-state simulation the
+       reset NAND2 gives 1 with an unknown ``slow``, so the flop and the
+       tail's forced bits read 0 after one edge. Before that first edge
+       ``slow`` is unknown, while the unused spares read 0 from power-up.
+       The four-state reset check reads only ``STATUS`` and the ports, so
+       it never sees bit 2.
+     - Low
+     - No change to the list. The four-state check reads ``CTRL`` and
+       ``CONFIG`` after reset on the eco1 netlist.
+     - The bench patch sets ``slow`` before each reset case and expects it
+       at 0 after a core reset and at 1 after ``presetn`` alone. The
+       four-state read of ``CTRL`` is open
+   * - E6
+     - The flip-flop's place in a scan chain. ``u_regs.run`` is in chain 6
+       (744 flops, 257th from ``scan_out[6]``). With the spare ahead of it,
+       that chain has 745 flops against 743 to 744 in the other core
+       chains. The floorplan check traces a chain only from ``Q`` to
+       ``SCD`` through buffers and inverters, so it stops at the MUX2's
+       ``A1`` and would report chain 6 as open. Its balance rule (at most
+       one flop of spread) fails at two. The shift simulation takes chain
+       lengths from the chain report, so that report must count the spare
+       flop. Hold on the new shift paths is not at risk. The nearest usable
+       spare flop (``spare_65_flop_1``) hangs on ``u_regs.run``'s own leaf,
+       and sign-off gives 1.0879, 1.0905 and 1.0912 ns at fast for
+       ``lane_cfg_wdata[0]``, the spare and ``run``. The estimated hold
+       slack is +0.27 ns into the spare and +0.35 ns into ``run``'s
+       ``SCD``. ``run``'s ``SCD`` reads +0.369 ns today.
+     - Medium
+     - Keep chain 6. The eco1 chain trace follows the spare MUX2 from
+       ``A1`` to ``X`` and the flop from ``D`` to ``Q``. The eco1 variant
+       of the chain check allows a spread of two flops, for this stated
+       reason. Chain 7 (743 flops) would keep the balance, but its nearest
+       flop lies 128 um away in a lane street on a gated leaf.
+     - The eco1 chain report and the shift simulation through chain 6
+       (open)
+   * - E7
+     - Equivalence and test mode. Simulation agrees with the RTL on
+       ``slow``, on ``CTRL`` bit 2 and on ``CONFIG`` bits 8 and 9 (0x0210).
+       It also agrees on the 24 bits of ``slow_state_recharged[31:8]``
+       and on ``slow_decay_valid``, whose reset inputs move onto
+       ``rst | !slow``. No other register's data input changes, and in
+       scan only ``run``'s ``SCD`` moves. This rests on sampled states. The
+       used spare keeps its ``spare_*_flop_*`` name, while the RTL names
+       the register ``u_regs.slow``, so a check that pairs registers by
+       name finds no partner for it. In scan capture ``slow`` is loaded
+       from the chain, and the new gates in the tail and the read-back are
+       controlled and observed like the function's.
+     - Medium
+     - No change to the list. Sign-off's equivalence check of the eco1
+       netlist against the eco1 RTL is run early. If it needs the pair,
+       the used spare is renamed in the netlist and DEF, which changes no
+       mask.
+     - Sign-off's equivalence on the eco1 netlist (open)
+   * - E8
+     - What the bench must cover. The working tree's case generator sets
+       ``slow`` in every eco1 session, so no bench run has ``slow`` clear.
+       The purpose of the change is therefore checked only in the model's
+       tests. With ``slow`` clear and nonzero words 128 to 255, a run
+       must give the base revision's pixels and leave those words as
+       written. The bench must also cover these cases:
+
+       - ``slow`` written while idle, together with ``run`` and with
+         ``clear``
+       - a write ignored in a run and while the engine finishes after
+         ``run`` is cleared
+       - a refused CTRL write, which changes nothing
+       - ``slow`` changed between two runs while the tail state is kept
+       - the read-back of bit 2 and ``CONFIG`` as 0x0210
+       - the reset cases and the shift through the lengthened chain
+     - Medium
+     - One eco1 session runs with ``slow`` clear and nonzero words 128 to
+       255. It is checked against the base model's pixels, and its words
+       128 to 255 are read back after the run. A second session changes
+       ``slow`` between runs. The bench patch already carries the reset
+       cases and ``CONFIG``.
+     - ``+test=apb``, ``+test=random`` and the reset runs on the eco1 RTL
+       and netlist (open)
+
+Spares within reach of each cell (E1). A spare is counted when no earlier
+cell of the list has taken it. Usable spares exclude those with a freed
+input on Metal1 wire and those over a supply via stack. The last column
+gives the distance to the spare that the change would take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 22 14
+
+   * - Cell
+     - Kind
+     - Free within 150/300/500 um
+     - Usable within 150/300/500 um
+     - Taken at (um)
+   * - ``slow_load``
+     - NOR2
+     - 4 / 10 / 22
+     - 2 / 6 / 16
+     - 123
+   * - ``slow_next``
+     - MUX2
+     - 2 / 8 / 22
+     - 2 / 3 / 5
+     - 53
+   * - ``slow_reset``
+     - NAND2
+     - 4 / 13 / 33
+     - 4 / 9 / 22
+     - 48
+   * - ``slow_data``
+     - Inverter
+     - 3 / 15 / 31
+     - 3 / 12 / 26
+     - 43
+   * - ``slow_scan``
+     - MUX2
+     - 2 / 9 / 19
+     - 2 / 2 / 4
+     - 37
+   * - ``slow``
+     - Flip-flop
+     - 4 / 10 / 20
+     - 1 / 5 / 11
+     - 27
+   * - ``slow_repeat_1``
+     - Buffer
+     - 1 / 3 / 11
+     - 1 / 2 / 9
+     - 137
+   * - ``slow_repeat_2``
+     - Buffer
+     - 1 / 6 / 12
+     - 1 / 6 / 12
+     - 92
+   * - ``slow_repeat_3``
+     - Buffer
+     - 2 / 6 / 12
+     - 2 / 6 / 12
+     - 109
+   * - ``ctrl_index``
+     - NAND2
+     - 3 / 13 / 40
+     - 3 / 12 / 31
+     - 45
+   * - ``ctrl_slow``
+     - NAND2
+     - 6 / 19 / 41
+     - 6 / 16 / 32
+     - 79
+   * - ``ctrl_read``
+     - NOR2
+     - 2 / 14 / 27
+     - 2 / 8 / 20
+     - 47
+   * - ``ctrl_bit_2``
+     - MUX2
+     - 2 / 12 / 26
+     - 1 / 3 / 6
+     - 37
+   * - ``config_index``
+     - NAND2
+     - 2 / 11 / 39
+     - 2 / 10 / 30
+     - 52
+   * - ``config_read``
+     - NOR2
+     - 3 / 7 / 25
+     - 2 / 4 / 18
+     - 120
+   * - ``config_bit_8``
+     - MUX2
+     - 1 / 11 / 25
+     - 0 / 2 / 5
+     - 177
+   * - ``config_bit_9``
+     - MUX2
+     - 1 / 10 / 24
+     - 0 / 1 / 4
+     - 205
+   * - ``tail_hold_1``
+     - NAND2
+     - 6 / 18 / 36
+     - 6 / 15 / 29
+     - 49
+   * - ``tail_hold_2``
+     - NAND2
+     - 5 / 18 / 36
+     - 5 / 15 / 29
+     - 66
+   * - ``tail_hold_3``
+     - NAND2
+     - 4 / 17 / 36
+     - 4 / 14 / 28
+     - 70
+   * - ``tail_hold_n``
+     - Inverter
+     - 6 / 18 / 39
+     - 5 / 16 / 34
+     - 74
+   * - ``decay_hold``
+     - NAND2
+     - 6 / 15 / 38
+     - 6 / 14 / 29
+     - 56

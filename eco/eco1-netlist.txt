@@ -25,11 +25,15 @@ cell ctrl_bit_2     mux      A0=pin:u_regs.response_rdata[2]$_DFFE_PP_:D A1=tie:
 pin u_regs.response_rdata[2]$_DFFE_PP_ D eco1_rdata_2
 
 # CONFIG REVISION
-# A register read of CONFIG gives revision 2: bit 8 cleared, bit 9 set
+# A register read of CONFIG gives revision 2: bit 8 cleared, bit 9 set. Few
+# spare MUX2 near the read-back have inputs free of Metal1, so AND-OR cells
+# serve as NOR2.
 cell config_index   nand     A=net:u_regs.select_index[0] B=net:_002797_ Y=eco1_config_index_n
 cell config_read    nor      A=eco1_config_index_n B=net:net35887 Y=eco1_config_read
-cell config_bit_8   mux      A0=pin:u_regs.response_rdata[8]$_DFFE_PP_:D S=eco1_config_read X=eco1_rdata_8
-cell config_bit_9   mux      A0=pin:u_regs.response_rdata[9]$_DFFE_PP_:D A1=tie:high S=eco1_config_read X=eco1_rdata_9
+cell config_hold_8  inverter A=pin:u_regs.response_rdata[8]$_DFFE_PP_:D Y=eco1_rdata_8_n
+cell config_bit_8   andor    A1=eco1_config_read A2=eco1_config_read B1=eco1_rdata_8_n Y=eco1_rdata_8
+cell config_set_9   andor    A1=eco1_config_read A2=eco1_config_read B1=pin:u_regs.response_rdata[9]$_DFFE_PP_:D Y=eco1_rdata_9_n
+cell config_bit_9   inverter A=eco1_rdata_9_n Y=eco1_rdata_9
 pin u_regs.response_rdata[8]$_DFFE_PP_ D eco1_rdata_8
 pin u_regs.response_rdata[9]$_DFFE_PP_ D eco1_rdata_9
 
