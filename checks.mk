@@ -49,10 +49,14 @@ signoff-early: $(BUILD_DIR)/3_place.def
 # FLOW GATES
 # The routed layout is timed as sign-off times it, and the ECO stage closes
 # what the routing stage leaves, so the routing stage's slack is only shown.
+# The eco1 revision has only its change in metal, whose summary the report
+# stage writes.
 check-slack: $(BUILD_DIR)/reports/6_eco.summary
+ifneq ($(RUN),eco1)
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/3_place.summary --stage place --pending signoff/pending
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending signoff/pending
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/5_route.summary --stage route --routed --slack-shown --pending signoff/pending
+endif
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/6_eco.summary --stage eco --routed --pending signoff/pending
 
 # FINAL REVISION
@@ -82,6 +86,10 @@ picture: $(LAYOUT_DEF)
 SIGNOFF_CHECKS = gds reset-check check-slack check-floorplan check-physical
 ifeq ($(RUN),final)
 SIGNOFF_CHECKS += check-supply-pins
+endif
+# The eco1 revision keeps the final's floorplan, and hands over its own views
+ifeq ($(RUN),eco1)
+SIGNOFF_CHECKS = gds reset-check check-slack check-physical check-supply-pins views check-views
 endif
 
 signoff: $(SIGNOFF_CHECKS)

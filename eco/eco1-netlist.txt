@@ -25,17 +25,19 @@ cell ctrl_bit_2     mux      A0=pin:u_regs.response_rdata[2]$_DFFE_PP_:D A1=tie:
 pin u_regs.response_rdata[2]$_DFFE_PP_ D eco1_rdata_2
 
 # CONFIG REVISION
-# A register read of CONFIG gives revision 2: bit 8 cleared, bit 9 set. Few
+# A register read of CONFIG gives revision 2: bit 8 cleared, bit 9 set. The
+# flops' data inputs hang on their drivers by Metal1, so the change enters
+# one gate earlier, at the inverted read data of the drivers' A2 inputs. Few
 # spare MUX2 near the read-back have inputs free of Metal1, so AND-OR cells
 # serve as NOR2.
 cell config_index   nand     A=net:u_regs.select_index[0] B=net:_002797_ Y=eco1_config_index_n
 cell config_read    nor      A=eco1_config_index_n B=net:net35887 Y=eco1_config_read
-cell config_hold_8  inverter A=pin:u_regs.response_rdata[8]$_DFFE_PP_:D Y=eco1_rdata_8_n
-cell config_bit_8   andor    A1=eco1_config_read A2=eco1_config_read B1=eco1_rdata_8_n Y=eco1_rdata_8
-cell config_set_9   andor    A1=eco1_config_read A2=eco1_config_read B1=pin:u_regs.response_rdata[9]$_DFFE_PP_:D Y=eco1_rdata_9_n
-cell config_bit_9   inverter A=eco1_rdata_9_n Y=eco1_rdata_9
-pin u_regs.response_rdata[8]$_DFFE_PP_ D eco1_rdata_8
-pin u_regs.response_rdata[9]$_DFFE_PP_ D eco1_rdata_9
+cell config_clear_8 andor    A1=eco1_config_read A2=eco1_config_read B1=pin:_115456_:A2 Y=eco1_rdata_8
+cell config_data_8  inverter A=eco1_rdata_8 Y=eco1_rdata_8_n
+pin _115456_ A2 eco1_rdata_8_n
+cell config_data_9  inverter A=pin:_115458_:A2 Y=eco1_rdata_9
+cell config_set_9   andor    A1=eco1_config_read A2=eco1_config_read B1=eco1_rdata_9 Y=eco1_rdata_9_n
+pin _115458_ A2 eco1_rdata_9_n
 
 # TAIL SLOW SUBTRAHEND
 # Each bit of the slow state's top 24 bits has one gate input on the core
@@ -46,7 +48,6 @@ cell tail_hold_2    nand     A=eco1_slow_3 B=net:net13013 Y=eco1_tail_hold_2
 cell tail_hold_3    nand     A=eco1_slow_3 B=net:net13013 Y=eco1_tail_hold_3
 cell tail_hold_n    inverter A=eco1_tail_hold_1 Y=eco1_tail_hold_n
 pin _126440_ C1 eco1_tail_hold_1
-pin _126441_ C1 eco1_tail_hold_1
 pin _126442_ C1 eco1_tail_hold_1
 pin _126444_ C1 eco1_tail_hold_1
 pin _126445_ C1 eco1_tail_hold_1
@@ -58,7 +59,6 @@ pin _126450_ C1 eco1_tail_hold_2
 pin _126451_ C1 eco1_tail_hold_2
 pin _126460_ C1 eco1_tail_hold_2
 pin _126457_ C1 eco1_tail_hold_2
-pin _126458_ C1 eco1_tail_hold_2
 pin _126453_ C1 eco1_tail_hold_3
 pin _126454_ C1 eco1_tail_hold_3
 pin _126455_ C1 eco1_tail_hold_3
@@ -69,6 +69,15 @@ pin _095018_ B1 eco1_tail_hold_n
 pin _094691_ B1 eco1_tail_hold_n
 pin _079592_ B1 eco1_tail_hold_n
 pin _115371_ B1 eco1_tail_hold_n
+
+# Bits 9 and 26 have no way to their reset inputs among the wires that
+# stay, so their data inputs are gated instead.
+cell tail_gate_9    nand     A=pin:u_tail.slow_state_recharged[9]$_SDFF_PP0_:D B=eco1_slow_3 Y=eco1_tail_state_9_n
+cell tail_data_9    inverter A=eco1_tail_state_9_n Y=eco1_tail_state_9
+pin u_tail.slow_state_recharged[9]$_SDFF_PP0_ D eco1_tail_state_9
+cell tail_gate_26   nand     A=pin:u_tail.slow_state_recharged[26]$_SDFF_PP0_:D B=eco1_slow_3 Y=eco1_tail_state_26_n
+cell tail_data_26   inverter A=eco1_tail_state_26_n Y=eco1_tail_state_26
+pin u_tail.slow_state_recharged[26]$_SDFF_PP0_ D eco1_tail_state_26
 
 # TAIL SLOW WRITE-BACK
 cell decay_hold     nand     A=eco1_slow_3 B=net:net25685 Y=eco1_decay_hold

@@ -49,26 +49,27 @@ $(ECO1_RTL_FILES) $(ECO1_DIR)/design.json &: $(ECO1_DIR)/sources.sig
 # The change is made in metal on the final revision's routed database,
 # which a make of its own builds first. No stage before it is run here.
 ifeq ($(RUN),eco1)
-FINAL_BUILD_DIR = build/flow/final
-METAL_START_DB = $(FINAL_BUILD_DIR)/6_eco.odb
-METAL_START_DEF = $(FINAL_BUILD_DIR)/final/$(TOP).def
+METAL_START = build/flow/final/6_eco.odb
+METAL_START_DEF = build/flow/final/final/$(TOP).def
 ECO_CHANGE = eco/eco1-netlist.txt
 UTILIZATION = 62
-METAL_SETTINGS = $(KIT_SETTINGS) ECO_CHANGE METAL_START_DB METAL_START_DEF SIGNAL_LAYERS RCX_RULES SPARE_REACH
 PHYSICAL_STAGE = 6_eco
+METAL_SETTINGS = $(KIT_SETTINGS) ECO_CHANGE METAL_START METAL_START_DEF SPARE_CELLS SPARE_TIE_FANOUT \
+  METAL_SPARE_REACH METAL_SUPPLY_MARGIN METAL_WINDOW_MARGIN METAL_ATTEMPTS METAL_NEIGHBOUR_DISTANCE
 
-$(METAL_START_DB) $(METAL_START_DEF) &: FORCE
+$(METAL_START) $(METAL_START_DEF) &: FORCE
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory gds RUN=final
 
 eco: $(BUILD_DIR)/6_eco.odb
 
-$(BUILD_DIR)/metal.sig: $(METAL_START_DB) $(METAL_START_DEF) $(ECO_CHANGE) flow/pxa/metal.tcl $(wildcard flow/lib/metal*.tcl) $(FLOW_TCL) \
-  $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_shift.sdc constraints/pxa_common.sdc scripts/check_metal_change.py scripts/trace_scan_chains.py FORCE
+$(BUILD_DIR)/metal.sig: $(METAL_START) $(METAL_START_DEF) $(ECO_CHANGE) flow/pxa/metal.tcl flow/lib/metal.tcl flow/lib/metal_route.tcl \
+  $(FLOW_TCL) $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_shift.sdc constraints/pxa_common.sdc scripts/check_metal_change.py \
+  scripts/trace_scan_chains.py FORCE
 	$(call signature,$(METAL_SETTINGS))
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/metal.sig
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/final
-	STAGE=metal $(PNR_CMD) -log $(BUILD_DIR)/logs/6_eco.log flow/pxa/metal.tcl > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/logs/6_eco.log; exit 1; }
-	python3 scripts/check_metal_change.py --start $(METAL_START_DEF) --result $(BUILD_DIR)/final/$(TOP).def --change $(ECO_CHANGE)
+	STAGE=metal $(PNR_CMD) -log $(BUILD_DIR)/logs/7_metal.log flow/pxa/metal.tcl > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/logs/7_metal.log; exit 1; }
 	python3 scripts/trace_scan_chains.py --netlist $(BUILD_DIR)/final/$(TOP).v --chains $(SCAN_CHAINS) --out $(BUILD_DIR)/reports/scan_chains.txt
+	@cat $(BUILD_DIR)/reports/7_metal.check
 endif

@@ -156,3 +156,17 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # GDS
 PYTHON_EXE ?= python3
+
+# METAL-ONLY CHANGE
+# A spare is taken within METAL_SPARE_REACH um of where it is needed, and
+# passed over where a supply via pad lies within METAL_SUPPLY_MARGIN um of
+# one of its pins. The new wires are routed in a window of the change's pins
+# grown by METAL_WINDOW_MARGIN um, and a spare whose pin the router cannot
+# reach is given up for the next one, METAL_ATTEMPTS times at most.
+METAL_SPARE_REACH = 400
+METAL_SUPPLY_MARGIN = 0.5
+METAL_WINDOW_MARGIN = 40
+METAL_ATTEMPTS = 8
+# A pin that the router cannot reach first frees the upper wiring of the nets
+# within METAL_NEIGHBOUR_DISTANCE um of it, which is laid again.
+METAL_NEIGHBOUR_DISTANCE = 1.0
