@@ -27,17 +27,19 @@ pin u_regs.response_rdata[2]$_DFFE_PP_ D eco1_rdata_2
 # CONFIG REVISION
 # A register read of CONFIG gives revision 2: bit 8 cleared, bit 9 set. The
 # flops' data inputs hang on their drivers by Metal1, so the change enters
-# one gate earlier, at the inverted read data of the drivers' A2 inputs. Few
-# spare MUX2 near the read-back have inputs free of Metal1, so AND-OR cells
-# serve as NOR2.
-cell config_index   nand     A=net:u_regs.select_index[0] B=net:_002797_ Y=eco1_config_index_n
-cell config_read    nor      A=eco1_config_index_n B=net:net35887 Y=eco1_config_read
-cell config_clear_8 andor    A1=eco1_config_read A2=eco1_config_read B1=pin:_115456_:A2 Y=eco1_rdata_8
-cell config_data_8  inverter A=eco1_rdata_8 Y=eco1_rdata_8_n
+# one gate earlier, at the inverted read data of the drivers' A2 inputs. The
+# decode of CONFIG loads neither the select flops nor the read strobe's
+# weaker polarity, both on the read-back's critical path, and the gates on
+# the read data sit beside it. AND-OR cells serve as NAND2 and inverters,
+# their B1 left tied low.
+cell config_index   nor      A=net:_002738_ B=net:_002792_ Y=eco1_config_index
+cell config_read_n  andor    A1=net:net40052 A2=eco1_config_index Y=eco1_config_read_n at=2005,1340
+cell config_data_8  andor    A1=pin:_115456_:A2 A2=pin:_115456_:A2 Y=eco1_rdata_8 at=2015,1360
+cell config_clear_8 andor    A1=eco1_rdata_8 A2=eco1_config_read_n Y=eco1_rdata_8_n at=2015,1360
 pin _115456_ A2 eco1_rdata_8_n
-cell config_data_9  inverter A=pin:_115458_:A2 Y=eco1_rdata_9
-cell config_set_9   andor    A1=eco1_config_read A2=eco1_config_read B1=eco1_rdata_9 Y=eco1_rdata_9_n
-pin _115458_ A2 eco1_rdata_9_n
+cell config_set_9   andor    A1=pin:_115458_:A2 A2=eco1_config_read_n Y=eco1_rdata_9_n at=1995,1360
+cell config_data_9  inverter A=eco1_rdata_9_n Y=eco1_rdata_9 at=1995,1360
+pin _115458_ A2 eco1_rdata_9
 
 # TAIL SLOW SUBTRAHEND
 # Each bit of the slow state's top 24 bits has one gate input on the core

@@ -34,6 +34,23 @@ proc metal_hold_items {net items} {
     lassign $rect name x1 y1 x2 y2
     odb::dbSBox_create $swire [$tech findLayer $name] $x1 $y1 $x2 $y2 NONE
   }
+  # A clock wire keeps the clock tree's wider spacing as a blockage around
+  # it, which the shapes alone would not, so that new wires couple little
+  # onto the clock.
+  set clock_rule [lindex [[ord::get_db_block] getNonDefaultRules] 0]
+  foreach item $wires {
+    lassign $item kind name - rule
+    if {$kind ne "seg"} continue
+    if {$rule eq "" && ([$net getSigType] ne "CLOCK" || $clock_rule eq "")} continue
+    set layer [$tech findLayer $name]
+    set found [expr {$rule eq "" ? $clock_rule : [metal_rule $rule]}]
+    set layer_rule [$found getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if {$extra <= 0} continue
+    lassign [lindex [metal_item_rects [list $item]] 0] - x1 y1 x2 y2
+    odb::dbObstruction_create [ord::get_db_block] $layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]
+  }
 }
 
 set held 0
