@@ -84,6 +84,8 @@ ci-eco1:
 
 test-metal-check:
 	@mkdir -p $(FAULT_DIR)
+	$(PYTHON_EXE) tests/faults/metal_mask_shape.py --start $(FAULT_DIR)/mask_start.gds --result $(FAULT_DIR)/mask_result.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_metal_mask.py --start $(FAULT_DIR)/mask_start.gds --result $(FAULT_DIR)/mask_result.gds,metal_mask,^FAIL metal mask)
 	python3 tests/faults/metal_cell_moved.py --def $(BUILD_DIR)/final/$(TOP).def --out $(FAULT_DIR)/metal_moved.def
 	$(call expect_failure,python3 scripts/check_metal_change.py --start $(METAL_START_DEF) --result $(FAULT_DIR)/metal_moved.def \
 	  --nets $(BUILD_DIR)/metal/touched.txt,metal_change,^FAIL metal change)
@@ -105,7 +107,7 @@ SIGNOFF_CHECKS += check-supply-pins
 endif
 # The eco1 revision keeps the final's floorplan, and hands over its own views
 ifeq ($(RUN),eco1)
-SIGNOFF_CHECKS = gds reset-check check-slack check-physical check-supply-pins views check-views
+SIGNOFF_CHECKS = gds reset-check check-slack check-physical check-supply-pins check-metal-mask views check-views
 endif
 
 signoff: $(SIGNOFF_CHECKS)

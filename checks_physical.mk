@@ -19,7 +19,7 @@ KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 FAULT ?=
 
 .PHONY: check-physical check-clock-tree check-scan-shift check-equivalence check-top-metal check-utilization \
-  check-supply-pins slack-table test-physical-checks test-slack-table
+  check-supply-pins check-metal-mask slack-table test-physical-checks test-slack-table
 
 check-physical: check-clock-tree check-scan-shift check-equivalence check-top-metal check-utilization
 
@@ -90,6 +90,16 @@ check-top-metal:
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PHYSICAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
 	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending signoff/pending
+
+# METAL1 MASK
+# A change in metal alone must leave Metal1's mask as the start's, compared
+# as merged shapes of the two GDS files (about ten minutes).
+METAL_MASK_START ?= build/flow/final/final/$(TOP).gds
+
+check-metal-mask:
+	$(call need_file,$(METAL_MASK_START),metal mask)
+	$(call need_file,$(PHYSICAL_GDS),metal mask)
+	$(PYTHON_EXE) scripts/check_metal_mask.py --start $(METAL_MASK_START) --result $(PHYSICAL_GDS)
 
 # SUPPLY PINS
 # Either revision fits the chip's one slot, so the final's VDD and VSS pins
