@@ -782,7 +782,11 @@ findings:
      - No change in this release. A change may take another spare of the
        kind within reach, and the plan says that the sequence has not been
        run.
-     - Open: a dry-run change on the signed-off base.
+     - Closed in release 1.2. The eco1 change ran the sequence on the
+       final revision's layout: 8 tie and reset nets had Metal1 on a freed
+       pin, and the stage now carries each freed pin's Metal1 stub to its
+       new net, so that Metal1's mask stays as it was (runs 065 to 067,
+       ``make check-metal-mask``).
    * - L5
      - Spare coverage is reported only at placement, and an over-distance
        spare does not fail it.
@@ -796,7 +800,10 @@ findings:
      - No change: a used spare is a late change, which the plan's
        "Late changes" section lists as outside the chains. Scan-type
        spares would keep full scan, at about 30% more flop area.
-     - Open.
+     - Closed in release 1.2. A used spare flop joins the chain of a
+       register beside it through a spare MUX2 (eco1: chain 6, 745 flops,
+       ahead of ``u_regs.run``), and the shift simulation passes on the
+       traced chains (run 067).
    * - L7
      - The routing stage's comment blames the strap's via stacks for run
        051's congestion, which lay in the lane streets, far from the band.
@@ -843,6 +850,10 @@ nothing below was routed, extracted or signed off.
   register's data input with the RTL and every other one with run 062's
   netlist. They are not proofs.
 
+The review came before the layout. The last column gives what the layout
+and its checks showed afterwards (runs 065 to 067,
+``runs/065-metal-change-eco1.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 36 9 31 18
@@ -880,8 +891,11 @@ nothing below was routed, extracted or signed off.
        data path grows by an estimated 0.29 ns at slow.
      - Random simulation of the list changed this way agrees with the
        intended function on bits 2, 8 and 9 and changes no other register's
-       data input. A copy without bit 9's inverter fails it. The change's
-       own sign-off timing (open)
+       data input. A copy without bit 9's inverter fails it. On the layout
+       the data inputs of bits 8 and 9 could not be freed without Metal1,
+       so the gates moved one earlier, to the drivers' ``A2`` inputs, and
+       sit beside the read data: +0.911 and +1.138 ns at slow (run 067;
+       -0.530 ns with the gates 230 um away, run 065)
    * - E2
      - A tie connection that cannot be freed without Metal1. Run 062 has
        492 tie nets. They run on Metal2 and Metal3 (top layer Metal3 on 375,
@@ -909,8 +923,12 @@ nothing below was routed, extracted or signed off.
        Via1 on a freed pin. Every other wire stays as it is. The plan's
        "Metal-only changes" must say this in place of removing whole
        wires.
-     - The ``[frozen]`` table of the eco1 sign-off, which holds Metal1 to
-       run 062 (open)
+     - The stage carries a freed pin's Metal1 stub and Via1 to its new
+       net instead of leaving them, and lays again the upper wiring of a
+       net whose wire runs through such a via. ``make check-metal-mask``
+       finds Metal1's mask equal to run 062's, and the ``[frozen]`` table
+       finds only the change's new Via1 and one removed inside its pin
+       (run 067)
    * - E3
      - The ``slow`` enable's long wire. The flip-flop (near x 1,097,
        y 1,140 um) drives ``u_regs.slow`` (592 um). It leads through
@@ -937,7 +955,10 @@ nothing below was routed, extracted or signed off.
      - None needed for timing. ``net26369`` loses all five of its loads,
        which leaves its ``buf_1`` driving nothing. That is harmless but
        shows in a count of unloaded nets.
-     - The change's own sign-off at both corners (open)
+     - Run 067: the repeaters took the nearest buffers, and every path
+       through ``slow`` keeps more than +1.0 ns of setup and +0.3 ns of
+       hold in the flow's timing on its extraction; sign-off's slew and
+       capacitance checks on the eco1 layout
    * - E4
      - An antenna on a new wire, where no diode may be added. The metal
        rule allows a ratio of 200 with no diffusion, or about 210 to 240 um
@@ -955,8 +976,9 @@ nothing below was routed, extracted or signed off.
        the gate, so it meets the gate in the same layer step that joins
        the driver's diffusion. A violation is rerouted, never mended with
        a diode. E1's fix keeps bits 8 and 9 within the read-back cluster.
-     - The antenna check on every net that the change touches, and
-       sign-off's antenna check on the eco1 layout (open)
+     - The stage's antenna check on every touched net: 0 on run 067
+       after one metal bridge on a neighbour whose wiring was laid again;
+       sign-off's antenna check on the eco1 layout
    * - E5
      - The used flip-flop's reset. ``RESET_B`` goes to the cluster's
        tie-high, and the data input is ``rst_n & (load ? wdata[2] :
@@ -978,7 +1000,7 @@ nothing below was routed, extracted or signed off.
        ``CONFIG`` after reset on the eco1 netlist.
      - The bench patch sets ``slow`` before each reset case and expects it
        at 0 after a core reset and at 1 after ``presetn`` alone. The
-       four-state read of ``CTRL`` is open
+       four-state check does not read ``CTRL`` (open)
    * - E6
      - The flip-flop's place in a scan chain. ``u_regs.run`` is in chain 6
        (744 flops, 257th from ``scan_out[6]``). With the spare ahead of it,
@@ -1000,8 +1022,11 @@ nothing below was routed, extracted or signed off.
        of the chain check allows a spread of two flops, for this stated
        reason. Chain 7 (743 flops) would keep the balance, but its nearest
        flop lies 128 um away in a lane street on a gated leaf.
-     - The eco1 chain report and the shift simulation through chain 6
-       (open)
+     - The eco1 chain report is traced from the netlist
+       (``scripts/trace_scan_chains.py``, which gives run 062's report
+       line for line) and has chain 6 at 745 flops; the shift simulation
+       passes all 16 chains on run 067. The floorplan check is not run on
+       eco1, whose floorplan is run 062's
    * - E7
      - Equivalence and test mode. Simulation agrees with the RTL on
        ``slow``, on ``CTRL`` bit 2 and on ``CONFIG`` bits 8 and 9 (0x0210).
@@ -1019,7 +1044,10 @@ nothing below was routed, extracted or signed off.
        netlist against the eco1 RTL is run early. If it needs the pair,
        the used spare is renamed in the netlist and DEF, which changes no
        mask.
-     - Sign-off's equivalence on the eco1 netlist (open)
+     - The project's equivalence check proves run 067's routed netlist
+       equal to the eco1 RTL. The used flop's output net is named
+       ``u_regs.slow``, which pairs it by name. Sign-off's ``equiv`` and
+       ``rtl`` on run 067
    * - E8
      - What the bench must cover. The working tree's case generator sets
        ``slow`` in every eco1 session, so no bench run has ``slow`` clear.
@@ -1042,8 +1070,12 @@ nothing below was routed, extracted or signed off.
        128 to 255 are read back after the run. A second session changes
        ``slow`` between runs. The bench patch already carries the reset
        cases and ``CONFIG``.
-     - ``+test=apb``, ``+test=random`` and the reset runs on the eco1 RTL
-       and netlist (open)
+     - The committed eco1 cases do run ``slow`` clear: case 21 of
+       ``+test=apb`` and case 22 of ``+test=limits``, with words 128 to 255
+       at 0xFFFFFFFF, checked against the base model's pixels and read back
+       (``doc/verification.rst``). The generator this row was read from
+       was an earlier draft. Sign-off's bench and gate-level runs on run
+       067
 
 Spares within reach of each cell (E1). A spare is counted when no earlier
 cell of the list has taken it. Usable spares exclude those with a freed

@@ -1329,34 +1329,51 @@ driver stays within the library's fanout of 8.
   the floorplan check's chain count and the shift simulation are
   unchanged. In shift mode their reset still holds them at 0.
 
-A spare flop that is put to use stays outside the scan chains. A
-correction that needs an enable builds it from a spare MUX2 in front of
-the flop, not from a clock gate.
+A spare flop that is put to use joins the scan chain of a register beside
+it through a spare MUX2 in front of its data input, whose select is that
+register's scan enable, so that the block keeps full scan. The chain report
+is then traced again from the netlist (``scripts/trace_scan_chains.py``),
+and the shift simulation runs the longer chain. A correction that needs an
+enable builds it from a second spare MUX2, not from a clock gate.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change may use Metal2 to Metal5 and the vias up to Metal5. Metal1, the
-cells and fill, the supply rails, straps and stripes, and TopMetal1 and
-TopMetal2 stay as they are. A spare whose tie connection the router laid
-on Metal1 therefore cannot be freed, and the change takes another spare
-of that kind within reach.
+A change may use Metal2 to Metal5 and the vias up to Metal5. The cells,
+the mask of Metal1, the supply rails, straps and stripes, and TopMetal1 and
+TopMetal2 stay as they are. The change is a gate-level list in ``eco/``
+(spares by kind and their pins, and existing pins moved onto new nets),
+and ``make eco RUN=NAME`` applies it to the signed-off database
+(``flow/pxa/metal.tcl``). We ran it for the eco1 revision (runs 065 to
+067, ``runs/065-metal-change-eco1.rst``). It works in this order:
 
-A change is a script on the signed-off database, in this order:
+1. Each cell of the list takes the nearest free spare of its kind within
+   400 um (``METAL_SPARE_REACH``), passing over a spare that a supply via
+   pad covers, or whose freed inputs share Metal1 wire with another pin.
+   A flop must hang on a leaf of the named clock.
+2. The pins are moved. A pin that leaves a net takes its Metal1 stub and
+   Via1 along to its new net, and the old net's wiring is cut back above
+   Metal1 to its first junction. Where the old net's wire runs through the
+   pin's Via1, that net keeps only its Metal1 and Via1, and its upper
+   wiring is laid again.
+3. A scratch router session reads the changed database as DEF, holds every
+   other wire in a window around the change as fixed shapes, with the clock
+   tree's spacing kept around clock wires, and routes only the change's
+   nets on Metal2 to Metal5. A net that gains a pin is joined at its
+   nearest upper segment, and a moved pin is reached at its old Via1.
+4. A pin that the router cannot reach first has the upper wiring of the
+   nets within 1 um of it laid again between their own Via1, then its
+   spare is passed over, eight attempts at most.
+5. The new wiring is added to the database. A Via1 left without wire above
+   is removed where its pad lies within the pin, or padded to the minimum
+   area elsewhere. Antennas on the touched nets are bridged in metal, never
+   mended with a diode.
+6. The router's rule check over the touched nets, and a comparison of the
+   result with the start DEF: every component, every supply shape, the
+   Metal1 wire of all nets together, and no net rewired outside the
+   change. ``make check-metal-mask`` then compares the merged Metal1 of
+   the two GDS files.
 
-1. Clear do-not-touch on each spare that is used and on each net that it
-   leaves or joins (``unset_dont_touch``).
-2. ``global_route -start_incremental``.
-3. Disconnect the spare's inputs from their tie nets and connect them,
-   and its output, to the function's nets. Loads that the spare takes
-   over leave their old driver.
-4. ``odb::dbWire_destroy`` on the wire of every net that was touched, the
-   tie nets included, so that the router lays them again.
-5. ``global_route -end_incremental``.
-6. ``detailed_route -bottom_routing_layer Metal2 -top_routing_layer
-   Metal5``, so that new wires reach the cells' pins through Via1 only.
-
-No placement, fill or antenna cell is added, and no cell moves. The
-change is then extracted, timed and signed off like a revision, with a
-``[frozen]`` table that holds the cells and Metal1 to the start database.
-This sequence has not yet been run on the block.
+The change is then extracted, timed and signed off like a revision, with a
+``[frozen]`` table that holds the cells, the clock tree, the pins and
+Metal1 to the start database.

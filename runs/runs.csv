@@ -114,3 +114,6 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 062,final of record: run 059 with the same leaves,eco,0.152,0.00,0.028,0.00,0,1708693,203526,skew 0.493 ns and insertion 2.861 ns at slow; spare clock wires at most 1114 um; supply pins equal to run 061's
 063,run 061 with the ECO stage repairing setup in both modes,eco,0.097,0.00,0.055,0.00,0,1645532,222247,shift mode -0.144 ns from presetn behind 40 buffers in series (5.8 ns on run 060's 9); setup repair finds nothing to change
 064,base of record: run 063 with the ECO rounds taking a failing reset port's buffer chain out before their electrical repair,eco,0.119,0.00,0.055,0.00,0,1644761,222277,presetn's 43 buffers removed and the net buffered again: shift setup +2.562 ns at slow; no slew or capacitance violation outside the SRAM outputs
+065,eco1: run 062 changed in metal on 28 spare cells; Metal1 stubs carried with freed pins and neighbours' upper wiring laid again where a pin is out of reach,metal,-0.530,-0.74,0.025,0.00,0,1708693,203526,select_index to response_rdata[8] through CONFIG gates 230 um from the read data; the read strobe's inverted net loaded
+066,run 065 with the CONFIG gates beside the read data and CONFIG decoded off the read-back's critical path,metal,0.152,0.00,0.026,0.00,0,1708693,203526,lane scan inputs: new wires at minimum spacing along 75 clock nets (up to +13 fF)
+067,eco1 of record: run 066 with the clock tree's spacing kept around every clock wire,metal,0.152,0.00,0.028,0.00,0,1708693,203526,as run 062; 0 router and antenna violations; Metal1 mask equal to run 062's
