@@ -113,7 +113,7 @@ SIGNOFF_CHECKS += check-supply-pins
 endif
 # The eco1 revision keeps the final's floorplan, and hands over its own views
 ifeq ($(RUN),eco1)
-SIGNOFF_CHECKS = gds reset-check check-slack check-physical check-supply-pins check-metal-mask views check-views
+SIGNOFF_CHECKS = gds eco1-netlist reset-check check-slack check-physical check-supply-pins check-metal-mask views check-views
 endif
 
 signoff: $(SIGNOFF_CHECKS)

@@ -618,9 +618,9 @@ either revision's abstract serves for both.
    * - Figure
      - Base, run 064
      - Final, run 062
-   * - Synthesized cells (registers)
-     - 82,820 (10,975)
-     - 88,524 (11,246)
+   * - Synthesized cells (registers), as sign-off counts them
+     - 82,798 (10,975)
+     - 88,502 (11,246)
    * - Spare cells (``spare_*``), clusters and cells
      - 83, 1,992 (166 flip-flops)
      - 82, 1,968 (164 flip-flops)

@@ -13,14 +13,17 @@ pin u_regs.run$_SDFFE_PP0P_ SCD u_regs.slow
 # SLOW REPEATERS
 # From the control registers to the read-back and on to the tail
 cell slow_repeat_1  buffer   A=u_regs.slow X=eco1_slow_1 at=1550,1220
-cell slow_repeat_2  buffer   A=eco1_slow_1 X=eco1_slow_2 at=1960,1290
+cell slow_repeat_2  buffer   A=eco1_slow_1 X=eco1_slow_2 at=2120,1290
 cell slow_repeat_3  buffer   A=eco1_slow_2 X=eco1_slow_3 at=2300,1400
 
 # CTRL READ-BACK
-# Bit 2 of a register read of CTRL
+# Bit 2 of a register read of CTRL. The read strobe's driver has one load
+# left under the library's fanout limit, so a buffer takes the strobe to
+# both read-backs.
+cell read_strobe    buffer   A=net:net40052 X=eco1_read_strobe at=1990,1375
 cell ctrl_index     nand     A=net:_001818_ B=net:_001817_ Y=eco1_ctrl_index_n
-cell ctrl_slow      nand     A=net:net40052 B=eco1_slow_2 Y=eco1_ctrl_slow_n
-cell ctrl_read      nor      A=eco1_ctrl_index_n B=eco1_ctrl_slow_n Y=eco1_ctrl_read
+cell ctrl_slow      nand     A=eco1_read_strobe B=eco1_slow_2 Y=eco1_ctrl_slow_n at=1990,1375
+cell ctrl_read      nor      A=eco1_ctrl_index_n B=eco1_ctrl_slow_n Y=eco1_ctrl_read at=1990,1375
 cell ctrl_bit_2     mux      A0=pin:u_regs.response_rdata[2]$_DFFE_PP_:D A1=tie:high S=eco1_ctrl_read X=eco1_rdata_2
 pin u_regs.response_rdata[2]$_DFFE_PP_ D eco1_rdata_2
 
@@ -32,8 +35,8 @@ pin u_regs.response_rdata[2]$_DFFE_PP_ D eco1_rdata_2
 # weaker polarity, both on the read-back's critical path, and the gates on
 # the read data sit beside it. AND-OR cells serve as NAND2 and inverters,
 # their B1 left tied low.
-cell config_index   nor      A=net:_002738_ B=net:_002792_ Y=eco1_config_index
-cell config_read_n  andor    A1=net:net40052 A2=eco1_config_index Y=eco1_config_read_n at=2005,1340
+cell config_index   nor      A=net:_002738_ B=net:_002792_ Y=eco1_config_index at=1990,1140
+cell config_read_n  andor    A1=eco1_read_strobe A2=eco1_config_index Y=eco1_config_read_n at=2005,1340
 cell config_data_8  andor    A1=pin:_115456_:A2 A2=pin:_115456_:A2 Y=eco1_rdata_8 at=2015,1360
 cell config_clear_8 andor    A1=eco1_rdata_8 A2=eco1_config_read_n Y=eco1_rdata_8_n at=2015,1360
 pin _115456_ A2 eco1_rdata_8_n

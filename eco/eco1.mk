@@ -6,13 +6,17 @@ ECO1_DIR = build/eco1
 ECO1_PATCHES = $(wildcard eco/eco1-rtl.patch eco/eco1-tb.patch)
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(sort $(wildcard rtl/pxa*.sv)))
 
+# The eco1 RTL is synthesized only for the equivalence check's hints. The
+# netlist that sign-off compares the layout with is the final's synthesized
+# netlist with the change applied (CHANGED NETLIST below).
 ifeq ($(RUN),eco1)
 RTL_FILES = $(ECO1_RTL_FILES)
 DESIGN_JSON = $(ECO1_DIR)/design.json
 SIGNOFF_VARS = -D variant=eco1 -D design=$(ECO1_DIR)/design.json
+SYNTH_DIR = $(BUILD_DIR)/resynth
 endif
 
-.PHONY: eco1-src
+.PHONY: eco1-src eco1-netlist
 
 eco1-src: $(ECO1_DIR)/design.json
 
@@ -66,6 +70,17 @@ $(BUILD_DIR)/metal.sig: $(METAL_START) $(METAL_START_DEF) $(ECO_CHANGE) flow/pxa
   $(FLOW_TCL) $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_shift.sdc constraints/pxa_common.sdc scripts/check_metal_change.py \
   scripts/trace_scan_chains.py FORCE
 	$(call signature,$(METAL_SETTINGS))
+
+# CHANGED NETLIST
+# The change list applied to the final revision's synthesized netlist, the
+# nets that layout made named through eco/eco1-synth-nets.txt
+ECO1_NETLIST = $(BUILD_DIR)/synth/$(TOP).v
+
+eco1-netlist: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): build/flow/final/synth/$(TOP).v $(ECO_CHANGE) eco/eco1-synth-nets.txt scripts/apply_change.py
+	@mkdir -p $(@D)
+	python3 scripts/apply_change.py --netlist $< --change $(ECO_CHANGE) --nets eco/eco1-synth-nets.txt --out $@
 
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/metal.sig
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/final
