@@ -785,7 +785,7 @@ findings:
      - Closed in release 1.2. The eco1 change ran the sequence on the
        final revision's layout: 8 tie and reset nets had Metal1 on a freed
        pin, and the stage now carries each freed pin's Metal1 stub to its
-       new net, so that Metal1's mask stays as it was (runs 065 to 067,
+       new net, so that Metal1's mask stays as it was (runs 065 to 068,
        ``make check-metal-mask``).
    * - L5
      - Spare coverage is reported only at placement, and an over-distance
@@ -803,7 +803,7 @@ findings:
      - Closed in release 1.2. A used spare flop joins the chain of a
        register beside it through a spare MUX2 (eco1: chain 6, 745 flops,
        ahead of ``u_regs.run``), and the shift simulation passes on the
-       traced chains (run 067).
+       traced chains (run 068).
    * - L7
      - The routing stage's comment blames the strap's via stacks for run
        051's congestion, which lay in the lane streets, far from the band.
@@ -851,7 +851,7 @@ nothing below was routed, extracted or signed off.
   netlist. They are not proofs.
 
 The review came before the layout. The last column gives what the layout
-and its checks showed afterwards (runs 065 to 067,
+and its checks showed afterwards (runs 065 to 068,
 ``runs/065-metal-change-eco1.rst``).
 
 .. list-table::
@@ -894,7 +894,7 @@ and its checks showed afterwards (runs 065 to 067,
        data input. A copy without bit 9's inverter fails it. On the layout
        the data inputs of bits 8 and 9 could not be freed without Metal1,
        so the gates moved one earlier, to the drivers' ``A2`` inputs, and
-       sit beside the read data: +0.911 and +1.138 ns at slow (run 067;
+       sit beside the read data: +1.033 and +0.972 ns at slow (run 068;
        -0.530 ns with the gates 230 um away, run 065)
    * - E2
      - A tie connection that cannot be freed without Metal1. Run 062 has
@@ -928,7 +928,7 @@ and its checks showed afterwards (runs 065 to 067,
        net whose wire runs through such a via. ``make check-metal-mask``
        finds Metal1's mask equal to run 062's, and the ``[frozen]`` table
        finds only the change's new Via1 and one removed inside its pin
-       (run 067)
+       (run 068)
    * - E3
      - The ``slow`` enable's long wire. The flip-flop (near x 1,097,
        y 1,140 um) drives ``u_regs.slow`` (592 um). It leads through
@@ -955,8 +955,8 @@ and its checks showed afterwards (runs 065 to 067,
      - None needed for timing. ``net26369`` loses all five of its loads,
        which leaves its ``buf_1`` driving nothing. That is harmless but
        shows in a count of unloaded nets.
-     - Run 067: the repeaters took the nearest buffers, and every path
-       through ``slow`` keeps more than +1.0 ns of setup and +0.3 ns of
+     - Run 068: the repeaters took the nearest buffers, and every path
+       through ``slow`` keeps more than +0.9 ns of setup and +0.28 ns of
        hold in the flow's timing on its extraction; sign-off's slew and
        capacitance checks on the eco1 layout
    * - E4
@@ -976,7 +976,7 @@ and its checks showed afterwards (runs 065 to 067,
        the gate, so it meets the gate in the same layer step that joins
        the driver's diffusion. A violation is rerouted, never mended with
        a diode. E1's fix keeps bits 8 and 9 within the read-back cluster.
-     - The stage's antenna check on every touched net: 0 on run 067
+     - The stage's antenna check on every touched net: 0 on run 068
        after one metal bridge on a neighbour whose wiring was laid again;
        sign-off's antenna check on the eco1 layout
    * - E5
@@ -1025,7 +1025,7 @@ and its checks showed afterwards (runs 065 to 067,
      - The eco1 chain report is traced from the netlist
        (``scripts/trace_scan_chains.py``, which gives run 062's report
        line for line) and has chain 6 at 745 flops; the shift simulation
-       passes all 16 chains on run 067. The floorplan check is not run on
+       passes all 16 chains on run 068. The floorplan check is not run on
        eco1, whose floorplan is run 062's
    * - E7
      - Equivalence and test mode. Simulation agrees with the RTL on
@@ -1044,10 +1044,10 @@ and its checks showed afterwards (runs 065 to 067,
        netlist against the eco1 RTL is run early. If it needs the pair,
        the used spare is renamed in the netlist and DEF, which changes no
        mask.
-     - The project's equivalence check proves run 067's routed netlist
+     - The project's equivalence check proves run 068's routed netlist
        equal to the eco1 RTL. The used flop's output net is named
        ``u_regs.slow``, which pairs it by name. Sign-off's ``equiv`` and
-       ``rtl`` on run 067
+       ``rtl`` on run 068
    * - E8
      - What the bench must cover. The working tree's case generator sets
        ``slow`` in every eco1 session, so no bench run has ``slow`` clear.
@@ -1075,7 +1075,7 @@ and its checks showed afterwards (runs 065 to 067,
        at 0xFFFFFFFF, checked against the base model's pixels and read back
        (``doc/verification.rst``). The generator this row was read from
        was an earlier draft. Sign-off's bench and gate-level runs on run
-       067
+       068
 
 Spares within reach of each cell (E1). A spare is counted when no earlier
 cell of the list has taken it. Usable spares exclude those with a freed

@@ -1345,7 +1345,7 @@ TopMetal2 stay as they are. The change is a gate-level list in ``eco/``
 (spares by kind and their pins, and existing pins moved onto new nets),
 and ``make eco RUN=NAME`` applies it to the signed-off database
 (``flow/pxa/metal.tcl``). We ran it for the eco1 revision (runs 065 to
-067, ``runs/065-metal-change-eco1.rst``). It works in this order:
+068, ``runs/065-metal-change-eco1.rst``). It works in this order:
 
 1. Each cell of the list takes the nearest free spare of its kind within
    400 um (``METAL_SPARE_REACH``), passing over a spare that a supply via

@@ -1,4 +1,4 @@
-Runs 065 to 067: the eco1 change in metal
+Runs 065 to 068: the eco1 change in metal
 =========================================
 
 The eco1 revision puts the slow tail component behind ``CTRL.slow`` and
@@ -8,9 +8,10 @@ revision's signed-off layout, with ``make eco RUN=eco1``
 Before mapping, the RTL change is 8 generic cells against the final
 revision: one flip-flop, three AND, one OR and one MUX in the register block,
 and two AND in the tail (Yosys ``techmap`` counts of ``pxa_regs`` and
-``pxa_tail``). Mapped onto spares it takes 28 cells, because the spares
+``pxa_tail``). Mapped onto spares it takes 29 cells, because the spares
 are 2-input cells of one polarity, the ``slow`` enable crosses the block,
-and the scan chain takes the flop through a MUX2.
+the scan chain takes the flop through a MUX2, and the read strobe's driver
+had room for one more load only.
 
 What the change holds
 ---------------------
@@ -29,7 +30,7 @@ What the change holds
   of the nets beside it (within 1 um) is laid again between their own
   Via1, whose Metal1 stays.
 
-Spares used (run 067)
+Spares used (run 068)
 ---------------------
 
 .. list-table::
@@ -57,23 +58,23 @@ Spares used (run 067)
      - 3
      - the flop's load, its scan input, ``CTRL`` bit 2
    * - Buffer
-     - 3
-     - repeaters of ``slow`` across the block
+     - 4
+     - repeaters of ``slow`` across the block (3), the read strobe's copy
    * - Flip-flop
      - 1
      - ``u_regs.slow``, on ``run``'s clock leaf
 
-The spares lie 59 um (median) and 167 um at most from their targets. The
-change adds 4,924 um of wire on 28 new nets and 2,060 um of branches on 19
-existing nets, and cuts 672 um of branches. The upper wiring of 51 nets was
-laid again (6,990 um taken, 7,190 um laid): the nets that lose a pin
+The spares lie 44 um (median) and 167 um at most from their targets. The
+change adds 5,042 um of wire on 29 new nets and 2,156 um of branches on 19
+existing nets, and cuts 684 um of branches. The upper wiring of 51 nets was
+laid again (6,990 um taken, 7,189 um laid): the nets that lose a pin
 through a junction via, and 33 neighbours in the way of a pin.
 ``reports/7_metal.tsv`` lists every spare, net and length.
 
 What failed on the way
 ----------------------
 
-The stage ran 22 times on the change, the last of them run 067. The
+The stage ran 24 times on the change, the last of them run 068. The
 failures, in the order in which they were met:
 
 - ``response_rdata[8]``'s data input hangs on its driver by Metal1, so no
@@ -104,6 +105,17 @@ clock nets (up to +13 fF on ``clock_split_18_4_net``). Run 067 keeps the
 clock tree's non-default spacing around every clock wire in the scratch
 session, which restores the final's hold.
 
+The whole sign-off of run 067 failed on two checks. ``electrical`` found
+the read strobe's buffer (``rebuffer43233``) driving 9 inputs against the
+library's 8: the ``CONFIG`` decode had become its second new load. Run 068
+takes the strobe to both read-backs through one spare buffer. ``equiv``
+left 78 registers of the tail's multipliers undecided against a fresh
+synthesis of the eco1 RTL, whose multipliers are built otherwise than the
+final's. Sign-off now compares the layout with the changed netlist, the
+final's synthesized netlist with the change list applied
+(``scripts/apply_change.py``), which the project's equivalence check
+proves equal to the eco1 RTL in 82 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 18 18 36
@@ -133,9 +145,14 @@ session, which restores the final's hold.
      - +0.028 ns
      - +0.065 ns
      - as run 062
+   * - 068
+     - +0.152 ns
+     - +0.028 ns
+     - +0.065 ns
+     - as run 062
 
 Slack through the changed logic, the flow's timing on its extraction as
-sign-off reads it (``report_checks`` on runs 062 and 067):
+sign-off reads it (``report_checks`` on runs 062 and 068):
 
 .. list-table::
    :header-rows: 1
@@ -143,60 +160,61 @@ sign-off reads it (``report_checks`` on runs 062 and 067):
 
    * - Endpoint
      - Setup 062
-     - Setup 067
+     - Setup 068
      - Hold 062
-     - Hold 067
+     - Hold 068
    * - ``response_rdata[2]`` (``CTRL`` bit 2)
      - +1.640
-     - +1.116
+     - +1.136
      - +0.288
-     - +0.403
+     - +0.400
    * - ``response_rdata[8]`` (``CONFIG``)
      - +1.562
-     - +0.911
+     - +1.033
      - +0.341
-     - +0.338
+     - +0.348
    * - ``response_rdata[9]`` (``CONFIG``)
      - +1.671
-     - +1.138
+     - +0.972
      - +0.292
-     - +0.294
+     - +0.297
    * - ``run`` scan input, after ``slow``
      - +5.924
-     - +6.128
+     - +6.143
      - +0.368
-     - +0.312
+     - +0.305
    * - ``slow`` flop (``spare_65_flop_1``)
      -
-     - +2.088
+     - +1.953
      -
-     - +0.343
+     - +0.351
    * - ``slow_state_recharged[8]`` (reset gated)
      - +1.482
-     - +1.580
+     - +1.422
      - +0.362
-     - +0.349
+     - +0.372
    * - ``slow_state_recharged[9]`` (data gated)
      - +1.621
-     - +1.029
+     - +1.043
      - +0.305
-     - +0.417
+     - +0.414
    * - ``slow_state_recharged[26]`` (data gated)
      - +1.551
-     - +1.115
+     - +1.104
      - +0.306
-     - +0.401
+     - +0.404
    * - ``slow_decay_valid``
      - +3.168
      - +3.538
      - +0.358
      - +0.358
 
-Checks on run 067
+Checks on run 068
 -----------------
 
-- Equivalence of the routed netlist with the eco1 RTL: equivalent (exit 0,
-  89 s). The patched netlist was also proved before layout.
+- Equivalence of the routed netlist with the eco1 RTL: equivalent (exit 0).
+  The changed netlist, which sign-off compares the layout with, was proved
+  equal to the eco1 RTL too (82 s).
 - Scan: chain 6 holds 745 flops (744 before), the other 15 chains are
   unchanged, and the shift simulation passes all 16 chains.
 - Router check on the touched nets: 0 violations; antennas: 0 after one
@@ -205,7 +223,7 @@ Checks on run 067
   nets rewired, all in the change's list. ``make check-metal-mask``: PASS.
 - Sign-off's ``[frozen]`` table on its own: base layers, placement, clock
   tree, ports, pins, pin order and outline unchanged; Metal1 changes only
-  in the 28 new Via1 of the change's nets and one Via1 taken off a freed
+  in the 29 new Via1 of the change's nets and one Via1 taken off a freed
   tie pin.
 
 Not checked here: spares are chosen by distance alone, never by slack, and

@@ -116,4 +116,5 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 064,base of record: run 063 with the ECO rounds taking a failing reset port's buffer chain out before their electrical repair,eco,0.119,0.00,0.055,0.00,0,1644761,222277,presetn's 43 buffers removed and the net buffered again: shift setup +2.562 ns at slow; no slew or capacitance violation outside the SRAM outputs
 065,eco1: run 062 changed in metal on 28 spare cells; Metal1 stubs carried with freed pins and neighbours' upper wiring laid again where a pin is out of reach,metal,-0.530,-0.74,0.025,0.00,0,1708693,203526,select_index to response_rdata[8] through CONFIG gates 230 um from the read data; the read strobe's inverted net loaded
 066,run 065 with the CONFIG gates beside the read data and CONFIG decoded off the read-back's critical path,metal,0.152,0.00,0.026,0.00,0,1708693,203526,lane scan inputs: new wires at minimum spacing along 75 clock nets (up to +13 fF)
-067,eco1 of record: run 066 with the clock tree's spacing kept around every clock wire,metal,0.152,0.00,0.028,0.00,0,1708693,203526,as run 062; 0 router and antenna violations; Metal1 mask equal to run 062's
+067,run 066 with the clock tree's spacing kept around every clock wire,metal,0.152,0.00,0.028,0.00,0,1708693,203526,as run 062; whole sign-off failed: read strobe buffer at fanout 9 and equiv undecided against a fresh synthesis
+068,eco1 of record: run 067 with one spare buffer taking the read strobe to both read-backs; sign-off against the changed netlist,metal,0.152,0.00,0.028,0.00,0,1708693,203526,as run 062; 0 router and antenna violations; Metal1 mask equal to run 062's
