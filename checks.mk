@@ -111,9 +111,14 @@ SIGNOFF_CHECKS = gds reset-check check-slack check-floorplan check-physical
 ifeq ($(RUN),final)
 SIGNOFF_CHECKS += check-supply-pins
 endif
-# The eco1 revision keeps the final's floorplan, and hands over its own views
+# The eco1 revision keeps the final's floorplan, and hands over its own
+# views. Its RTL is synthesized for the equivalence check's hints alone. The
+# orders below let make run these checks side by side (make -j).
 ifeq ($(RUN),eco1)
-SIGNOFF_CHECKS = gds eco1-netlist reset-check check-slack check-physical check-supply-pins check-metal-mask views check-views
+SIGNOFF_CHECKS = gds eco1-netlist synth reset-check check-slack check-physical check-supply-pins check-metal-mask views check-views
+check-equivalence: | $(SYNTH_DIR)/$(TOP).v
+check-metal-mask check-top-metal: | gds
+check-views: | views
 endif
 
 signoff: $(SIGNOFF_CHECKS)
