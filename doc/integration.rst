@@ -700,6 +700,18 @@ either revision's abstract serves for both.
      - 0 markers, LVS clean
      - 0 markers, LVS clean
 
+The eco1 revision (release 1.2) is the final revision changed in metal
+alone, flow run 068: the same cells in the same places, the same clock
+tree, outline, signal and supply pins (``make check-supply-pins RUN=eco1``:
+equal), and Metal1's mask unchanged. It adds ``CTRL.slow`` and reads
+``CONFIG`` revision 2 (interface note, "Eco1 revision"). Chain 6 holds one
+more flip-flop (745), so it takes one more shift cycle. Its views come from
+``make views RUN=eco1``; ``make check-views RUN=eco1`` passed with the
+port arcs within 0.002 ns of the netlist, and sign-off's slack, clock
+latency and skew differ from the final's by 2 ps at most
+(``runs/signoff-eco1.rst``), so the chip's timing of the final revision
+holds for it.
+
 On average the final revision's clock reaches its registers 0.12 ns later
 than the base's at slow and at the same time at fast (means of 2.580 ns
 against 2.459 ns and 1.140 ns against 1.141 ns in the views), and its port
