@@ -505,8 +505,11 @@ Not covered by the eco1 bench:
 - Closes served by a pass of their own, swept around the pass's start, with
   ``slow`` clear. Only the held pushes check the final revision's timing
   then.
-- Coverage and mutants of the eco1 RTL, and the netlist runs. Sign-off ran
-  only ``lock``, ``design`` and ``bench`` here.
+- Coverage, mutants and the netlist runs were not part of the bench's own
+  runs above. The release sign-off of the change's layout (run 068,
+  ``runs/signoff-eco1.rst``) ran them on the eco1 RTL and netlist: 99.87%
+  of lines and 98.74% of branches, 90% of mutants killed (85% of control
+  mutants), and the gate-level runs passed.
 
 Figures
 -------
