@@ -2,7 +2,7 @@ Sign-off of run 068: the eco1 change
 ====================================
 
 The release run of the eco1 change, on run 068 as make built it in the
-working copy from commit d3d581e's scripts:
+working copy from the scripts and change list of commit 397d20a:
 
 .. code-block:: none
 
@@ -81,8 +81,24 @@ The hold margin is 0.2 ps under the final's, +0.028 ns at the precision of
 the targets, at the same endpoint as the final's
 (``u_mac.g_lane[15].operand[10]``'s scan input, in the flow's report).
 
-The record rows of ``pxa-eco1`` in ``runs/signoff.csv`` were written by the
-first whole sign-off of the change, on run 067, which failed on the read
-strobe's fanout and on equivalence against a fresh synthesis
-(``runs/065-metal-change-eco1.rst``). The release run of run 068 compared
-its 17 figures with them and found each within 2%.
+The release run compared its 17 figures with record rows that the first
+whole sign-off of the change had written, on run 067, which failed on the
+read strobe's fanout and on equivalence against a fresh synthesis
+(``runs/065-metal-change-eco1.rst``), and found each within 2%. The rows
+now in ``runs/signoff.csv`` come from the clean clone's ``make signoff
+RUN=eco1`` below, on the same layout.
+
+From a clean clone of commit f67c2d0, after ``.ci/run`` had rebuilt the
+base, the final and the change there (their DEFs equal runs 064, 062 and
+068 byte for byte), ``make -j4 signoff RUN=eco1 SIGNOFF_FLAGS=--record``
+ran the project's checks (synthesis of the eco1 RTL for the equivalence
+hints, the changed netlist, reset check, flow slack, clock tree, scan
+shift, equivalence, TopMetal2, utilization, supply pins, Metal1 mask, views
+and their read-back, all passing) and then the whole sign-off:
+
+.. code-block:: none
+
+    SIGNOFF PASS pxa-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+``lock`` does not apply there, because the clone has no lock copy beside
+it, and ``record`` only wrote its rows.
