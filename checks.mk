@@ -16,7 +16,7 @@ KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/
 
 .PHONY: signoff ci ci-final ci-eco1 picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
-ci: test-model cases-check reset-check signoff-function signoff-function-eco1 gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1
+ci: test-model cases-check reset-check signoff-function signoff-function-eco1 gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1
 
 # MODEL AND GENERATED CASES
 test-model:
@@ -34,10 +34,61 @@ cases-check:
 	diff -r tests/cases_eco1 $(CASES_BUILD)_eco1
 
 # FOUR-STATE RESET
+# CONFIG after reset by revision, from the interface note's "Registers".
+# CTRL reads 0 after reset in every revision.
+RESET_CONFIG_base = 0010
+RESET_CONFIG_final = 0110
+RESET_CONFIG_eco1 = 0210
+RESET_CONFIG_lp = 0210
+RESET_CONFIG = $(RESET_CONFIG_$(RUN))
+RESET_SOURCES = $(KIT_SRAM_MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) tests/reset/pxa_reset_tb.sv
+RESET_DIR = build/reset/$(RUN)
+RESET_NETLIST = $(BUILD_DIR)/final/$(TOP).v
+
+.PHONY: reset-check-netlist test-reset-check test-reset-check-eco1
+
 reset-check:
-	$(SIM_FOUR_STATE) $(DESIGN_FILES) $(KIT_SRAM_MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) \
-	  tests/reset/pxa_reset_tb.sv --top pxa_reset_tb > build/reset_check.log 2>&1 || { grep -v warning build/reset_check.log | tail -20; exit 1; }
+	@test -n "$(RESET_CONFIG)" || { echo "FAIL reset check: no CONFIG reset value for revision $(RUN)"; exit 1; }
+	$(SIM_FOUR_STATE) $(DESIGN_FILES) $(RESET_SOURCES) --top pxa_reset_tb +config=$(RESET_CONFIG) \
+	  > build/reset_check.log 2>&1 || { grep -v warning build/reset_check.log | tail -20; exit 1; }
 	grep -q '^RESET PASS' build/reset_check.log
+
+# The routed netlist of the run, which is read and never rebuilt here. The
+# bench holds scan_en and scan_mode at 0.
+reset-check-netlist:
+	@test -n "$(RESET_CONFIG)" || { echo "FAIL reset check: no CONFIG reset value for revision $(RUN)"; exit 1; }
+	$(call need_file,$(RESET_NETLIST),reset check)
+	@mkdir -p $(RESET_DIR)
+	@rm -f $(RESET_DIR)/reset_check_netlist.log
+	@start=$$(date +%s%N); \
+	$(call sim_netlist,$(RESET_NETLIST) $(RESET_SOURCES),pxa_reset_tb,+config=$(RESET_CONFIG)) \
+	  > $(RESET_DIR)/reset_check_netlist.log 2>&1; status=$$?; \
+	echo "reset check of $(RESET_NETLIST): exit $$status after $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	grep -E '^(CTRL|CONFIG|STATUS|unknown|RESET) ' $(RESET_DIR)/reset_check_netlist.log; \
+	test $$status -eq 0 || { grep -iv warning $(RESET_DIR)/reset_check_netlist.log | tail -20; exit 1; }
+	@grep -q '^RESET PASS' $(RESET_DIR)/reset_check_netlist.log
+
+# The check must fail on a copy of the netlist whose CTRL.slow flip-flop has
+# lost its reset, at the CTRL read and nowhere else.
+test-reset-check: FAULT_DIR = $(RESET_DIR)/faults
+
+test-reset-check:
+	$(call need_file,$(RESET_NETLIST),reset check fault)
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/reset_slow_cut.py --netlist $(RESET_NETLIST) --out $(FAULT_DIR)/slow_reset_cut.v
+	$(call expect_failure,$(SUBMAKE) reset-check-netlist RESET_NETLIST=$(FAULT_DIR)/slow_reset_cut.v RESET_DIR=$(FAULT_DIR),reset_slow,^CTRL after reset: read)
+	@grep -q '^RESET FAIL: 1 checks failed' $(FAULT_DIR)/reset_check_netlist.log \
+	  || { echo "FAIL reset_slow: more than the CTRL read failed"; exit 1; }
+	@rm -f $(FAULT_DIR)/slow_reset_cut.v
+
+# CI checks the eco1 netlist that ci-eco1 lays out, and the fault on it. The
+# whole sign-off reads its netlist once the layout is built. Neither order
+# applies to a check made on its own, which never starts the flow.
+test-reset-check-eco1: $(if $(filter ci,$(MAKECMDGOALS)),| ci-eco1)
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory reset-check-netlist RUN=eco1
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory test-reset-check RUN=eco1
+
+reset-check-netlist: $(if $(filter signoff,$(MAKECMDGOALS)),| gds)
 
 # SIGN-OFF
 signoff-function:
@@ -115,7 +166,7 @@ endif
 # views. Its RTL is synthesized for the equivalence check's hints alone. The
 # orders below let make run these checks side by side (make -j).
 ifeq ($(RUN),eco1)
-SIGNOFF_CHECKS = gds eco1-netlist synth reset-check check-slack check-physical check-supply-pins check-metal-mask views check-views
+SIGNOFF_CHECKS = gds eco1-netlist synth reset-check reset-check-netlist check-slack check-physical check-supply-pins check-metal-mask views check-views
 check-equivalence: | $(SYNTH_DIR)/$(TOP).v
 check-metal-mask check-top-metal: | gds
 check-views: | views

@@ -1000,7 +1000,13 @@ and its checks showed afterwards (runs 065 to 068,
        ``CONFIG`` after reset on the eco1 netlist.
      - The bench patch sets ``slow`` before each reset case and expects it
        at 0 after a core reset and at 1 after ``presetn`` alone. The
-       four-state check does not read ``CTRL`` (open)
+       four-state check now reads ``CTRL`` and ``CONFIG`` after reset,
+       every bit known and at its reset value. ``make reset-check-netlist
+       RUN=eco1`` on run 068's routed netlist reads ``CTRL`` 0 and
+       ``CONFIG`` ``0x0210`` (``RESET PASS``), and ``make signoff RUN=eco1``
+       runs it. ``make test-reset-check RUN=eco1`` cuts the reset input of
+       the flop's NAND2 in a copy of that netlist, and the check then fails
+       at the ``CTRL`` read with bit 2 unknown (closed)
    * - E6
      - The flip-flop's place in a scan chain. ``u_regs.run`` is in chain 6
        (744 flops, 257th from ``scan_out[6]``). With the spare ahead of it,

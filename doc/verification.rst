@@ -203,6 +203,135 @@ the core reset in the middle of traffic, which is held for three times that.
        the core reset runs on windows and matrix written before it
      - ``reset_sweep``, ``reset_core``
 
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the bench, a short four-state simulation (``tests/reset``) checks
+that nothing the host sees is unknown after reset. Every flip-flop and
+memory starts unknown. Both resets are held together for 200 ns (10
+``pclk`` cycles, above the 160-ns minimum) with both clocks running, and
+``scan_en`` and ``scan_mode`` stay at 0 throughout. From 8 ``pclk`` cycles
+after the release the check requires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Read
+     - Required
+   * - ``pix_valid`` and ``apb_pready`` at every falling edge of the run
+     - Known, with ``pix_last`` known while ``pix_valid`` is high and
+       ``apb_pslverr`` known while ``apb_pready`` is high
+   * - ``STATUS``
+     - Read data known
+   * - ``CTRL``
+     - ``0x00000000`` in every revision, every bit known, no ``PSLVERR``
+   * - ``CONFIG``
+     - The revision's value from the interface note, "Registers":
+       ``0x00000010`` base, ``0x00000110`` final, ``0x00000210`` eco1 and
+       lp. Every bit known, no ``PSLVERR``
+   * - 200 ``core_clk`` cycles idle, ``pix_ready`` low and then high
+     - Control outputs as in the first row
+
+Every read must end within 40 ``pclk`` cycles. A read that ends with
+``PSLVERR`` has found the core still in reset and returns 0, which would
+pass for ``CTRL``, so the read of ``CTRL`` or ``CONFIG`` is repeated up to
+four times and counts only without ``PSLVERR``. Make gives the bench the
+expected ``CONFIG`` for the revision named by ``RUN``, and fails for a
+revision that has none.
+
+The same bench runs on the RTL and on a routed netlist:
+
+- ``make reset-check RUN=...`` simulates the revision's RTL (log
+  ``build/reset_check.log``). CI runs it on the base.
+- ``make reset-check-netlist RUN=...`` simulates the run's routed netlist,
+  ``build/flow/RUN/final/pxa.v``, with the kit's cell models and SRAM models
+  and without timing checks (log ``build/reset/RUN/reset_check_netlist.log``).
+  It reads the netlist and never starts the flow. ``make signoff RUN=eco1``
+  runs it, and revision lp takes the same target on its own netlist.
+- ``make test-reset-check RUN=eco1`` makes a copy of the eco1 netlist in
+  which the flip-flop of ``u_regs.slow`` has lost its reset
+  (``tests/faults/reset_slow_cut.py``), runs the netlist check on it, and
+  passes only if that check fails at the ``CTRL`` read and nowhere else.
+- CI runs both netlist targets on the eco1 netlist that ``ci-eco1`` lays
+  out (``make test-reset-check-eco1``, 9 s of wall time).
+
+Results, each on this machine with the commands shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 26 16
+
+   * - Command
+     - Input
+     - ``CTRL``, ``CONFIG``
+     - Result
+   * - ``make reset-check``
+     - Base RTL
+     - ``00000000``, ``00000010``
+     - ``RESET PASS``
+   * - ``make reset-check RUN=final``
+     - Final RTL
+     - ``00000000``, ``00000110``
+     - ``RESET PASS``
+   * - ``make reset-check RUN=eco1``
+     - Eco1 RTL (``make eco1-src``)
+     - ``00000000``, ``00000210``
+     - ``RESET PASS``
+   * - ``make reset-check-netlist RUN=eco1``
+     - Routed netlist of run 068
+     - ``00000000``, ``00000210``
+     - ``RESET PASS``
+   * - ``make reset-check-netlist RUN=base``
+     - Routed netlist of run 064, rebuilt (222,277 instances, as run 064)
+     - ``00000000``, ``00000010``
+     - ``RESET PASS``
+   * - ``make reset-check-netlist RUN=final``
+     - Routed netlist of run 062 (203,526 instances)
+     - ``00000000``, ``00000110``
+     - ``RESET PASS``
+   * - ``make test-reset-check RUN=eco1``
+     - Run 068's netlist with the fault
+     - ``0000000X``, ``00000210``
+     - ``RESET FAIL``, as intended
+
+A netlist run takes 0.6 to 1.1 s in the simulator and about 2 s in all
+through make, for 2.4 us of simulated time. The RTL run takes under 2 s.
+
+In the eco1 netlist the flip-flop's ``RESET_B`` is tied high, and its reset
+enters through the NAND2 that clears its next state
+(``spare_65_nand_2``, pin ``B`` on the core reset). The fault script finds
+the flip-flop by its output net, and cuts the nearest reset input ahead of
+it, on the tree that the core reset synchronizer drives. Here that is pin
+``B``, tied to the reset's released level. An asynchronous ``RESET_B`` on
+that tree would be cut first. The check then gave:
+
+.. code-block:: text
+
+   CTRL after reset: read 0000000X (00000000000000000000000000000x00), expected 00000000
+   CONFIG after reset: read 00000210
+   RESET FAIL: 1 checks failed
+
+A wrong expected value also fails. With ``CONFIG`` expected as
+``0x0110`` on run 068's netlist the check failed at the ``CONFIG`` read
+alone.
+
+What the check leaves out:
+
+- Both resets are applied together, once, at one length, from an unknown
+  start. Each reset alone, in mid-traffic and from a random start is the
+  bench's (table above).
+- It reads three registers. Counters, ``BASELINE``, ``PEAK_THRESHOLD`` and
+  ``pix_data`` are not read.
+- The kit's models are pessimistic in four states. A clock gate's latch
+  starts unknown, so a register with a synchronous reset behind a gate
+  whose enable is unknown in reset would read unknown. The 20 clock gates
+  of run 068 show none. Revision lp has many more, and a failure there
+  must be traced to its gate before it is called pessimism.
+- The fault script was run on the eco1 netlist only. On lp it depends on
+  the net names ``u_regs.slow`` and ``u_core_reset.stage1`` surviving
+  synthesis.
+
 Final revision
 --------------
 
