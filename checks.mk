@@ -174,3 +174,46 @@ endif
 
 signoff: $(SIGNOFF_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
+
+# WORKLOAD POWER TABLE
+# Power of a signed-off layout by group, clock network split out, on the
+# inputs of sign-off's power check in the sign-off folder POWER_TABLE_RUN:
+# its layout, typical-corner parasitics, port loads and the workload's
+# activity (scripts/power_table.tcl in the open layout tool, then
+# scripts/power_table.py). The groups must add up to sign-off's power_mw
+# within 1%. The workload holds 24 pushes (model/gen_cases.py, workload).
+POWER_TABLE_RUN ?= $(SIGNOFF_DIR)/whole-$(RUN)
+POWER_TABLE_DIR = $(POWER_TABLE_RUN)/power-table
+POWER_TABLE_PUSHES = 24
+POWER_TABLE_PERIOD_NS := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' constraints/pxa_func.sdc)
+POWER_TABLE_LIBS = $(KIT_FLOW_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(call kit_view,lib/$(macro)_typ_1p20V_25C.lib,sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib))
+
+.PHONY: power-table
+
+power-table:
+	@for file in $(POWER_TABLE_RUN)/report.json $(POWER_TABLE_RUN)/layout/final.odb $(POWER_TABLE_RUN)/parasitics/typ_1p20V_25C.spef \
+	  $(POWER_TABLE_RUN)/power/ports.sdc $(POWER_TABLE_RUN)/activity/activity.tcl; do \
+	  test -f $$file || { echo "FAIL power table: no $$file"; exit 1; }; done
+	@mkdir -p $(POWER_TABLE_DIR)
+	cd $(POWER_TABLE_DIR) && POWER_LIBS="$(POWER_TABLE_LIBS)" POWER_DB=$(abspath $(POWER_TABLE_RUN))/layout/final.odb \
+	  POWER_SPEF=$(abspath $(POWER_TABLE_RUN))/parasitics/typ_1p20V_25C.spef POWER_SDC=$(abspath $(POWER_TABLE_RUN))/power/ports.sdc \
+	  POWER_ACTIVITY=$(abspath $(POWER_TABLE_RUN))/activity/activity.tcl POWER_OUT=$(abspath $(POWER_TABLE_DIR)) \
+	  $(EXTRACT_EXE) -no_init -no_splash -exit -threads 1 $(abspath scripts/power_table.tcl) > $(abspath $(POWER_TABLE_DIR))/power_table.log 2>&1 \
+	  || { tail -5 $(abspath $(POWER_TABLE_DIR))/power_table.log; exit 1; }
+	@grep -q '^SCRIPT FINISHED' $(POWER_TABLE_DIR)/power_table.log || { echo "FAIL power table: the layout tool did not finish"; exit 1; }
+	python3 scripts/power_table.py --dir $(POWER_TABLE_DIR) --period-ns $(POWER_TABLE_PERIOD_NS) --pushes $(POWER_TABLE_PUSHES) \
+	  --report $(POWER_TABLE_RUN)/report.json \
+	  --liberty $(POWER_TABLE_LIBS) --spef $(POWER_TABLE_RUN)/parasitics/typ_1p20V_25C.spef > $(POWER_TABLE_DIR)/table.rst
+	@head -40 $(POWER_TABLE_DIR)/table.rst
+
+# The groups must fail to add up once a group's rows are taken out
+.PHONY: test-power-table
+test-power-table:
+	@test -f $(POWER_TABLE_DIR)/instances.tsv || { echo "FAIL test-power-table: run make power-table first"; exit 1; }
+	@mkdir -p $(FAULT_DIR)/power_table
+	cp $(POWER_TABLE_DIR)/clock_nets.tsv $(POWER_TABLE_DIR)/pins.tsv $(FAULT_DIR)/power_table/
+	grep -v '	memory	' $(POWER_TABLE_DIR)/instances.tsv > $(FAULT_DIR)/power_table/instances.tsv
+	$(call expect_failure,python3 scripts/power_table.py --dir $(FAULT_DIR)/power_table --period-ns $(POWER_TABLE_PERIOD_NS) \
+	  --pushes $(POWER_TABLE_PUSHES) --report $(POWER_TABLE_RUN)/report.json --liberty $(POWER_TABLE_LIBS) \
+	  --spef $(POWER_TABLE_RUN)/parasitics/typ_1p20V_25C.spef,power_table,^FAIL power table: groups add up)
