@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--report", required=True,
                         help="sign-off's report.json, for the workload's length and the total power")
     parser.add_argument("--top", type=int, default=20, help="nets in the switching table")
+    parser.add_argument("--registers", type=int, default=40, help="register groups listed by name, the rest as one row")
     args = parser.parse_args()
 
     instances = read_tsv(f"{args.dir}/instances.tsv",
@@ -310,10 +311,19 @@ def main():
         entry[2] += power
     rows = []
     total_free = [0, 0.0]
-    for name, (count, changes, power) in sorted(free.items(), key=lambda kv: -kv[1][2]):
+    rest = [0, 0.0, 0.0]
+    for index, (name, (count, changes, power)) in enumerate(sorted(free.items(), key=lambda kv: -kv[1][2])):
         total_free[0] += count
         total_free[1] += power
-        rows.append([name, str(count), f"{100 * changes / count:.2f}", f"{power:.3f}"])
+        if index < args.registers:
+            rows.append([name, str(count), f"{100 * changes / count:.2f}", f"{power:.3f}"])
+        else:
+            rest[0] += count
+            rest[1] += changes
+            rest[2] += power
+    if rest[0]:
+        rows.append(["the other registers clocked every cycle", str(rest[0]), f"{100 * rest[1] / rest[0]:.2f}",
+                     f"{rest[2]:.3f}"])
     rows.append(["all clocked every cycle", str(total_free[0]), "", f"{total_free[1]:.2f}"])
     rows.append(["all behind a gate", str(gated[0]), "", f"{gated[1]:.2f}"])
     table("Registers clocked every cycle", ["Registers", "Bits", "Value changes, % of cycles", "mW"], rows)

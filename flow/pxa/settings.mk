@@ -114,6 +114,9 @@ CLOCK_DELAY_STEP = 0.1
 # Tree nets whose loads lie further than this from their driver, in um in
 # all, get a buffer for each load; 0 leaves them.
 CLOCK_SPLIT_LENGTH = 0
+# Leaf buffers that drive only flip-flops take this cell once the tree is
+# built; empty keeps the builder's cells.
+CLOCK_LEAF_BUFFER ?=
 
 # ROUTING
 # Metal2 carries the SRAM and cell pins, but it is also one of the two

@@ -1,0 +1,63 @@
+# LP REVISION SOURCES
+# The power-recovery revision: the eco1 revision's function, laid out again
+# on all layers. Its sources are the eco1 copy of the RTL and bench with
+# eco/lp-rtl.patch applied on top; the bench is eco1's, unchanged.
+LP_DIR = build/lp
+LP_PATCHES = $(wildcard eco/lp-rtl.patch)
+LP_RTL_FILES = $(patsubst rtl/%,$(LP_DIR)/src/rtl/%,$(sort $(wildcard rtl/pxa*.sv)))
+
+ifeq ($(RUN),lp)
+RTL_FILES = $(LP_RTL_FILES)
+DESIGN_JSON = $(LP_DIR)/design.json
+SIGNOFF_VARS = -D variant=lp -D design=$(LP_DIR)/design.json
+
+# LP LAYOUT
+# The lp revision keeps the base's routed die, pins and supply pins, and
+# lays its columns out inside as the final revision does (eco/final.mk):
+# the same outline file, tail street, utilization target and tree settings.
+BASE_DEF = build/flow/base/final/$(TOP).def
+OUTLINE_DEF = $(LP_DIR)/outline.def
+SPARE_STREETS = C,3
+UTILIZATION = 62
+CLOCK_SPLIT_LENGTH = 1500
+CLOCK_SKEW_TARGET = 0.45
+
+$(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
+	@mkdir -p $(@D)
+	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@
+
+# The base is built in a make of its own, without lp's settings.
+$(BASE_DEF):
+	$(WITHOUT_RUN_SETTINGS) env -u SPARE_STREETS -u CLOCK_SPLIT_LENGTH -u CLOCK_SKEW_TARGET -u UTILIZATION \
+	  $(MAKE) gds RUN=base
+endif
+
+.PHONY: lp-src
+
+lp-src: $(LP_DIR)/design.json
+
+$(LP_DIR)/sources.sig: $(ECO1_DIR)/design.json $(LP_PATCHES) eco/lp.mk FORCE
+	$(call signature,)
+
+# The design description names the copy; the bench and its cases stay eco1's
+define LP_DESIGN
+import json
+design = json.load(open("$(ECO1_DIR)/design.json"))
+def copied(name):
+    return name.replace("$(ECO1_DIR)/src/", "$(LP_DIR)/src/")
+for part in (design, design["bench"]):
+    part["files"] = [copied(name) for name in part["files"]]
+    part["inc"] = [copied(name) for name in part["inc"]]
+with open("$(LP_DIR)/design.json", "w") as out:
+    json.dump(design, out, indent=2)
+    out.write("\n")
+endef
+export LP_DESIGN
+
+# A patch applies exactly, without fuzz and never reversed, or the copy is not made
+$(LP_RTL_FILES) $(LP_DIR)/design.json &: $(LP_DIR)/sources.sig
+	rm -rf $(LP_DIR)/src $(LP_DIR)/design.json
+	mkdir -p $(LP_DIR)/src
+	cp -R $(ECO1_DIR)/src/rtl $(ECO1_DIR)/src/tb $(LP_DIR)/src/
+	$(if $(LP_PATCHES),patch -d $(LP_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/lp-rtl.patch)
+	python3 -c "$$LP_DESIGN"
