@@ -1377,3 +1377,107 @@ and ``make eco RUN=NAME`` applies it to the signed-off database
 The change is then extracted, timed and signed off like a revision, with a
 ``[frozen]`` table that holds the cells, the clock tree, the pins and
 Metal1 to the start database.
+
+Power recovery
+--------------
+
+The lp revision lays the eco1 revision's function out again on all layers,
+in the base's outline, pins and supply pins, for a workload power at most
+54.6 mW on sign-off's power check, 10% under run 068's 60.67 mW. It keeps
+every other target, and the fast hold margin no thinner than eco1's
++0.028 ns; setup slack may be spent. The measures come from
+``runs/power-068.rst``, which splits run 068's power by group, and are
+listed here in the order of the saving that those tables predict. Each is
+judged on the flow's power report after the clock tree stage, before
+routing, and gets its run in ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Measure
+     - Prediction from run 068's tables
+     - Decision
+   * - Clock gates in the RTL for registers that load rarely but are
+       clocked every cycle (``eco/lp-rtl.patch``)
+     - 1,684 such registers (the spares aside) take 9.0 mW. Gated with
+       their load conditions, enabled 0.01 to 29% of cycles: about 7 mW
+       of clock pins, and about 1 mW of the leaves that then stop with
+       them
+     - Taken
+   * - Leaf buffers of 4x drive instead of 8x and 16x
+       (``CLOCK_LEAF_BUFFER``)
+     - 1,778 leaves take 8.8 mW of internal power; a 4x buffer has half
+       the internal energy of an 8x and a quarter of a 16x: 4.9 mW. The
+       leaves' inputs load the tree 11 pF less: about 1 mW of switching
+     - Taken
+   * - Spare flip-flops behind a gate held shut
+     - 164 spare flops on free-running leaves take 1.14 mW
+     - Not taken: they stay on the leaves, so that a later change needs no
+       clock wiring (1.14 mW, 1.9% of run 068's total)
+   * - Sub-gates in the converter (``queue_word``, ``head_word``, the
+       memory write registers)
+     - About 1.7 mW of clock pins behind the converter's gate, open 52%
+     - Held back: the first two measures predict about 14 mW, and the
+       converter's pipeline holds the block's slowest paths
+   * - Trunk layers and spacing
+     - Trunks run on Metal4 and Metal5 already; clock wires take 4.9 mW
+       in all, the trunks a small part
+     - Not taken
+   * - Clock gates placed at or cloned to their registers
+     - The 20 gates take 0.05 mW, and each already stands at its
+       subtree's first buffer
+     - Not taken
+   * - Downsizing after routing, as a scripted stage that keeps hold
+     - Logic takes 5.8 mW in all, most of it in cells repair sized for
+       setup or slew
+     - Not taken: a small gain against the fast hold margin
+   * - Memory enables driven only when needed
+     - Memories take 2.6 mW, and every access is one the schedule needs
+       (256 matrix reads a lane and push, 1,024 vector buffer reads)
+     - Not taken
+
+Clock gates in the RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is the RTL's clock-gate wrapper (``pxa_clock_gate``, a latch
+gate whose test enable is ``scan_en``), so that shift clocks every
+register and sign-off proves the gates with the rest of the netlist.
+
+- Where a register already loads under a condition, the gate's enable is
+  that condition or the reset, and the register holds the same value as
+  in the eco1 revision at every cycle.
+- The MAC array's operand and command stages copied their input every
+  cycle, although each lane reads an operand only with ``operand_valid``
+  and a command word only with ``command_valid``. Their gates open while
+  a valid input arrives, a stage's valid bit is still set, or the reset is
+  on, so the valid bits clear as before. The data registers then hold
+  their last valid value in idle cycles, where the eco1 revision copied
+  whatever came; no reader sees them then. For these registers lp's RTL
+  is not equal to eco1's cycle by cycle, and the equivalence of the two
+  RTLs is proved only where the registers are kept; the locked bench
+  stands for the rest.
+- A gate's enable is open during reset, so that registers with a reset
+  take their value; the four-state reset check reads that.
+- Groups under 8 bits keep their clock: a gate costs about as much as
+  one or two flip-flops.
+
+Leaf buffers
+~~~~~~~~~~~~
+
+The tree builder drives every leaf with an 8x buffer, the smallest of its
+list, and the tree's split step gives long leaves a 16x. A leaf holds at
+most 7 registers within 100 um. After the tree is built and its cells are
+at their loads, each buffer that drives only flip-flops becomes a 4x
+buffer on the same origin, and the gated branches are balanced on the new
+leaves. The tree's upper levels keep their cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are those of release 1.1: the same kinds and cells per
+cluster, every register within 150 um of each kind, inserted after the
+last global placement. The spare flip-flops stay on free-running leaves,
+at 1.14 mW. A spare's cluster is kept clear of the supply straps' via
+pads ("Late changes"), so that a change reaches its pins without laying
+its neighbours' wiring again.

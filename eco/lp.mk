@@ -22,6 +22,16 @@ UTILIZATION = 62
 CLOCK_SPLIT_LENGTH = 1500
 CLOCK_SKEW_TARGET = 0.45
 
+# POWER RECOVERY (doc/plan.rst, "Power recovery")
+# Leaf buffers of 4x drive: the leaves' 8x and 16x buffers took 8.8 mW of
+# run 068's 60.67 mW in internal power (runs/power-068.rst).
+CLOCK_LEAF_BUFFER = sg13g2_buf_4
+LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER
+# Spare cells clear of the supply via pads, so that a change reaches their
+# pins without laying its neighbours' wiring again (design review L1)
+SPARE_SUPPLY_CLEARANCE = 1.0
+LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE
+
 $(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
 	@mkdir -p $(@D)
 	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@

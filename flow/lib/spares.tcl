@@ -48,6 +48,53 @@ proc cover_box {x_min y_min x_max y_max radius} {
 # Cells are laid side by side along the rows nearest the centre, in a
 # segment of the given width, the centre row first and then alternately
 # above and below.
+# SUPPLY PADS
+# The grid's via stacks stand on the rails under every TopMetal1 strap, with
+# pads on Metal2 to Metal5, and a spare whose pins lie under one can be
+# reached only by laying its neighbours' wiring again (design review L1).
+# With SPARE_SUPPLY_CLEARANCE above 0, a spare cell keeps that many um
+# across from every such pad on its row's rails; empty or 0 places the
+# cells side by side as before.
+proc spare_supply_pads {} {
+  if {[info exists ::spare_supply_pads]} { return $::spare_supply_pads }
+  set pads {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} continue
+        lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set ::spare_supply_pads $pads
+  return $pads
+}
+
+# The next x at or after position where a cell of the width clears every pad
+# on the row's rails, on the row's site grid
+proc spare_clear_position {position width row_box site} {
+  set clearance [setting SPARE_SUPPLY_CLEARANCE]
+  if {$clearance eq "" || $clearance <= 0} { return $position }
+  set margin [dbu $clearance]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach pad [spare_supply_pads] {
+      lassign $pad x1 y1 x2 y2
+      if {$y2 < [$row_box yMin] - $margin || $y1 > [$row_box yMax] + $margin} continue
+      if {$x1 - $margin >= $position + $width || $x2 + $margin <= $position} continue
+      set next [expr {$x2 + $margin}]
+      set position [expr {[$row_box xMin] + (($next - [$row_box xMin] + $site - 1) / $site) * $site}]
+      set moved 1
+    }
+  }
+  return $position
+}
+
 proc place_cluster {cells x y segment} {
   set block [ord::get_db_block]
   set here {}
@@ -86,7 +133,9 @@ proc place_cluster {cells x y segment} {
     while {[llength $remaining]} {
       set inst [lindex $remaining 0]
       set width [[$inst getMaster] getWidth]
+      set position [spare_clear_position $position $width $box $site]
       if {$position + $width > $right && $position > $left} break
+      if {$position + $width > [$box xMax]} break
       $inst setOrient [$row getOrient]
       $inst setLocation $position [$box yMin]
       set position [expr {$position + $width}]

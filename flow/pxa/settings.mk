@@ -94,6 +94,9 @@ SPARE_CELLS = flop:sg13g2_dfrbpq_1:2 inverter:sg13g2_inv_2:3 buffer:sg13g2_buf_2
 SPARE_DISTANCE = 150
 SPARE_CLUSTER_WIDTH = 20
 SPARE_TIE_FANOUT = 8
+# Clearance in um between a spare cell and the supply via pads on its row's
+# rails; empty places them as release 1.1 did.
+SPARE_SUPPLY_CLEARANCE ?=
 
 # CLOCK TREE
 # A leaf takes at most 7 registers, one under the library's fanout of 8, so
