@@ -1207,3 +1207,191 @@ gives the distance to the spare that the change would take.
      - 6 / 15 / 38
      - 6 / 14 / 29
      - 56
+
+Power recovery (lp revision)
+----------------------------
+
+The lp revision's plan (the design plan's "Power recovery" and the sections
+it leans on) was read with run 068's power table, the interface note and
+the RTL change as it stood, applied on the eco1 sources in a copy of our
+own. The leaf buffer step of the clock tree stage and the spare clearance
+were read. The cases were worked on run 068's signed-off layout: its routed
+netlist and DEF, its typical extraction, its ECO-stage timing reports and
+the kit's Liberty. Two trial clock tree stages on the eco1 RTL were read
+from their reports: run lp-069 with 8x leaves and lp-070 with 4x leaves.
+Nothing was laid out, routed, simulated or signed off for this review, and
+the bench was not run on the lp RTL.
+
+- Slews are estimates. A leaf's load is its net's capacitance in run 068's
+  typical extraction plus its clock pins. The driver's slew comes from the
+  kit's tables, and a pin's slew adds ln 9 times the wire's Elmore delay in
+  quadrature. On run 068's own cells this reads 159 ps at
+  ``spare_49_flop_*``, which sign-off passed at 150 ps, so the estimate
+  runs about 6% high.
+- Which registers lp takes off the free-running tree was found by matching
+  the RTL change's register groups to run 068's register names.
+- Enable rates for the sustained case are the schedule's: 1,024 element
+  cycles and 256 matrix reads a push, every 1,690 cycles. The workload's
+  rates are the table's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Case
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - Shift-mode hold across the new gates. The ten thinnest hold paths
+       of run 068 at the fast corner (+0.028 to +0.046 ns, the margin the
+       plan keeps) all run in shift mode from a register behind a lane's
+       gate into a free-running distribution register beside it. The
+       thinnest is ``g_lane[14].u_lane.readback_out[2]`` (clock 1.028 ns)
+       to ``g_lane[15].operand[10]`` (clock 1.239 ns) on its scan input,
+       0.211 ns of skew against a 2 ps wire. lp moves the capture end of
+       all ten behind new gates (``u_operand_gate``, ``u_command_gate``),
+       and the launch end of two behind ``u_readback_gate``. A
+       ``sg13g2_slgcp_1`` adds 94 to 152 ps at the fast corner (10 to
+       40 fF), three to five times the margin, and the balancing step only
+       delays early branches, never advances late ones.
+     - Fault, serious: the plan keeps the margin, but no step holds it,
+       and the sign of the change is not known before the tree is built.
+     - Read the fast-corner hold of both modes after the clock tree and
+       after the ECO stage against +0.028 ns, and repair shift-mode hold
+       on the scan inputs, where no functional path is slowed. Stitching
+       the chains so that registers behind one gate stand together would
+       take most such boundaries out.
+     - Open
+   * - W2
+     - A 4x leaf with a long spare wire. The leaf step resizes leaves
+       before the spare flip-flops join them, and nothing sizes a leaf
+       again afterwards. On run 068's extraction, driving every leaf with
+       ``sg13g2_buf_4`` puts 9 clock pins on 2 leaves over sign-off's
+       150 ps at the typical corner: 229 ps at ``spare_49_flop_0`` and
+       ``_1`` (leaf 225, 0.161 pF, now a 16x), and 177 ps at
+       ``u_mac.g_lane[15].operand[2]`` on the same leaf. Less 6% that is
+       still 216 and 167 ps. A 4x reaches 150 ps at the driver alone at
+       about 0.136 pF (typical), which a leaf of 7 registers reaches with
+       about 600 um of spare wire. Run 062 had spare wires up to 1,114 um,
+       and run 060 failed ``clocks`` at 207 ps with 8x leaves.
+     - Fault, serious
+     - Size each leaf after the spares join it, from its load: keep the
+       8x (or 16x) where a 4x would give more than about 120 ps at the
+       typical corner (about 0.1 pF). On run 068 that keeps 2 of 1,778
+       leaves, so the saving is nearly all kept.
+     - Open
+   * - W3
+     - Room for the spare flip-flops on the free-running tree. The RTL
+       change takes 1,584 of run 068's 1,684 free-running function
+       registers behind gates. The 100 left (sequencer and result-chain
+       control, synchronizers, the register block's state) make about
+       20 leaves of at most 7 registers within 100 um, which leaves room
+       for about 60 of the 164 spare flip-flops at 8 loads a leaf. The
+       clock tree stage then stops with "no free-running clock leaf with
+       room". If the builder makes more leaves, the distance from each
+       spare to the nearest free-running register on run 068's placement
+       goes from a median of 82 um and a maximum of 522 um to 420 um and
+       1,433 um, with 70 spares beyond 500 um and 14 beyond 1,000 um,
+       which a 4x leaf cannot drive within 150 ps (W2). The lane streets
+       keep no free-running register at all. Runs lp-069 and lp-070 placed
+       all 164 spares on 356 free-running leaves because they carry the
+       eco1 RTL.
+     - Fault, serious: the plan's "spares kept on free-running leaves" and
+       its RTL gates cannot both stand.
+     - Give the spare flip-flops leaves of their own: in each region, a
+       buffer from the nearest free-running net above the leaves drives
+       the region's spares, sized to its wire. The other way is the
+       measure the plan turned down: spare flops behind a gate per region
+       whose enable is tied low, which a metal change ties high. It saves
+       the 1.14 mW too, for about 83 gate clock pins on the tree. The
+       plan's "Spare cells" and "Clock of the spare flip-flops" then say
+       which.
+     - Open
+   * - W4
+     - A downsized cell against fast hold or slew. The 4x leaves are sized
+       in the clock tree stage, before routing, and the ECO stage repairs
+       hold on the extraction afterwards, so they are not the downsizing
+       after routing that the plan turns down. On the eco1 RTL the trial
+       with 4x leaves did not thin fast hold at the clock tree stage
+       (lp-069 with 8x: -0.009 ns, lp-070 with 4x: +0.015 ns). Its
+       latest sink there was a spare, ``spare_60_flop_1`` at 2.82 ns
+       (2.76 ns with 8x).
+     - Holds for hold. The slew side is W2.
+     - None needed beyond W1 and W2.
+     - Open
+   * - W5
+     - Function of the new gates at reset, at ``clear``, during a held
+       push, on a ``CTRL`` write in a run and in scan mode. Every gate's
+       enable holds ``!rst_n`` (all the reset branches are synchronous),
+       and each holds its group's whole load condition: ``clear_start``
+       or ``clear_active`` for the clear counter, and ``clear_active``
+       reaches the command stages through ``command_valid_in``.
+       ``entry_valid`` keeps the sequencer's queue clocked while a close
+       pass holds a push, so ``PUSH_CYCLES`` still counts. ``run`` and
+       ``clear_start`` keep the free clock, ``run_set`` opens the
+       counters' gate, and a ``BASELINE`` or ``PEAK_THRESHOLD`` write
+       opens its own. Every test enable is ``scan_en``. In capture
+       (``scan_mode`` high, ``scan_en`` low) the gates follow their
+       functional enables with the reset port bypassed, as the lane gates
+       already did. The event registers hold zeros whenever their valid
+       bits are clear, so gating their zero load changes nothing. The
+       registers that hold a stale word (``element_value``,
+       ``element_group``, the tree's ``operand`` and ``command_word``) are
+       read only under their valid bits, and no port or register reads
+       them. No enable comes from ``pclk`` or ``laser_trig``: the access
+       capture opens on ``request_seen`` and the trigger delay on
+       ``trigger_edge``, both behind synchronizers. Every gated group has
+       at least 8 bits.
+     - Holds (read, not simulated)
+     - None needed. The locked bench and the equivalence check of the
+       groups that load exactly as before stand for the rest.
+     - Open
+   * - W6
+     - The workload against the sustained case. The workload is 84,074
+       cycles with 24 pushes, so for about half of it no push runs. Its
+       enable rates flatter the gates on the distribution tree. The saving
+       of clock-pin power, workload against pushes back to back:
+       operand stages (520 registers, 3.1 mW free-running, open 29% and
+       61%) 2.2 and 1.2 mW, command stages (200 registers, 1.0 mW, open
+       15% and 30%) 0.8 and 0.7 mW, element registers 0.2 and 0.1 mW,
+       the sequencer's queue (open about a third of the workload, nearly
+       always when pushes run back to back) 0.1 and 0 mW, the trigger's
+       hold-off counter (counting 6,760 cycles after each trigger) near
+       0 when triggers come four pushes apart. Masks, counters, register
+       block and pixel events save about the same in both (3.7 mW). The
+       lanes' own read-back and hold gates (W7) save 1.4 mW on the
+       workload and 2.9 mW back to back, because the lane gates stay open
+       twice as long. In all, about 8.5 mW in both cases, but back to back
+       of a larger total.
+     - Fault, low: the plan gives the workload's saving alone. The queue
+       and hold-off gates pay only on the workload. The 54.6 mW goal is
+       on the workload, which this does not change.
+     - The plan gives both figures for each measure.
+     - Open
+   * - W7
+     - Measures that the plan's table does not list. The RTL change adds
+       89 gates to the 20, and 32 of them (``u_readback_gate`` and
+       ``u_hold_gate`` in each lane) gate 896 registers that the lane's
+       gate already gates. That is the sub-gate measure that the plan
+       held back for the converter. It is also the kind of new clock gate
+       that the table records as not taken, and it is not in the
+       1,684-register row.
+     - Fault, low
+     - The plan's table lists the lane sub-gates with their prediction
+       (1.4 mW on the workload) and says why they are taken when the
+       converter's are not.
+     - Open
+   * - W8
+     - The leaf prediction counts a part twice. The RTL measure counts
+       about 1 mW of leaves that stop with the new gates, and the 4x
+       measure halves all 8.8 mW of run 068's leaf power, those leaves
+       included.
+     - Fault, low: about 0.5 mW counted in both measures.
+     - Predict the 4x saving on the leaves' power after gating.
+     - Open
+
+What we could not settle: the fast-corner hold and skew of the tree with
+about 109 gates (W1), which only a clock tree run on the lp RTL shows, and
+the slews on that layout, since the spare wires depend on how W3 is fixed.
