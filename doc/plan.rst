@@ -1403,18 +1403,34 @@ routing, and gets its run in ``runs/runs.csv``.
      - 1,684 such registers (the spares aside) take 9.0 mW. Gated with
        their load conditions, enabled 0.01 to 29% of cycles: about 7 mW
        of clock pins, and about 1 mW of the leaves that then stop with
-       them
+       them. On pushes back to back the distribution stages save 1.9 mW
+       instead of 3.0 (design review W6)
      - Taken
+   * - Sub-gates in the lanes for ``readback_out`` and ``hold`` (in the
+       same patch)
+     - 896 registers behind the lanes' gates, open 31% of cycles, that
+       load in 0 to 3.4% of them: about 1.4 mW on the workload and 2.9 mW
+       on pushes back to back (W6, W7)
+     - Taken: their load conditions are among the lane gate's terms, so
+       each sub-gate hangs on the root clock beside the lane's gate
    * - Leaf buffers of 4x drive instead of 8x and 16x
-       (``CLOCK_LEAF_BUFFER``)
+       (``CLOCK_LEAF_BUFFER``), where a leaf spans at most 250 um
+       (``CLOCK_LEAF_REACH``)
      - 1,778 leaves take 8.8 mW of internal power; a 4x buffer has half
        the internal energy of an 8x and a quarter of a 16x: 4.9 mW. The
-       leaves' inputs load the tree 11 pF less: about 1 mW of switching
+       leaves' inputs load the tree 11 pF less: about 1 mW of switching.
+       Of this, about 0.5 mW falls on leaves that the gates above already
+       stop (W8), so the two measures together predict about 13 mW
      - Taken
-   * - Spare flip-flops behind a gate held shut
-     - 164 spare flops on free-running leaves take 1.14 mW
-     - Not taken: they stay on the leaves, so that a later change needs no
-       clock wiring (1.14 mW, 1.9% of run 068's total)
+   * - Spare flip-flops on the nearest leaf of any branch
+       (``SPARE_FLOP_LEAVES``)
+     - 164 spare flops on free-running leaves take 1.14 mW. With the gates
+       above, about 100 function registers stay free-running, whose leaves
+       hold about 60 spares, up to 1.4 mm away (W3). On leaves behind
+       gates they toggle only while that gate is open: about 0.4 mW
+     - Taken: a spare flop still needs no new clock wiring, but a change
+       that uses one takes its leaf's gated clock, or moves its clock pin
+       to a leaf of the branch it needs
    * - Sub-gates in the converter (``queue_word``, ``head_word``, the
        memory write registers)
      - About 1.7 mW of clock pins behind the converter's gate, open 52%
@@ -1470,14 +1486,29 @@ list, and the tree's split step gives long leaves a 16x. A leaf holds at
 most 7 registers within 100 um. After the tree is built and its cells are
 at their loads, each buffer that drives only flip-flops becomes a 4x
 buffer on the same origin, and the gated branches are balanced on the new
-leaves. The tree's upper levels keep their cells.
+leaves. Once the spare flip-flops have joined, a leaf whose pins span more
+than 250 um in half-perimeter takes its 8x or 16x buffer back, since a 4x
+leaf with a spare 500 um away reads 229 ps of clock slew at typical
+against sign-off's 150 ps (W2). The tree's upper levels keep their cells.
+
+The new gates move both ends of the thinnest shift-mode hold paths
+(W1): the ECO stage's hold repair covers both modes at the fast corner
+with a margin of 0.03 ns, above eco1's +0.028 ns, and the run records read
+the fast hold of both modes after the tree and after the ECO stage.
 
 Spare cells
 ~~~~~~~~~~~
 
 The spare cells are those of release 1.1: the same kinds and cells per
 cluster, every register within 150 um of each kind, inserted after the
-last global placement. The spare flip-flops stay on free-running leaves,
-at 1.14 mW. A spare's cluster is kept clear of the supply straps' via
-pads ("Late changes"), so that a change reaches its pins without laying
-its neighbours' wiring again.
+last global placement. Each spare cell keeps 1 um across from the supply
+via pads on its row's rails (``SPARE_SUPPLY_CLEARANCE``): a row's segment
+widens by the sites that it skips, so that a change reaches the spares'
+pins without laying its neighbours' wiring again (design review L1).
+
+The spare flip-flops join the nearest leaf with room of any branch, gated
+or free-running (W3). On the workload they then cost what their leaves'
+gates let through, and a change that uses one takes that leaf's clock. A
+change that needs another branch's clock, or the free-running one, moves
+the flop's clock pin in metal to a leaf of that branch, whose distance the
+change's own record gives.

@@ -26,7 +26,12 @@ CLOCK_SKEW_TARGET = 0.45
 # Leaf buffers of 4x drive: the leaves' 8x and 16x buffers took 8.8 mW of
 # run 068's 60.67 mW in internal power (runs/power-068.rst).
 CLOCK_LEAF_BUFFER = sg13g2_buf_4
-LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER
+# A leaf that a far spare flip-flop stretches keeps its 8x or 16x buffer
+# (design review W2), and the spare flip-flops join the nearest leaf of any
+# branch, since the RTL gates leave few free-running ones (W3).
+CLOCK_LEAF_REACH = 250
+SPARE_FLOP_LEAVES = any
+LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES
 # Spare cells clear of the supply via pads, so that a change reaches their
 # pins without laying its neighbours' wiring again (design review L1)
 SPARE_SUPPLY_CLEARANCE = 1.0

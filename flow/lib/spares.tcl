@@ -133,7 +133,11 @@ proc place_cluster {cells x y segment} {
     while {[llength $remaining]} {
       set inst [lindex $remaining 0]
       set width [[$inst getMaster] getWidth]
-      set position [spare_clear_position $position $width $box $site]
+      # A pad passed over widens the row's segment by the width skipped, so
+      # that each row still offers the cluster's width of free sites.
+      set skipped [expr {[spare_clear_position $position $width $box $site] - $position}]
+      set position [expr {$position + $skipped}]
+      set right [expr {min([$box xMax], $right + $skipped)}]
       if {$position + $width > $right && $position > $left} break
       if {$position + $width > [$box xMax]} break
       $inst setOrient [$row getOrient]
@@ -363,6 +367,32 @@ proc report_spare_cells {path} {
     puts $file [format "%-10s %-18s %8.1f %8.1f %8.1f %6d" $kind [dict get $kinds $kind] \
       [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(ceil(0.99 * $count)) - 1}]] \
       [lindex $distances end] $over]
+  }
+  # Spare cells within the clearance of a supply via pad on their rails
+  set clearance [setting SPARE_SUPPLY_CLEARANCE]
+  if {$clearance ne "" && $clearance > 0} {
+    set margin [dbu $clearance]
+    set near 0
+    set spares 0
+    foreach inst [$block getInsts] {
+      if {![spare_cell $inst]} continue
+      incr spares
+      set box [$inst getBBox]
+      foreach pad [spare_supply_pads] {
+        lassign $pad x1 y1 x2 y2
+        if {$y2 < [$box yMin] - $margin || $y1 > [$box yMax] + $margin} continue
+        if {$x1 - $margin >= [$box xMax] || $x2 + $margin <= [$box xMin]} continue
+        incr near
+        puts $file "within $clearance um of a supply via pad: [$inst getName]"
+        break
+      }
+    }
+    puts $file ""
+    puts $file "$near of $spares spare cells within $clearance um of a supply via pad"
+    if {$near} {
+      close $file
+      error "spares: $near spare cells within $clearance um of a supply via pad"
+    }
   }
   close $file
 }

@@ -263,6 +263,7 @@ if {[setting CLOCK_LEAF_BUFFER] ne ""} {
   set leaf_master [[ord::get_db] findMaster [setting CLOCK_LEAF_BUFFER]]
   if {$leaf_master eq "NULL"} { error "clock tree: no cell [setting CLOCK_LEAF_BUFFER]" }
   set resized 0
+  set leaf_masters {}
   foreach {name level} $depth {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
@@ -278,6 +279,7 @@ if {[setting CLOCK_LEAF_BUFFER] ne ""} {
       }
     }
     if {!$flops_only} continue
+    dict set leaf_masters $name [[$inst getMaster] getName]
     $inst swapMaster $leaf_master
     incr resized
   }
@@ -391,7 +393,11 @@ for {set round 0} {$round < 3} {incr round} {
 # SPARE FLIP-FLOPS ON THE LEAVES
 # Leaves are the nets of the free-running tree, behind no clock gate, that
 # drive registers and no tree cell. Each spare flop takes the nearest one
-# whose driver stays within the library's fanout of 8.
+# whose driver stays within the library's fanout of 8. With
+# SPARE_FLOP_LEAVES = any, the leaves behind clock gates count too: where
+# nearly every register is gated, the free-running leaves are too few and
+# too far for the spares (design review W3).
+set any_leaf [expr {[setting SPARE_FLOP_LEAVES] eq "any"}]
 set leaves {}
 set nets [list [[$block findBTerm core_clk] getNet]]
 while {[llength $nets]} {
@@ -408,6 +414,9 @@ while {[llength $nets]} {
       lappend nets [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
       incr branches
     } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+      if {$any_leaf && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+      }
       incr branches
     } elseif {[$iterm isClocked] && ![$master isBlock]} {
       incr registers
@@ -442,7 +451,33 @@ foreach iterm $spare_clocks {
   lset leaves $best 2 [expr {$loads + 1}]
   incr joined
 }
-puts "spares: $joined spare flip-flops on [llength $leaves] free-running leaves"
+puts "spares: $joined spare flip-flops on [llength $leaves] [expr {$any_leaf ? {} : {free-running }}]leaves"
+
+# LEAVES THAT REACH FAR
+# A leaf whose pins span more than CLOCK_LEAF_REACH um in half-perimeter,
+# once the spares have joined, takes back the cell that the builder gave it:
+# a 4x leaf with a spare 500 um away gave its clock pins up to 229 ps of
+# slew at typical on run 068's extraction, against sign-off's 150 ps
+# (design review W2).
+if {[setting CLOCK_LEAF_BUFFER] ne "" && [setting CLOCK_LEAF_REACH] ne ""} {
+  set restored 0
+  dict for {name master} $leaf_masters {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm X] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [dbu [setting CLOCK_LEAF_REACH]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+  puts "clock tree: $restored leaf buffers over [setting CLOCK_LEAF_REACH] um given their cells back"
+}
 
 # REPAIR
 estimate_parasitics -placement

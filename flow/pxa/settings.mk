@@ -120,6 +120,11 @@ CLOCK_SPLIT_LENGTH = 0
 # Leaf buffers that drive only flip-flops take this cell once the tree is
 # built; empty keeps the builder's cells.
 CLOCK_LEAF_BUFFER ?=
+# A leaf whose pins span more than this many um (half-perimeter) once the
+# spare flip-flops have joined keeps the builder's cell; empty keeps none.
+CLOCK_LEAF_REACH ?=
+# Leaves that a spare flip-flop may join: free (behind no clock gate) or any
+SPARE_FLOP_LEAVES ?= free
 
 # ROUTING
 # Metal2 carries the SRAM and cell pins, but it is also one of the two
