@@ -741,3 +741,26 @@ diff -ru a/rtl/pxa_vecbuf.sv b/rtl/pxa_vecbuf.sv
      end
    end
  
+diff -ru a/rtl/pxa_reset_sync.sv b/rtl/pxa_reset_sync.sv
+--- a/rtl/pxa_reset_sync.sv
++++ b/rtl/pxa_reset_sync.sv
+@@ -19,7 +19,17 @@
+     end
+   end
+ 
+-  // Scan mode hands the reset port straight to the flip-flops
+-  assign reset_n = scan_mode ? raw_reset_n : stage1;
++  // Scan mode hands the reset port straight to the flip-flops. The choice
++  // is a library multiplexer, so that synthesis cannot share its terms
++  // with the logic behind it: written as a choice, the lp revision's
++  // synthesis built it from gates that read the reset port also in
++  // functional mode, a path that timing under scan_mode = 0 cannot rule
++  // out (4.2 ns against the port's 3.0 ns bound).
++  sg13g2_mux2_1 u_bypass (
++    .A0 (stage1),
++    .A1 (raw_reset_n),
++    .S  (scan_mode),
++    .X  (reset_n)
++  );
+ 
+ endmodule
