@@ -33,11 +33,17 @@ detailed_placement
 # last global placement, which they would otherwise move away from the
 # placement of release 1.0. Each cluster is legalized into its street.
 set spares [insert_spare_cells core_clk]
+# Spares placed clear of the supply via pads stay where they are while the
+# other cells are legalized around them (SPARE_SUPPLY_CLEARANCE).
+set spares_held [expr {[setting SPARE_SUPPLY_CLEARANCE] ne "" && [setting SPARE_SUPPLY_CLEARANCE] > 0}]
 foreach inst $spares {
-  $inst setPlacementStatus PLACED
+  if {!$spares_held} { $inst setPlacementStatus PLACED }
 }
 join_fences
 detailed_placement
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 report_spare_cells [stage_file reports/spares.txt]
 
