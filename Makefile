@@ -135,6 +135,7 @@ shell-script:
 include checks.mk
 include checks_physical.mk
 include views.mk
+include flow/power.mk
 
 # Variables that run a command when expanded stay out of the environment,
 # which every recipe line would otherwise expand again.
