@@ -140,7 +140,7 @@ Against sign-off
 ----------------
 
 - Switching power, the clock network, logic, memories and leakage agree
-  with sign-off within 2% on both routed layouts, so the activity and the
+  with sign-off within 2.1% on both routed layouts, so the activity and the
   extraction are read as sign-off reads them.
 - Registers are 13.1 mW (44%) under sign-off's sequential figure on both
   layouts, and this is the whole of the difference in the total (47.45
