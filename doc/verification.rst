@@ -640,6 +640,99 @@ Not covered by the eco1 bench:
   of lines and 98.74% of branches, 90% of mutants killed (85% of control
   mutants), and the gate-level runs passed.
 
+Lp against eco1
+~~~~~~~~~~~~~~~
+
+The lp revision adds clock gates to eco1's RTL and is meant to keep its
+function. ``make check-lp-rtl`` proves this unit by unit with the
+equivalence checker. Each of eco1's modules is the reference, and lp's same
+module is synthesized alone with the project's synthesis script, the clock
+gates as library cells, and compared with it at the module's ports. The scan
+enable is held low, as in functional mode. Only the checker's exit 0 counts
+as a proof. The check fails on any other outcome, or when a unit has no
+result. The summary is written to
+``build/checks/lp/rtl-equivalence/summary.tsv``. Registers are not paired
+one to one, so a register that holds another value in lp is allowed where
+no port sees it. Where a unit's registers agree with eco1's only after a
+reset, the comparison starts after ``rst_n`` has been held low for 20
+cycles, the specification's minimum.
+
+The element stage of ``pxa_seq`` holds ``element_value`` and
+``element_group`` while it is idle, where eco1 loads them every cycle. The
+plain module therefore differs at those two ports (exit 1, first at
+``element_value[0]``). The MAC array reads ``element_value`` only with
+``element_valid``, and ``element_group`` only with ``element_valid`` and
+``element_last``. So ``pxa_seq_read``, which the check writes for both
+sides, shows those two ports through that qualification and every other port
+as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 52
+
+   * - Unit
+     - Result
+     - Time (s)
+     - Compared from
+   * - ``pxa_lane``
+     - proved (exit 0)
+     - 3
+     - reset of 20 cycles. eco1's lane has ``scan_en`` too, held low
+   * - ``pxa_regs``
+     - proved (exit 0)
+     - 1
+     - any power-up state of lp's unit, matched by one of eco1's
+   * - ``pxa_trigger``
+     - proved (exit 0)
+     - 1
+     - reset of 20 cycles
+   * - ``pxa_vecbuf``
+     - proved (exit 0)
+     - 1
+     - any power-up state of lp's unit, matched by one of eco1's
+   * - ``pxa_seq_read``
+     - proved (exit 0)
+     - 1
+     - reset of 20 cycles
+   * - ``pxa_seq`` at its own ports
+     - differs (exit 1)
+     - 0
+     - by design, ``element_value`` and ``element_group`` while idle
+   * - ``pxa_mac_array``
+     - not proved (exit 2)
+     - 837
+     - reset of 20 cycles, 900 s budget. No relation between the
+       registers was found
+
+The times are the checker's own, from one run of ``make check-lp-rtl`` (81 s
+of wall time with synthesis). The last two rows come from single runs of the
+unit target (``make lp-equiv-unit UNIT=pxa_seq`` and ``UNIT=pxa_mac_array``,
+with its reset set to ``rst_n: 0``) and are not part of the check. ``make
+test-check-lp-rtl`` copies lp's sources, drops ``pixel_closed`` from the
+enable of the counters' clock gate in ``pxa_regs``, and needs exit 1 for
+that unit. It gave exit 1 after 6 s, first at ``response_rdata[0]``.
+
+Not proved:
+
+- ``pxa_mac_array``. Its distribution stages hold ``operand`` and
+  ``command_word`` while idle, where eco1's load every cycle, and the
+  checker found no relation between the two register sets within 900 s.
+  The 16 lanes inside it are proved as ``pxa_lane`` alone, but the tree and
+  the clear logic around them are not.
+- The top, ``pxa``, whose change is the ``scan_en`` wiring alone, is not
+  compared. Without ``pxa_mac_array`` the proved units do not add up to it.
+- ``pxa_seq`` at its raw ports, which differ by design. The proof of
+  ``pxa_seq_read`` rests on the MAC array reading the two ports only as
+  stated above, which is read from the RTL and not proved.
+- The comparisons hold with ``scan_en`` low only. Scan shift is not
+  covered.
+
+For these, the evidence is the locked eco1 bench on lp's RTL. Sign-off's
+``--only lock,design,bench`` run with ``-D variant=lp -D
+design=build/lp/design.json`` in ``build/signoff/function-lp`` passed all 16
+bench items, its twelve runs each ending in ``BENCH PASS``
+(``bench_push_cycles`` 1,025). That run was read here, not repeated.
+
 Figures
 -------
 

@@ -76,3 +76,4 @@ $(LP_RTL_FILES) $(LP_DIR)/design.json &: $(LP_DIR)/sources.sig
 	cp -R $(ECO1_DIR)/src/rtl $(ECO1_DIR)/src/tb $(LP_DIR)/src/
 	$(if $(LP_PATCHES),patch -d $(LP_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/lp-rtl.patch)
 	python3 -c "$$LP_DESIGN"
+include eco/lp-equiv.mk
