@@ -140,3 +140,4 @@ include flow/power.mk
 # Variables that run a command when expanded stay out of the environment,
 # which every recipe line would otherwise expand again.
 unexport DESIGN_FILES power_bench POWER_BENCH_TOP POWER_BENCH_FILES POWER_CASE POWER_PERIOD_NS POWER_SCOPE POWER_SOURCES POWER_PLUSARGS
+-include pictures.mk

@@ -14,9 +14,9 @@ KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(mac
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: signoff ci ci-final ci-eco1 picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
+.PHONY: signoff signoff-function-lp ci ci-final ci-eco1 picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
-ci: test-model cases-check reset-check signoff-function signoff-function-eco1 gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1
+ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1
 
 # MODEL AND GENERATED CASES
 test-model:
@@ -129,6 +129,11 @@ ci-final:
 signoff-function-eco1: eco1-src
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -D design=$(ECO1_DIR)/design.json --only lock,design,bench --out $(SIGNOFF_DIR)/function-eco1
 
+# LP REVISION
+# CI runs the lp revision's locked bench on its RTL
+signoff-function-lp: lp-src
+	signoff run $(SIGNOFF_CONFIG) -D variant=lp -D design=$(LP_DIR)/design.json --only lock,design,bench --out $(SIGNOFF_DIR)/function-lp
+
 ci-eco1:
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory eco RUN=eco1
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory test-metal-check RUN=eco1
@@ -169,6 +174,15 @@ ifeq ($(RUN),eco1)
 SIGNOFF_CHECKS = gds eco1-netlist synth reset-check reset-check-netlist check-slack check-physical check-supply-pins check-metal-mask views check-views
 check-equivalence: | $(SYNTH_DIR)/$(TOP).v
 check-metal-mask check-top-metal: | gds
+check-views: | views
+endif
+
+# The lp revision is laid out again from its RTL in the base's outline and
+# supply pins, hands over its own views, and its RTL is proved against
+# eco1's where the clock gates keep the registers (eco/lp-equiv.mk).
+ifeq ($(RUN),lp)
+SIGNOFF_CHECKS = gds reset-check reset-check-netlist check-slack check-floorplan check-physical check-supply-pins views check-views \
+  $(if $(wildcard eco/lp-equiv.mk),check-lp-rtl)
 check-views: | views
 endif
 

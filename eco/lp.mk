@@ -20,6 +20,15 @@ OUTLINE_DEF = $(LP_DIR)/outline.def
 SPARE_STREETS = C,3
 UTILIZATION = 62
 CLOCK_SPLIT_LENGTH = 1500
+# The 88 gates of the RTL change stand at their registers, up to 880 um from
+# the buffer that drives them, and the tree's nets to them reach up to
+# 1,440 um, under the final's split length: on global routing's estimate
+# one such net (0.53 pF) gave the pixel unit's gate 1.05 ns of delay, and
+# hold read -0.90 ns at the fast corner (run 072). A net that drives a gate
+# and reaches over 600 um gets an 8x buffer for each load. Splitting every
+# net at 600 um took 1,005 16x buffers onto the free-running tree (run 073).
+CLOCK_GATE_SPLIT_LENGTH = 600
+CLOCK_GATE_SPLIT_BUFFER = sg13g2_buf_8
 CLOCK_SKEW_TARGET = 0.45
 
 # POWER RECOVERY (doc/plan.rst, "Power recovery")
@@ -31,7 +40,7 @@ CLOCK_LEAF_BUFFER = sg13g2_buf_4
 # branch, since the RTL gates leave few free-running ones (W3).
 CLOCK_LEAF_REACH = 250
 SPARE_FLOP_LEAVES = any
-LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES
+LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES CLOCK_GATE_SPLIT_LENGTH CLOCK_GATE_SPLIT_BUFFER
 # Spare cells clear of the supply via pads, so that a change reaches their
 # pins without laying its neighbours' wiring again (design review L1)
 SPARE_SUPPLY_CLEARANCE = 1.0

@@ -198,9 +198,10 @@ foreach inst $locked {
 # Where a net's loads lie further from its driver than CLOCK_SPLIT_LENGTH
 # in all, each load gets a buffer of its own beside the driver, so that
 # every branch has one driver. Zero leaves the tree as built.
-proc split_tree_net {driver serial} {
+proc split_tree_net {driver serial {cell ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]]
+  if {$cell eq ""} { set cell [lindex [setting CTS_BUFFERS] 0] }
+  set master [[ord::get_db] findMaster $cell]
   set output [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
   set net [$output getNet]
   lassign [$driver getLocation] x y
@@ -234,8 +235,20 @@ if {[setting CLOCK_SPLIT_LENGTH] > 0} {
       lassign [[$load getInst] getLocation] load_x load_y
       set reach [expr {$reach + abs($load_x - $x) + abs($load_y - $y)}]
     }
-    if {$reach < [dbu [setting CLOCK_SPLIT_LENGTH]]} continue
-    incr split_buffers [split_tree_net $inst [incr split_nets]]
+    # A net that drives a clock gate may be split at a length of its own,
+    # with a buffer of its own (CLOCK_GATE_SPLIT_LENGTH and _BUFFER)
+    set gate_net 0
+    foreach load $loads {
+      if {[string match sg13g2_slgcp_* [[[$load getInst] getMaster] getName]]} { set gate_net 1 }
+    }
+    set limit [setting CLOCK_SPLIT_LENGTH]
+    set cell ""
+    if {$gate_net && [setting CLOCK_GATE_SPLIT_LENGTH] ne ""} {
+      set limit [setting CLOCK_GATE_SPLIT_LENGTH]
+      set cell [setting CLOCK_GATE_SPLIT_BUFFER]
+    }
+    if {$reach < [dbu $limit]} continue
+    incr split_buffers [split_tree_net $inst [incr split_nets] $cell]
   }
   puts "clock tree: $split_nets long nets split with $split_buffers buffers"
   set locked {}

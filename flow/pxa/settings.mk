@@ -117,6 +117,10 @@ CLOCK_DELAY_STEP = 0.1
 # Tree nets whose loads lie further than this from their driver, in um in
 # all, get a buffer for each load; 0 leaves them.
 CLOCK_SPLIT_LENGTH = 0
+# Tree nets that drive a clock gate are split from this length on, each load
+# then taking a CLOCK_GATE_SPLIT_BUFFER; empty treats them as other nets.
+CLOCK_GATE_SPLIT_LENGTH ?=
+CLOCK_GATE_SPLIT_BUFFER ?=
 # Leaf buffers that drive only flip-flops take this cell once the tree is
 # built; empty keeps the builder's cells.
 CLOCK_LEAF_BUFFER ?=
