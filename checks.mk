@@ -14,9 +14,9 @@ KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(mac
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: signoff signoff-function-lp ci ci-final ci-eco1 picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
+.PHONY: signoff signoff-function-lp ci ci-final ci-eco1 ci-lp picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
-ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1
+ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1 ci-lp
 
 # MODEL AND GENERATED CASES
 test-model:
@@ -130,9 +130,16 @@ signoff-function-eco1: eco1-src
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -D design=$(ECO1_DIR)/design.json --only lock,design,bench --out $(SIGNOFF_DIR)/function-eco1
 
 # LP REVISION
-# CI runs the lp revision's locked bench on its RTL
+# CI runs the lp revision's locked bench on its RTL, proves its RTL against
+# eco1's where the registers are kept, lays it out, and compares its supply
+# pins with the base's.
 signoff-function-lp: lp-src
 	signoff run $(SIGNOFF_CONFIG) -D variant=lp -D design=$(LP_DIR)/design.json --only lock,design,bench --out $(SIGNOFF_DIR)/function-lp
+
+ci-lp:
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-lp-rtl test-check-lp-rtl RUN=lp
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory gds RUN=lp
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-supply-pins RUN=lp
 
 ci-eco1:
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory eco RUN=eco1

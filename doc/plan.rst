@@ -1512,3 +1512,26 @@ gates let through, and a change that uses one takes that leaf's clock. A
 change that needs another branch's clock, or the free-running one, moves
 the flop's clock pin in metal to a leaf of that branch, whose distance the
 change's own record gives.
+
+What the layout added
+~~~~~~~~~~~~~~~~~~~~~
+
+Runs 069 to 075 (``runs/069-power-recovery.rst``) needed four changes
+that the plan did not foresee, each kept to lp by a setting that is empty
+for the other revisions:
+
+- The reset bypass of ``pxa_reset_sync`` is a library multiplexer in lp's
+  RTL. Written as a choice, lp's synthesis built it from gates that read
+  the reset port also in functional mode, a 4.2 ns path against the
+  port's 3.0 ns bound that timing under ``scan_mode = 0`` cannot rule out.
+- The tree nets to clock gates are split from 600 um on, each gate taking
+  an 8x buffer beside the driver (``CLOCK_GATE_SPLIT_LENGTH``,
+  ``CLOCK_GATE_SPLIT_BUFFER``). The gates stand at their registers, up to
+  880 um from the buffer that drives them, and one unsplit net gave a gate
+  1.05 ns of delay on global routing's estimate. Splitting every net at
+  that length put 1,005 16x buffers on the free-running tree, 8.7 mW.
+- The repair on global routes bounds wires at 1,000 um
+  (``ROUTE_MAX_WIRE_LENGTH``): at 500 um it buffered 6,650 wires that the
+  detours of a crowded route had lengthened, and overflowed.
+- The ECO stage repairs antennas and router violations that its rounds
+  leave, three passes at most; the other revisions' rounds left none.

@@ -41,6 +41,14 @@ CLOCK_LEAF_BUFFER = sg13g2_buf_4
 CLOCK_LEAF_REACH = 250
 SPARE_FLOP_LEAVES = any
 LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES CLOCK_GATE_SPLIT_LENGTH CLOCK_GATE_SPLIT_BUFFER
+# The repair on global routes buffered 6,650 wires over 500 um on run 074
+# (4,181 on the final's run 062), most of them longer only by the detours
+# of a congested route, and its buffers then overflowed global routing
+# (GRT-0232). The router's own optimum lies near 1,470 um (RSZ-0065); lp's
+# repair there bounds wires at 1,000 um, and the ECO stage repairs on the
+# extraction as before.
+ROUTE_MAX_WIRE_LENGTH = 1000
+LP_ROUTE_SETTINGS = ROUTE_MAX_WIRE_LENGTH
 # Spare cells clear of the supply via pads, so that a change reaches their
 # pins without laying its neighbours' wiring again (design review L1)
 SPARE_SUPPLY_CLEARANCE = 1.0

@@ -328,6 +328,25 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
 }
 set antenna_violations [check_antennas -report_file [stage_file reports/6_eco.antenna]]
 
+# ANTENNAS AND ROUTER VIOLATIONS LEFT
+# The rounds' rerouting can break antenna rules again on long nets and leave
+# a few router violations, which their repairs do not look at: run 075 ended
+# its rounds with 19 antenna nets and 2 cut spacings. Diodes are added and
+# the touched wires routed again, three times at most. A layout that the
+# rounds leave clean does not enter this loop.
+for {set pass 1} {$pass <= 3 && ($antenna_violations > 0 || $router_violations > 0)} {incr pass} {
+  remove_fillers
+  if {$antenna_violations > 0} {
+    repair_antennas [setting ANTENNA_DIODE] -iterations 5 -ratio_margin [setting ANTENNA_MARGIN]
+  }
+  detailed_route -output_drc [stage_file reports/6_eco.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  set router_violations [count_router_violations [stage_file reports/6_eco.drc]]
+  filler_placement [setting FILL_CELLS]
+  global_connect
+  set antenna_violations [check_antennas -report_file [stage_file reports/6_eco.antenna]]
+  puts "eco: pass $pass after the rounds left $router_violations router and $antenna_violations antenna violations"
+}
+
 # FINAL
 # The database and the DEF are written before extraction, which drops the
 # router's patches. The report stage times the routed layout's extraction.

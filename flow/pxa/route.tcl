@@ -38,7 +38,9 @@ global_route -congestion_report_file [stage_file reports/5_route.congestion]
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage 5_route_global
-repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
+# ROUTE_MAX_WIRE_LENGTH, where set, bounds the wires here instead.
+set max_wire [expr {[setting ROUTE_MAX_WIRE_LENGTH] ne "" ? [setting ROUTE_MAX_WIRE_LENGTH] : [setting MAX_WIRE_LENGTH]}]
+repair_design -max_wire_length $max_wire -case_ports
 repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN]
 repair_timing -hold -hold_margin [setting ROUTE_HOLD_MARGIN]
 join_fences

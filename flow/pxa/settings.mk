@@ -136,6 +136,9 @@ SPARE_FLOP_LEAVES ?= free
 # of its tracks.
 ROUTE_ADJUSTMENTS = Metal2:0.5 Metal3:0.5 Metal4:0.15 Metal5:0.15
 MACRO_METAL1_MARGIN = 0.3
+# Longest wire that the repair on global routes leaves unbuffered; empty
+# takes MAX_WIRE_LENGTH.
+ROUTE_MAX_WIRE_LENGTH ?=
 # Margins of the repair on global routing's estimate
 ROUTE_SETUP_MARGIN = 0.2
 ROUTE_HOLD_MARGIN = 0.06
