@@ -121,7 +121,7 @@ $(BUILD_DIR)/final/$(TOP).gds: $(BUILD_DIR)/6_eco.odb scripts/merge_gds.py
 # CHECKS
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --settings flow/pxa/settings.mk --target $(UTILIZATION) \
-	  --macros $(MACRO_TABLE) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --pending signoff/pending
+	  --macros $(MACRO_TABLE) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --pending tb/pending
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -104,11 +104,11 @@ signoff-early: $(BUILD_DIR)/3_place.def
 # stage writes.
 check-slack: $(BUILD_DIR)/reports/6_eco.summary
 ifneq ($(RUN),eco1)
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/3_place.summary --stage place --pending signoff/pending
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending signoff/pending
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/5_route.summary --stage route --routed --slack-shown --pending signoff/pending
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/3_place.summary --stage place --pending tb/pending
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending tb/pending
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/5_route.summary --stage route --routed --slack-shown --pending tb/pending
 endif
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/6_eco.summary --stage eco --routed --pending signoff/pending
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/6_eco.summary --stage eco --routed --pending tb/pending
 
 # FINAL REVISION
 # CI routes the final revision too, for its supply pins against the base's.

@@ -50,7 +50,7 @@ check-clock-tree:
 	    || { tail -20 $(PHYSICAL_DIR)/clock_$$corner.log; exit 1; }; \
 	done
 	@echo "clock tree of $(PHYSICAL_DB)"
-	python3 scripts/clock_tree_table.py $(PHYSICAL_DIR)/clock_slow.txt $(PHYSICAL_DIR)/clock_fast.txt --pending signoff/pending
+	python3 scripts/clock_tree_table.py $(PHYSICAL_DIR)/clock_slow.txt $(PHYSICAL_DIR)/clock_fast.txt --pending tb/pending
 
 # SCAN SHIFT
 # Shift mode through every chain of the layout's netlist
@@ -89,7 +89,7 @@ check-top-metal:
 # UTILIZATION
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PHYSICAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending signoff/pending
+	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending tb/pending
 
 # METAL1 MASK
 # A change in metal alone must leave Metal1's mask as the start's, compared

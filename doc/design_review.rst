@@ -603,7 +603,7 @@ ECO stage, and its peak cut uses 64% of its usable tracks.
      - The floorplan check still holds each street within 4 points of the
        block's average, which the sizing now breaks on purpose (run 040,
        B3 at 75.8% placed against 53.5%, 84.5% routed against 57.7%). It
-       passes only because ``signoff/pending`` lists
+       passes only because ``tb/pending`` lists
        ``floorplan_street_density`` with run 039's figures (A1 at 63.3%
        against 38.5%), so a street at any density passes CI. The
        ``floorplan_utilization`` row keeps run 039's 38.5% while run 040

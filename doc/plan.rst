@@ -938,7 +938,7 @@ with the ECO stage of ``runs/044-sram-input-slew.rst`` and
 - Utilization is 53.5% placed and 57.2% routed. The placed figure is 0.5
   points under the floorplan check's band of 57% within 3 points, and the
   densest street (B3) holds 75.8% at placement against the block's
-  53.5%. Both stand in ``signoff/pending``.
+  53.5%. Both stand in ``tb/pending``.
 
 The final revision was placed and routed in the candidate outline before
 it was frozen (run 045, in run 042's slightly smaller outline): 60.6%

@@ -199,7 +199,7 @@ def main():
     parser.add_argument("--target", type=float, help="target utilization in percent, in place of the settings' own")
     parser.add_argument("--macros", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--pending", help="signoff/pending, whose floorplan_* rows mark known misses")
+    parser.add_argument("--pending", help="tb/pending, whose floorplan_* rows mark known misses")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)

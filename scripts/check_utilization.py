@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="flow settings with the target UTILIZATION")
     parser.add_argument("--target", type=float, help="target utilization in percent, in place of the settings' own")
-    parser.add_argument("--pending", help="signoff/pending, whose routed_utilization row marks a known miss")
+    parser.add_argument("--pending", help="tb/pending, whose routed_utilization row marks a known miss")
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.def_file):

@@ -38,7 +38,7 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay, skew and slew of the core clock tree by corner.")
     parser.add_argument("reports", nargs="+", help="one report of check_clock_tree.tcl for each corner")
-    parser.add_argument("--pending", help="signoff/pending, whose clock_* rows mark known misses")
+    parser.add_argument("--pending", help="tb/pending, whose clock_* rows mark known misses")
     arguments = parser.parse_args()
     pending = read_pending(arguments.pending) if arguments.pending else {}
 
