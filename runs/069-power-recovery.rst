@@ -97,3 +97,15 @@ Runs
        +0.028 ns at the start of round 3) but left 19 antenna nets and 2
        cut spacings, which its rounds did not look at; the ECO stage now
        repairs both after its rounds
+   * - 076
+     - Run 075 with the split buffers of a gate net kept for the gates
+       (a tree buffer among the loads keeps the 16x), and the ECO stage's
+       hold margin at 0.04 ns
+     - 37.2 (as run 074)
+     - On run 075 an 8x split buffer drove a 16x tree buffer 600 um away
+       (0.37 ns of slew at its input), which put a lane subtree's clock
+       0.4 ns late: the project's clock check read 3.484 ns of insertion
+       and 0.624 ns of skew at slow. Run 076 read 2.971 ns and 0.636 ns:
+       the new gates' small branches (lane read-back, push cycles,
+       operands) stood 0.6 ns ahead of the latest sinks after the ECO
+       rounds, against the 0.45 ns to which the stage balances them

@@ -198,16 +198,20 @@ foreach inst $locked {
 # Where a net's loads lie further from its driver than CLOCK_SPLIT_LENGTH
 # in all, each load gets a buffer of its own beside the driver, so that
 # every branch has one driver. Zero leaves the tree as built.
-proc split_tree_net {driver serial {cell ""}} {
+proc split_tree_net {driver serial {gate_cell ""}} {
   set block [ord::get_db_block]
-  if {$cell eq ""} { set cell [lindex [setting CTS_BUFFERS] 0] }
-  set master [[ord::get_db] findMaster $cell]
+  set tree_master [[ord::get_db] findMaster [lindex [setting CTS_BUFFERS] 0]]
+  set gate_master [expr {$gate_cell eq "" ? $tree_master : [[ord::get_db] findMaster $gate_cell]}]
   set output [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
   set net [$output getNet]
   lassign [$driver getLocation] x y
   set index 0
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
+    # A clock gate's branch may take a buffer of its own; a tree buffer
+    # keeps the strongest, whose wire may be as long (run 075: an 8x split
+    # buffer 600 um from a 16x one slowed a lane subtree's clock by 0.4 ns).
+    set master [expr {[string match sg13g2_slgcp_* [[[$load getInst] getMaster] getName]] ? $gate_master : $tree_master}]
     set buffer [odb::dbInst_create $block $master "clock_split_${serial}_$index"]
     set branch [odb::dbNet_create $block "clock_split_${serial}_${index}_net"]
     $branch setSigType CLOCK
