@@ -29,6 +29,20 @@ CLOCK_SPLIT_LENGTH = 1500
 # net at 600 um took 1,005 16x buffers onto the free-running tree (run 073).
 CLOCK_GATE_SPLIT_LENGTH = 600
 CLOCK_GATE_SPLIT_BUFFER = sg13g2_buf_8
+# The fast hold repaired to 0.04 ns, so that the routed layout keeps eco1's
+# +0.028 ns (run 075 ended at +0.028 ns with a margin of 0.03 ns)
+ECO_HOLD_MARGIN = 0.04
+# The ECO stage balances the clock's branches on the routed extraction to
+# within 0.35 ns of the latest sink: at the final's 0.45 ns, run 076 ended
+# with 0.636 ns of skew at slow, the new gates' small branches (readback,
+# push cycles, operands) 0.6 ns ahead after the rounds' repairs.
+ECO_CLOCK_SKEW_TARGET = 0.35
+# Slew and capacitance are checked once more on the extraction of the ECO
+# stage's last routing, SRAM outputs included (run 077: a scan-enable
+# buffer at 4.4 ns of slew and 14 SRAM outputs over 64 fF, which sign-off's
+# electrical check failed).
+ECO_FINAL_ELECTRICAL = 1
+LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH
 CLOCK_SKEW_TARGET = 0.45
 
 # POWER RECOVERY (doc/plan.rst, "Power recovery")

@@ -109,3 +109,22 @@ Runs
        the new gates' small branches (lane read-back, push cycles,
        operands) stood 0.6 ns ahead of the latest sinks after the ECO
        rounds, against the 0.45 ns to which the stage balances them
+   * - 077
+     - Run 076 with the ECO stage balancing the clock's branches to within
+       0.35 ns of the latest sink (``ECO_CLOCK_SKEW_TARGET``)
+     - 37.2
+     - Clock check 2.971 ns and 0.531 ns at slow. Sign-off's electrical
+       check failed on the rounds' last routing: a scan-enable buffer
+       (1x) at 4.36 ns of slew behind a detour, and 14 SRAM outputs over
+       their 64 fF (112 fF at most), each with a load 420 to 530 um away
+   * - 078
+     - Run 077 with a last electrical check on the extraction of the ECO
+       stage's last routing (``ECO_FINAL_ELECTRICAL``): the driver of a
+       pin over its slew limit is made stronger, and an SRAM output with a
+       load over 400 um away takes a buffer at its pin
+     - 37.2
+     - One driver made stronger and 13 SRAM outputs buffered in the first
+       pass, nothing in the second. Setup +0.142 ns, hold +0.038 ns on the
+       flow's report; clock check 2.970 ns and 0.530 ns at slow, 1.364 ns
+       and 0.262 ns at fast; router and antenna violations 0. The run of
+       record

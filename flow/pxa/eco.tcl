@@ -326,6 +326,103 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
     global_connect
   }
 }
+# ELECTRICAL CHECK ON THE LAST ROUTING
+# The rounds judge slew and capacitance before their own last routing, and
+# leave the SRAM outputs out, whose Liberty limit this tool reads a
+# thousand times tighter than sign-off does. With ECO_FINAL_ELECTRICAL = 1
+# the routed result is extracted once more: the driver of each pin over its
+# slew limit on that extraction is made stronger, and each SRAM output with
+# a load more than ECO_SRAM_OUTPUT_REACH um away gets a buffer at its pin, and
+# the touched nets are routed again, twice at most. Run 077 ended its
+# rounds with a scan-enable buffer at 4.4 ns of slew behind a detour, and
+# 14 SRAM outputs over sign-off's 64 fF (112 fF at most), each with a load
+# 420 to 530 um away. Empty leaves the layout as the rounds end it.
+proc pin_reach {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  set far 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    lassign [[$load getInst] getLocation] load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $far
+}
+if {[setting ECO_FINAL_ELECTRICAL] eq "1"} {
+  set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+  set serial 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set spef [stage_file 6_eco_check.spef]
+    write_def [stage_file 6_eco_check.def]
+    exec env EXTRACT_DEF=[stage_file 6_eco_check.def] EXTRACT_SPEF=$spef {*}[setting EXTRACT_CMD] \
+      -log [stage_file logs/6_eco_check${pass}_extract.log] flow/pxa/extract.tcl > /dev/null 2>@1
+    foreach corner {slow fast} {
+      exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [setting RC_SCALE_$corner] PF/" $spef > [stage_file 6_eco_check.$corner.spef]
+    }
+    read_parasitics [stage_file 6_eco_check.slow.spef] [stage_file 6_eco_check.fast.spef]
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set_mode func
+    with_output_to_variable slews { report_check_types -max_slew -violators }
+    read_constraints
+    set drivers {}
+    foreach line [split $slews \n] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [lindex $line 0]
+      if {[string match *u_macro/* $pin]} continue
+      set found [get_pins -quiet $pin]
+      if {$found eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $found] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set resized 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set cell [[$inst getMaster] getName]
+      if {![dict exists $stronger $cell]} continue
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $cell]]
+      incr resized
+    }
+    set buffered 0
+    set master [[ord::get_db] findMaster [setting MACRO_INPUT_BUFFER]]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[pin_reach $iterm] <= [dbu [setting ECO_SRAM_OUTPUT_REACH]]} continue
+        lassign [$iterm getAvgXY] ok x y
+        set buffer [odb::dbInst_create $block $master "sram_output_[incr serial]"]
+        set branch [odb::dbNet_create $block "sram_output_${serial}_net"]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          $load disconnect
+          $load connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffered
+      }
+    }
+    puts "eco: electrical check $pass on the extraction: [dict size $drivers] drivers of slow pins, $resized made stronger, $buffered SRAM outputs buffered"
+    if {!$resized && !$buffered} break
+    remove_fillers
+    global_route -start_incremental
+    join_fences
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [stage_file reports/6_eco.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    set router_violations [count_router_violations [stage_file reports/6_eco.drc]]
+    filler_placement [setting FILL_CELLS]
+    global_connect
+  }
+}
+
 set antenna_violations [check_antennas -report_file [stage_file reports/6_eco.antenna]]
 
 # ANTENNAS AND ROUTER VIOLATIONS LEFT

@@ -165,6 +165,13 @@ ECO_ROUNDS = 3
 # Clock branches are balanced again on the extraction to within this of the
 # latest sink; 0 leaves the tree as routed.
 ECO_CLOCK_SKEW_TARGET = 0.45
+# 1: the ECO stage checks slew and capacitance once more on the extraction
+# of its last routing, SRAM outputs included, and repairs what stands over;
+# empty ends with the rounds.
+ECO_FINAL_ELECTRICAL ?=
+# SRAM outputs with a load further than this many um take a buffer at the
+# pin in that check
+ECO_SRAM_OUTPUT_REACH ?= 400
 # The SRAMs' input slew limit at the slow corner, from the kit's Liberty
 MACRO_MAX_SLEW = 0.5952
 MACRO_INPUT_BUFFER = sg13g2_buf_4
