@@ -1535,3 +1535,10 @@ for the other revisions:
   detours of a crowded route had lengthened, and overflowed.
 - The ECO stage repairs antennas and router violations that its rounds
   leave, three passes at most; the other revisions' rounds left none.
+- lp's ECO stage balances the clock's branches to within 0.35 ns of the
+  latest sink (0.45 ns left the small branches of the new gates 0.6 ns
+  ahead, run 076), repairs hold to 0.04 ns, and checks slew and
+  capacitance once more on the extraction of its last routing, SRAM
+  outputs included (``ECO_FINAL_ELECTRICAL``): run 077's rounds had left
+  a scan-enable buffer at 4.4 ns of slew and 14 SRAM outputs over their
+  64 fF, which sign-off's electrical check failed.
