@@ -87,9 +87,11 @@ check-top-metal:
 	$(PYTHON_EXE) scripts/check_top_metal.py --gds $(PHYSICAL_GDS) --layer-map $(KIT_LAYER_MAP)
 
 # UTILIZATION
+# A revision's known miss stands in the pending list under this key
+UTILIZATION_PENDING_KEY ?= routed_utilization
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PHYSICAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending tb/pending
+	  --settings flow/pxa/settings.mk --target $(UTILIZATION) --pending tb/pending --pending-key $(UTILIZATION_PENDING_KEY)
 
 # METAL1 MASK
 # A change in metal alone must leave Metal1's mask as the start's, compared

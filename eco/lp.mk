@@ -63,6 +63,8 @@ LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES CLOCK_GAT
 # extraction as before.
 ROUTE_MAX_WIRE_LENGTH = 1000
 LP_ROUTE_SETTINGS = ROUTE_MAX_WIRE_LENGTH
+# lp's routed utilization stands in the pending list under its own row
+UTILIZATION_PENDING_KEY = routed_utilization_lp
 # Spare cells clear of the supply via pads, so that a change reaches their
 # pins without laying its neighbours' wiring again (design review L1)
 SPARE_SUPPLY_CLEARANCE = 1.0

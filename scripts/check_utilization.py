@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings with the target UTILIZATION")
     parser.add_argument("--target", type=float, help="target utilization in percent, in place of the settings' own")
     parser.add_argument("--pending", help="tb/pending, whose routed_utilization row marks a known miss")
+    parser.add_argument("--pending-key", default="routed_utilization",
+                        help="the row of the pending list that marks this revision's miss")
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.def_file):
@@ -113,11 +115,12 @@ def main():
         return 1
 
     passed = abs(utilization - target) <= UTILIZATION_TOLERANCE
-    if "routed_utilization" in pending:
+    key = arguments.pending_key
+    if key in pending:
         if passed:
-            print("FAIL utilization %.1f%% meets the target, but is still listed as pending (routed_utilization)" % utilization)
+            print("FAIL utilization %.1f%% meets the target, but is still listed as pending (%s)" % (utilization, key))
             return 1
-        print("OPEN utilization %.1f%% (routed_utilization: %s)" % (utilization, pending["routed_utilization"]))
+        print("OPEN utilization %.1f%% (%s: %s)" % (utilization, key, pending[key]))
         return 0
     print("%s utilization %.1f%%" % ("PASS" if passed else "FAIL", utilization))
     return 0 if passed else 1
