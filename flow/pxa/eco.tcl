@@ -332,7 +332,8 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
 # thousand times tighter than sign-off does. With ECO_FINAL_ELECTRICAL = 1
 # the routed result is extracted once more: the driver of each pin over its
 # slew limit on that extraction is made stronger, and each SRAM output with
-# a load more than ECO_SRAM_OUTPUT_REACH um away gets a buffer at its pin, and
+# a load more than ECO_SRAM_OUTPUT_REACH um away, or more than
+# ECO_SRAM_OUTPUT_LOAD pF on its net, gets a buffer at its pin, and
 # the touched nets are routed again, twice at most. Run 077 ended its
 # rounds with a scan-enable buffer at 4.4 ns of slew behind a detour, and
 # 14 SRAM outputs over sign-off's 64 fF (112 fF at most), each with a load
@@ -393,7 +394,14 @@ if {[setting ECO_FINAL_ELECTRICAL] eq "1"} {
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
-        if {[pin_reach $iterm] <= [dbu [setting ECO_SRAM_OUTPUT_REACH]]} continue
+        set found [get_nets -quiet [$net getName]]
+        if {$found eq ""} { error "eco: SRAM output net [$net getName] not found in the timing graph" }
+        with_output_to_variable net_report { report_net -digits 4 $found }
+        if {![regexp {Total capacitance: *[0-9.]+-?([0-9.]*)} $net_report -> load]} {
+          error "eco: no capacitance in the report of [$net getName]"
+        }
+        if {$load eq ""} { regexp {Total capacitance: *([0-9.]+)} $net_report -> load }
+        if {$load <= [setting ECO_SRAM_OUTPUT_LOAD] && [pin_reach $iterm] <= [dbu [setting ECO_SRAM_OUTPUT_REACH]]} continue
         lassign [$iterm getAvgXY] ok x y
         set buffer [odb::dbInst_create $block $master "sram_output_[incr serial]"]
         set branch [odb::dbNet_create $block "sram_output_${serial}_net"]

@@ -172,6 +172,9 @@ ECO_FINAL_ELECTRICAL ?=
 # SRAM outputs with a load further than this many um take a buffer at the
 # pin in that check
 ECO_SRAM_OUTPUT_REACH ?= 400
+# or more than this many pF on its net at the slow corner (the SRAMs allow
+# 64 fF as sign-off reads their Liberty)
+ECO_SRAM_OUTPUT_LOAD ?= 0.055
 # The SRAMs' input slew limit at the slow corner, from the kit's Liberty
 MACRO_MAX_SLEW = 0.5952
 MACRO_INPUT_BUFFER = sg13g2_buf_4
