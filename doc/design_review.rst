@@ -1263,7 +1263,10 @@ the bench was not run on the lp RTL.
        on the scan inputs, where no functional path is slowed. Stitching
        the chains so that registers behind one gate stand together would
        take most such boundaries out.
-     - Open
+     - Run 079: the ECO stage repaired hold in both modes at the fast
+       corner to a margin of 0.04 ns (``ECO_HOLD_MARGIN`` for lp); sign-
+       off reads +0.034 ns in both modes at the fast corner, against
+       eco1's +0.028 ns (``runs/069-power-recovery.rst``)
    * - W2
      - A 4x leaf with a long spare wire. The leaf step resizes leaves
        before the spare flip-flops join them, and nothing sizes a leaf
@@ -1281,7 +1284,10 @@ the bench was not run on the lp RTL.
        8x (or 16x) where a 4x would give more than about 120 ps at the
        typical corner (about 0.1 pF). On run 068 that keeps 2 of 1,778
        leaves, so the saving is nearly all kept.
-     - Open
+     - Run 079: a 4x leaf whose pins span more than 250 um once the
+       spares have joined takes its cell back (``CLOCK_LEAF_REACH``);
+       none did, since the spares join the nearest leaf of any branch
+       (W3). Sign-off's ``clocks`` check passes on run 079
    * - W3
      - Room for the spare flip-flops on the free-running tree. The RTL
        change takes 1,584 of run 068's 1,684 free-running function
@@ -1308,7 +1314,9 @@ the bench was not run on the lp RTL.
        the 1.14 mW too, for about 83 gate clock pins on the tree. The
        plan's "Spare cells" and "Clock of the spare flip-flops" then say
        which.
-     - Open
+     - Run 072 on: the spare flip-flops join the nearest leaf of any
+       branch (``SPARE_FLOP_LEAVES = any``), 164 spares on 1,782 leaves;
+       the plan's spare sections say which clock a used spare takes
    * - W4
      - A downsized cell against fast hold or slew. The 4x leaves are sized
        in the clock tree stage, before routing, and the ECO stage repairs
@@ -1320,7 +1328,9 @@ the bench was not run on the lp RTL.
        (2.76 ns with 8x).
      - Holds for hold. The slew side is W2.
      - None needed beyond W1 and W2.
-     - Open
+     - Run 079: no downsizing after routing; the 4x leaves are sized
+       before routing and the ECO stage repairs hold after it (sign-off
+       hold +0.034 ns at fast)
    * - W5
      - Function of the new gates at reset, at ``clear``, during a held
        push, on a ``CTRL`` write in a run and in scan mode. Every gate's
@@ -1347,7 +1357,11 @@ the bench was not run on the lp RTL.
      - Holds (read, not simulated)
      - None needed. The locked bench and the equivalence check of the
        groups that load exactly as before stand for the rest.
-     - Open
+     - The locked eco1 bench passes 16 of 16 on lp's RTL and in sign-
+       off's gate-level runs on run 079; the four-state reset check reads
+       CTRL and CONFIG on lp's RTL and routed netlist; ``make check-lp-
+       rtl`` proves five units equal to eco1's; the scan shift passes
+       through all 16 chains of run 079
    * - W6
      - The workload against the sustained case. The workload is 84,074
        cycles with 24 pushes, so for about half of it no push runs. Its
@@ -1369,7 +1383,8 @@ the bench was not run on the lp RTL.
        and hold-off gates pay only on the workload. The 54.6 mW goal is
        on the workload, which this does not change.
      - The plan gives both figures for each measure.
-     - Open
+     - doc/plan.rst, "Power recovery", gives both figures for the
+       distribution stages and the lane sub-gates
    * - W7
      - Measures that the plan's table does not list. The RTL change adds
        89 gates to the 20, and 32 of them (``u_readback_gate`` and
@@ -1382,7 +1397,8 @@ the bench was not run on the lp RTL.
      - The plan's table lists the lane sub-gates with their prediction
        (1.4 mW on the workload) and says why they are taken when the
        converter's are not.
-     - Open
+     - doc/plan.rst, "Power recovery", lists the lane sub-gates as a
+       measure with its reason
    * - W8
      - The leaf prediction counts a part twice. The RTL measure counts
        about 1 mW of leaves that stop with the new gates, and the 4x
@@ -1390,7 +1406,9 @@ the bench was not run on the lp RTL.
        included.
      - Fault, low: about 0.5 mW counted in both measures.
      - Predict the 4x saving on the leaves' power after gating.
-     - Open
+     - doc/plan.rst, "Power recovery", predicts about 13 mW for the two
+       measures together; sign-off measured 16.8 mW on run 079 (60.67 to
+       43.83 mW)
 
 What we could not settle: the fast-corner hold and skew of the tree with
 about 109 gates (W1), which only a clock tree run on the lp RTL shows, and

@@ -1,4 +1,4 @@
-Runs 069 to 075: the lp revision
+Runs 069 to 079: the lp revision
 ================================
 
 The lp revision lays the eco1 revision's function out again for less
@@ -126,5 +126,14 @@ Runs
      - One driver made stronger and 13 SRAM outputs buffered in the first
        pass, nothing in the second. Setup +0.142 ns, hold +0.038 ns on the
        flow's report; clock check 2.970 ns and 0.530 ns at slow, 1.364 ns
-       and 0.262 ns at fast; router and antenna violations 0. The run of
-       record
+       and 0.262 ns at fast; router and antenna violations 0. Its whole
+       sign-off still found three SRAM outputs at 67 to 73 fF against
+       64 fF, each with a load under 400 um away but a detoured wire
+   * - 079
+     - Run 078 with an SRAM output also buffered where its net carries
+       over 0.055 pF at slow on the extraction (``ECO_SRAM_OUTPUT_LOAD``)
+     - 37.2
+     - 19 SRAM outputs buffered (18 in the first pass, 1 in the second).
+       Setup +0.134 ns, hold +0.034 ns on the flow's report; clock check
+       2.977 ns and 0.537 ns at slow, 1.366 ns and 0.264 ns at fast;
+       router and antenna violations 0. The run of record

@@ -127,4 +127,5 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 075,run 074 with the repair on global routes bounding wires at 1000 um (ROUTE_MAX_WIRE_LENGTH),eco,0.045,0.00,0.028,0.00,0,1690790,205403,3199 buffers for 618 long wires; router 0 violations after routing (setup -0.748 ns on the extraction); ECO rounds closed timing but left 19 antenna nets and 2 cut spacings (now repaired in the stage),37.22
 076,run 075 with the split buffers of gate nets kept for the gates (tree loads keep 16x) and the ECO's hold margin at 0.04 ns,eco,0.128,0.00,0.038,0.00,0,1692445,204861,clock check: insertion 2.971 ns and skew 0.636 ns at slow (limit 0.6): the new gates' small branches 0.6 ns ahead after the ECO rounds; run 075's 8x split buffer 600 um from a 16x one had read 3.484 ns,
 077,run 076 with the ECO stage balancing the clock to within 0.35 ns of the latest sink,eco,0.142,0.00,0.036,0.00,0,1691955,204773,clock check 2.971/0.531 ns slow (pass); sign-off electrical failed: a scan-enable buffer at 4.36 ns of slew behind a detour and 14 SRAM outputs over 64 fF (112 fF at most),
-078,lp of record: run 077 with a last electrical check on the ECO stage's extraction (1 driver made stronger; 13 SRAM outputs buffered at the pin),eco,0.142,0.00,0.038,0.00,0,1692151,204754,clock check 2.970/0.530 ns slow and 1.364/0.262 ns fast; router and antenna 0,
+078,run 077 with a last electrical check on the ECO stage's extraction (1 driver made stronger; 13 SRAM outputs buffered at the pin),eco,0.142,0.00,0.038,0.00,0,1692151,204754,clock check 2.970/0.530 ns slow and 1.364/0.262 ns fast; router and antenna 0,
+079,lp of record: run 078 with SRAM outputs also buffered where their nets carry over 0.055 pF at slow (19 buffered),eco,0.134,0.00,0.034,0.00,0,1692238,204751,clock check 2.977/0.537 ns slow and 1.366/0.264 ns fast; run 078's sign-off electrical check had found 3 SRAM outputs at 67 to 73 fF with loads under 400 um away,

@@ -44,3 +44,18 @@ pxa-final,setup_slack_ns,0.152311
 pxa-final,synth_cells,88502
 pxa-final,timed_endpoints,50647
 pxa-final,wire_length_um,7.85546e+06
+pxa-lp,bench_push_cycles,1025
+pxa-lp,cell_area_um2,1.69224e+06
+pxa-lp,core_area_um2,5.00018e+06
+pxa-lp,die_area_um2,5.10452e+06
+pxa-lp,excepted_endpoints,22787
+pxa-lp,exceptions,21
+pxa-lp,hold_slack_ns,0.034387
+pxa-lp,max_delays_ns,46.692
+pxa-lp,multicycles,3
+pxa-lp,period_ns,7.692
+pxa-lp,power_mw,43.8268
+pxa-lp,setup_slack_ns,0.133869
+pxa-lp,synth_cells,88663
+pxa-lp,timed_endpoints,50826
+pxa-lp,wire_length_um,8.68437e+06
