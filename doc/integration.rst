@@ -712,6 +712,19 @@ latency and skew differ from the final's by 2 ps at most
 (``runs/signoff-eco1.rst``), so the chip's timing of the final revision
 holds for it.
 
+The lp revision (release 1.3) has the eco1 revision's function and
+``CONFIG`` value, laid out again from its own RTL for less power (flow run
+079): the base's outline, signal pins, pin order and supply pins (sign-off
+``frozen`` against run 064: 0 changes; ``make check-supply-pins RUN=lp``:
+equal), but its own cells, clock tree and chains (16, of 743 or 744 and 88
+flip-flops). Its views come from ``make views RUN=lp``, one layout session
+for each view and corner; ``make check-views RUN=lp`` passed at both
+corners. Its port skew at slow is 0.142 ns on ``core_clk`` and 0.097 ns on
+``pclk`` (sign-off ``clocks``), and its clock reaches the registers at a
+mean of 2.67 ns at slow and 1.21 ns at fast, so the chip balances to lp's
+own views where lp is placed. Workload power is 43.83 mW against eco1's
+60.67 mW (``runs/signoff-lp.rst``).
+
 On average the final revision's clock reaches its registers 0.12 ns later
 than the base's at slow and at the same time at fast (means of 2.580 ns
 against 2.459 ns and 1.140 ns against 1.141 ns in the views), and its port

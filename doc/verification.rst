@@ -733,6 +733,34 @@ design=build/lp/design.json`` in ``build/signoff/function-lp`` passed all 16
 bench items, its twelve runs each ending in ``BENCH PASS``
 (``bench_push_cycles`` 1,025). That run was read here, not repeated.
 
+Results on the lp revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lp revision runs the locked eco1 bench unchanged. Its whole sign-off on
+flow run 079 (``runs/signoff-lp.rst``) gave:
+
+- ``bench``: 16 of 16 items on lp's RTL; ``gatesim``: every run passes on
+  the synthesized and the routed netlist from three random starts and from
+  all ones (24 of 24 items).
+- ``coverage``: 99.87% of lines (1,589 of 1,591) and 97.39% of branches
+  (560 of 575).
+- ``mutants``: 27 of 30 caught over all modules (90%) and 17 of 20 in
+  control logic (85%). Survivors: ``u_regs.abandoned`` with
+  ``!request_seen`` stuck at 0, ``u_outq.load`` with ``header_ready`` stuck
+  at 1, ``u_tail.queue_number`` bit 28 stuck at 0 (all three in units that
+  lp does not change), and a lane's clock enable held at 1, which only
+  changes power and is listed in ``tb/pending`` (``lp_gate_enable_mutant``).
+- ``equiv`` and ``rtl`` pass against lp's synthesized netlist and RTL; the
+  project's equivalence check proves the routed netlist equal to lp's RTL
+  (exit 0 in 41 s).
+- The four-state reset check passes on lp's RTL and routed netlist (CTRL
+  0, CONFIG 0x0210), and the scan shift simulation passes through all 16
+  chains of run 079 with every gate opened by ``scan_en``.
+
+What the locked bench cannot see in lp stands in ``tb/pending``: the idle
+words of the gated distribution stages (``lp_idle_words``), the gates' test
+enable (``lp_gate_test_enable``) and the clock-enable mutant.
+
 Figures
 -------
 
