@@ -82,3 +82,47 @@ Flow against sign-off (``make slack-table RUN=lp``): every one of the
 flow's 200 worst endpoints of each mode, corner and check lies within
 0.05 ns of sign-off's; the worst endpoints agree to 0.001 ns.
 
+Release run
+-----------
+
+On the same layout, ``signoff run signoff/pxa.toml --release -D
+variant=lp -D run=lp -D design=build/lp/design.json -j 10`` (the release
+bars, nothing open, the record compared with the rows above):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  bench        16 of 16 items passed, 44 s
+   PASS  placement    3 of 3 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 171 s
+   PASS  antenna      1 of 1 items passed, 199 s
+   PASS  crossings    7 of 7 items passed, 344 s
+   PASS  parasitics   3 of 3 items passed, 401 s
+   PASS  electrical   19 of 19 items passed, 404 s
+   PASS  slack        36 of 36 items passed, 413 s
+   PASS  corners      12 of 12 items passed, 415 s
+   PASS  macros       15 of 15 items passed, 418 s
+   PASS  coverage     3 of 3 items passed, 428 s
+   PASS  equiv        6 of 6 items passed, 432 s
+   PASS  gatesim      24 of 24 items passed, 792 s
+   PASS  constrained  19 of 19 items passed, 846 s
+   PASS  clocks       16 of 16 items passed, 846 s
+   PASS  exceptions   3 of 3 items passed, 846 s
+   PASS  sdc          21 of 21 items passed, 848 s
+   PASS  frozen       4 of 4 items passed, 852 s
+   PASS  power        4 of 4 items passed, 1002 s
+   PASS  mutants      2 of 2 items passed, 1095 s
+   PASS  rtl          7 of 7 items passed, 1491 s
+   PASS  ir           2 of 2 items passed, 1581 s
+   PASS  routing      6 of 6 items passed, 1656 s
+   PASS  lvs          12 of 12 items passed, 1998 s
+   PASS  drc          3 of 3 items passed, 2138 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pxa-lp: 31 passed; not applicable: rebuilt, levels, faults
