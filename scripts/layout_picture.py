@@ -12,6 +12,7 @@ import fnmatch
 
 BIN_UM = 8.0
 MACRO_COLOUR = (150, 150, 160)
+MACRO_EDGE = (60, 60, 70)
 BACKGROUND = (16, 16, 24)
 PIN_COLOUR = (250, 200, 40)
 
@@ -36,6 +37,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--width", type=int, default=1600, help="least width of the picture in pixels")
     arguments = parser.parse_args()
 
     sizes = read_lef_sizes(arguments.lef)
@@ -66,6 +68,12 @@ def main():
     density = numpy.clip(density / (BIN_UM * BIN_UM), 0.0, 1.0)
 
     # COLOURS
+    # Each density bin becomes a square of pixels, so that the picture is
+    # at least the asked width and macros and pins keep their own edges.
+    scale = max(1, -(-arguments.width // columns))
+    density = numpy.repeat(numpy.repeat(density, scale, axis=0), scale, axis=1)
+    rows, columns = density.shape
+    pixel_um = BIN_UM / scale
     image = numpy.zeros((rows, columns, 3), dtype=numpy.uint8)
     image[:] = BACKGROUND
     shade = density[..., None]
@@ -74,17 +82,24 @@ def main():
     cells = (shade * high + (1 - shade) * low).astype(numpy.uint8)
     image[density > 0] = cells[density > 0]
     for mx0, my0, mx1, my1 in macros:
-        image[int((my0 - y0) / BIN_UM):int((my1 - y0) / BIN_UM), int((mx0 - x0) / BIN_UM):int((mx1 - x0) / BIN_UM)] = MACRO_COLOUR
+        top, bottom = int((my0 - y0) / pixel_um), int((my1 - y0) / pixel_um)
+        left, right = int((mx0 - x0) / pixel_um), int((mx1 - x0) / pixel_um)
+        image[top:bottom, left:right] = MACRO_COLOUR
+        image[top:bottom, left:left + 2] = MACRO_EDGE
+        image[top:bottom, right - 2:right] = MACRO_EDGE
+        image[top:top + 2, left:right] = MACRO_EDGE
+        image[bottom - 2:bottom, left:right] = MACRO_EDGE
     for pin in design["pins"]:
         if pin["placed"] and not pin["special"]:
             px, py = pin["placed"]
-            row = min(rows - 1, max(0, int((py - y0) / BIN_UM)))
-            column = min(columns - 1, max(0, int((px - x0) / BIN_UM)))
-            image[max(0, row - 1):row + 2, max(0, column - 1):column + 2] = PIN_COLOUR
+            row = min(rows - 1, max(0, int((py - y0) / pixel_um)))
+            column = min(columns - 1, max(0, int((px - x0) / pixel_um)))
+            image[max(0, row - 2):row + 3, max(0, column - 2):column + 3] = PIN_COLOUR
 
     # North up
     write_png(arguments.png, image[::-1].copy())
-    print("%s: %d x %d pixels of %.0f um, %d macros" % (arguments.png, columns, rows, BIN_UM, len(macros)))
+    print("%s: %d x %d pixels of %.2f um, density in %.0f um bins, %d macros" % (arguments.png, columns, rows, pixel_um, BIN_UM,
+                                                                                  len(macros)))
     return 0
 
 
