@@ -8,6 +8,7 @@ include flow/pxa/settings.mk
 include eco/final.mk
 include eco/eco1.mk
 include eco/lp.mk
+include eco/pxa8.mk
 
 export
 unexport RUN

@@ -1542,3 +1542,136 @@ for the other revisions:
   outputs included (``ECO_FINAL_ELECTRICAL``): run 077's rounds had left
   a scan-enable buffer at 4.4 ns of slew and 14 SRAM outputs over their
   64 fF, which sign-off's electrical check failed.
+
+8-lane derivative
+-----------------
+
+Level ``pxa8`` is the lp revision's function at 8 lanes, for the chip's
+smaller variant, which pushes every 16 us (2,080 core cycles). The top
+module is ``pxa`` with the same ports, names and edges, so the chip takes
+either block in its slot. ``CONFIG`` reads ``0x0208``. It is built by
+``make RUN=pxa8`` and signed off with ``signoff/pxa8.toml``, which
+includes the specification's limits for the level.
+
+RTL
+~~~
+
+The derivative's RTL is lp's copy of the RTL with ``eco/pxa8-rtl.patch``
+applied, as every revision is built (``eco/pxa8.mk``). A ``LANES``
+parameter with a default of 16 would have touched every released
+revision's source files, and their synthesized netlists and routed
+layouts must stay byte for byte as released. The patch is small because
+the lane count enters in few places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Item
+     - 16 lanes
+     - 8 lanes
+   * - Rows of lane ``l``
+     - ``l, l+16, ..., l+112`` (8)
+     - ``l, l+8, ..., l+120`` (16)
+   * - Lane memory
+     - one 256x64, 256 words
+     - two 256x64, 512 words. Lane rows 0 to 7 in ``u_matrix_low``,
+       8 to 15 in ``u_matrix_high``
+   * - Groups a push, compensation cycles
+     - 8, 1,024
+     - 16, 2,048
+   * - Push period
+     - 1,690 cycles (13 us)
+     - 2,080 cycles (16 us)
+   * - Trigger dead time (four push periods)
+     - 6,760 cycles
+     - 8,320 cycles
+   * - Samples a push (index range)
+     - 54,080
+     - 66,560
+   * - ``CONFIG``
+     - ``0x0210``
+     - ``0x0208``
+
+Group ``g`` reads lane row ``g`` of every lane, so in groups 0 to 7 every
+lane reads its low memory and in groups 8 to 15 its high one. A lane
+enables one of its two macros in a cycle at most, and the other stays
+disabled. The lane word address within a macro is ``32 (g mod 8) + j/4``,
+and a register beside the address keeps the select for the output
+multiplexer, so the coefficient arrives in the same cycle as at 16 lanes
+and the lane's pipeline is unchanged. The host writes row ``r`` at the
+same addresses as at 16 lanes; the registers route it to lane ``r mod 8``,
+lane row ``r div 8``.
+
+The converter, vector buffer, tail, pixel and output queue are the lp
+revision's. The tail gets 8 results a group, so each group uses 32 of its
+128 cycles for the final revision's two words an isotope. The push's
+results reach the tail over 2,048 cycles, within the push period, and a
+close folded into a push still costs no compensation cycles.
+
+Floorplan
+~~~~~~~~~
+
+The 16-lane block's column plan fits the derivative unchanged, because it
+also has eleven macro pairs: eight lane pairs, now one lane with its two
+macros each, the window memory with the vector buffer, the two queue
+memories, and the tail with the pixel memory
+(``flow/pxa/macros_pxa8.tsv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Column
+     - Street 1
+     - Street 2
+     - Street 3
+     - Street 4
+   * - A
+     - lane 0
+     - window, vector buffer
+     - lane 1
+     - lane 2
+   * - B
+     - lane 6
+     - lane 5
+     - lane 4
+     - lane 3
+   * - C
+     - lane 7
+     - output queue
+     - tail, pixel
+     -
+
+The result chain runs in lane order, up column A, down column B and into
+column C, to the tail. The operand tree's four branches serve lanes 0 and 1
+(column A, south), 2 and 6 (street A4 and B1), 4 and 5 (column B, middle)
+and 3 and 7 (street B4 and C1), each pair no further apart than the 16-lane
+block's.
+
+A lane street holds one lane, about 48,000 um2 of cells on the 16-lane
+block's synthesis (run 064), and at the streets' density of 76% with 19%
+of growth it needs about 96 um between its macros, against 196 um for two
+lanes. The lane streets are therefore about half as high, and the core
+about 300 um lower than the 16-lane block's 1,750 um, at the same width.
+The floorplan stage sizes every street from the derivative's own
+synthesis, with a smallest street of 100 um (``MIN_STREET``).
+
+Outline
+~~~~~~~
+
+The outline follows from the streets at the floorplan stage, as the
+base's did, and is fixed at the derivative's RTL freeze from the first
+full pass: the function's routed cells over 0.57, plus the 22 macros'
+2,171,083 um2, plus the die margins. ``signoff/pxa8.toml`` then holds the
+die area as a goal.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, the scan chains and the spare cells are lp's: RTL clock
+gates, 4x leaves, 16 chains on the same ports with chain 15 on ``pclk``,
+and spare cells of the same kinds, about 1.5% of the cell area, within
+150 um of every register and 1 um clear of the supply via pads. The die is
+lower, so the trunks are shorter. The tree aims at about 2.8 ns of
+insertion at slow, 0.2 ns under the 3.0 ns bound.

@@ -1,0 +1,60 @@
+# 8-LANE DERIVATIVE SOURCES
+# Level pxa8 carries the lp revision's function at 8 lanes. Its sources are
+# lp's copy of the RTL and bench with eco/pxa8-rtl.patch and
+# eco/pxa8-tb.patch applied on top; designs/pxa8.json names the copy.
+PXA8_DIR = build/pxa8
+PXA8_PATCHES = $(wildcard eco/pxa8-rtl.patch eco/pxa8-tb.patch)
+PXA8_RTL_FILES = $(patsubst rtl/%,$(PXA8_DIR)/src/rtl/%,$(sort $(wildcard rtl/pxa*.sv)))
+
+ifeq ($(RUN),pxa8)
+RTL_FILES = $(PXA8_RTL_FILES)
+DESIGN_JSON = designs/pxa8.json
+SIGNOFF_CONFIG = signoff/pxa8.toml
+SIGNOFF_VARS =
+
+# PXA8 LAYOUT
+# Its own outline, sized at the floorplan from its synthesized cells as the
+# base's was, with the 16-lane block's columns: eight lane pairs, the window
+# memory and vector buffer at the converter band, the queue at the pixel
+# pins and the register block under the APB pins.
+MACRO_TABLE = flow/pxa/macros_pxa8.tsv
+UTILIZATION = 57
+# A lane street holds one lane (about 48,000 um2 of cells) between its two
+# macros, about 100 um at the streets' density.
+MIN_STREET = 100
+CLOCK_SKEW_TARGET = 0.45
+
+# POWER MEASURES OF THE LP REVISION
+CLOCK_LEAF_BUFFER = sg13g2_buf_4
+CLOCK_LEAF_REACH = 250
+SPARE_FLOP_LEAVES = any
+CLOCK_GATE_SPLIT_LENGTH = 600
+CLOCK_GATE_SPLIT_BUFFER = sg13g2_buf_8
+LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES CLOCK_GATE_SPLIT_LENGTH CLOCK_GATE_SPLIT_BUFFER
+ROUTE_MAX_WIRE_LENGTH = 1000
+LP_ROUTE_SETTINGS = ROUTE_MAX_WIRE_LENGTH
+SPARE_SUPPLY_CLEARANCE = 1.0
+LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE
+ECO_HOLD_MARGIN = 0.04
+ECO_CLOCK_SKEW_TARGET = 0.35
+ECO_FINAL_ELECTRICAL = 1
+LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD
+endif
+
+.PHONY: pxa8-src
+
+pxa8-src: $(PXA8_RTL_FILES)
+
+$(PXA8_DIR)/sources.sig: $(LP_DIR)/design.json $(PXA8_PATCHES) designs/pxa8.json eco/pxa8.mk FORCE
+	$(call signature,)
+
+# A patch applies exactly, without fuzz and never reversed, or the copy is
+# not made. Every file that designs/pxa8.json names must then exist.
+$(PXA8_RTL_FILES) $(PXA8_DIR)/src/tb/pxa_tb.sv &: $(PXA8_DIR)/sources.sig
+	rm -rf $(PXA8_DIR)/src
+	mkdir -p $(PXA8_DIR)/src
+	cp -R $(LP_DIR)/src/rtl $(LP_DIR)/src/tb $(PXA8_DIR)/src/
+	$(foreach patch,$(PXA8_PATCHES),patch -d $(PXA8_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < $(patch) &&) true
+	python3 -c "import json, os, sys; design = json.load(open('designs/pxa8.json')); \
+	  missing = [name for name in design['files'] + design['bench']['files'] if not os.path.isfile(name)]; \
+	  sys.exit('FAIL pxa8 sources: designs/pxa8.json names missing files ' + ' '.join(missing) if missing else 0)"

@@ -1,0 +1,84 @@
+include = "signoff/pxa8.limits.toml"
+name = "pxa8"
+design = "designs/pxa8.json"
+
+[vars]
+run = "pxa8"
+
+[files]
+synth = "build/flow/$run/synth/pxa.v"
+def = "build/flow/$run/final/pxa.def"
+gds = "build/flow/$run/final/pxa.gds"
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pxa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pxa_shift.sdc"]
+
+# POWER
+
+[power]
+workload = "test=workload"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["laser_trig"]
+reason = "the laser trigger is an asynchronous input"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan mode hands the reset ports straight to the flip-flops, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge", "u_core_reset.stage1"]
+reason = "four-phase request and acknowledge of the APB crossing, and the core's in-reset level, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_address", "u_apb.held_write", "u_apb.held_wdata", "u_regs.response_rdata", "u_regs.response_error"]
+reason = "held stable while the request or acknowledge that the other side synchronizes is high"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-addressed, so the byte address bits are ignored; a transfer starts in its setup phase and always takes wait states, so the access phase needs no decoding"
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release of this size leaves them out too.
+[decks]
+extra_rules = false
