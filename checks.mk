@@ -14,7 +14,7 @@ KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(mac
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: signoff signoff-function-lp ci ci-final ci-eco1 ci-lp picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
+.PHONY: signoff signoff-function-lp signoff-function-pxa8 ci ci-final ci-eco1 ci-lp picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
 ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1 ci-lp
 
@@ -40,6 +40,7 @@ RESET_CONFIG_base = 0010
 RESET_CONFIG_final = 0110
 RESET_CONFIG_eco1 = 0210
 RESET_CONFIG_lp = 0210
+RESET_CONFIG_pxa8 = 0208
 RESET_CONFIG = $(RESET_CONFIG_$(RUN))
 RESET_SOURCES = $(KIT_SRAM_MODELS) $(addprefix -v ,$(KIT_CELL_MODELS)) tests/reset/pxa_reset_tb.sv
 RESET_DIR = build/reset/$(RUN)
@@ -136,6 +137,11 @@ signoff-function-eco1: eco1-src
 signoff-function-lp: lp-src
 	signoff run $(SIGNOFF_CONFIG) -D variant=lp -D design=$(LP_DIR)/design.json --only lock,design,bench --out $(SIGNOFF_DIR)/function-lp
 
+# PXA8 LEVEL
+# CI runs the derivative's bench, coverage and mutants on its RTL.
+signoff-function-pxa8: pxa8-src
+	signoff run signoff/pxa8.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function-pxa8
+
 ci-lp:
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-lp-rtl test-check-lp-rtl RUN=lp
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory gds RUN=lp
@@ -192,6 +198,13 @@ endif
 ifeq ($(RUN),lp)
 SIGNOFF_CHECKS = gds reset-check reset-check-netlist check-slack check-floorplan check-physical check-supply-pins views check-views \
   $(if $(wildcard eco/lp-equiv.mk),check-lp-rtl)
+check-views: | views
+endif
+
+# The 8-lane derivative has its own outline and pins, and hands over its
+# own views.
+ifeq ($(RUN),pxa8)
+SIGNOFF_CHECKS = gds reset-check reset-check-netlist check-slack check-floorplan check-physical views check-views
 check-views: | views
 endif
 

@@ -22,6 +22,12 @@ UTILIZATION = 57
 # A lane street holds one lane (about 48,000 um2 of cells) between its two
 # macros, about 100 um at the streets' density.
 MIN_STREET = 100
+# The queue's and the tail's streets also span channel B-C and the east
+# band beside them:
+# sized in its column's width alone, its 206,000 um2 of cells made column C
+# the tallest by 230 um and padded every lane street of columns A and B.
+WIDE_STREETS = C,2 C,3
+PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS
 CLOCK_SKEW_TARGET = 0.45
 
 # POWER MEASURES OF THE LP REVISION

@@ -175,6 +175,23 @@ proc outline {density} {
   return [list $heights $band $width $height]
 }
 
+# A wide street's region also spans the channel to its west and, in the
+# last column, the east band, so that a unit too large for its column's
+# width stands beside its macros instead of stretching the column.
+proc street_width {street} {
+  upvar column_width column_width columns columns
+  set column [lindex [split $street ,] 0]
+  set width [dict get $column_width $column]
+  if {$street in [wide_streets]} {
+    if {$column ne [lindex $columns 0]} { set width [expr {$width + [setting CHANNEL]}] }
+    if {$column eq [lindex $columns end]} { set width [expr {$width + [setting EAST_BAND]}] }
+  }
+  return $width
+}
+proc wide_streets {} {
+  return [expr {[info exists ::env(WIDE_STREETS)] ? $::env(WIDE_STREETS) : ""}]
+}
+
 # In stacked columns each column piles up its own pairs, so that a tall pair
 # pads no street of another column.
 proc stacked_outline {density {fixed_height 0}} {
@@ -189,7 +206,7 @@ proc stacked_outline {density {fixed_height 0}} {
   foreach street [lsort -dictionary [dict keys $pairs]] {
     lassign [split $street ,] column row
     set area [dict_value $street_area $street 0.0]
-    set need [expr {max([setting MIN_STREET], [setting PLACE_GROWTH] * $area / ($density * [dict get $column_width $column]))}]
+    set need [expr {max([setting MIN_STREET], [setting PLACE_GROWTH] * $area / ($density * [street_width $street]))}]
     dict set heights $street $need
     set pair [expr {[dict get $pair_height $street,lower] + $need + [dict get $pair_height $street,upper]}]
     if {[dict exists $column_height $column]} { set pair [expr {$pair + $row_gap}] }
@@ -437,6 +454,10 @@ dict for {street units} $street_units {
   lassign [split $street ,] column row
   set x_min [dbu [dict get $column_x $column]]
   set x_max [expr {$x_min + [dbu [dict get $column_width $column]]}]
+  if {$street in [wide_streets]} {
+    if {$column ne [lindex $columns 0]} { set x_min [expr {$x_min - [dbu $channel]}] }
+    if {$column eq [lindex $columns end]} { set x_max [$core xMax] }
+  }
   set y_min [dbu [expr {[dict get $street_bottom $street] + $halo}]]
   set y_max [dbu [expr {[dict get $street_top $street] - $halo}]]
   set region [odb::dbRegion_create $block "street_$column$row"]
