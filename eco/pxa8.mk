@@ -40,7 +40,11 @@ LP_CTS_SETTINGS = CLOCK_LEAF_BUFFER CLOCK_LEAF_REACH SPARE_FLOP_LEAVES CLOCK_GAT
 ROUTE_MAX_WIRE_LENGTH = 1000
 LP_ROUTE_SETTINGS = ROUTE_MAX_WIRE_LENGTH
 SPARE_SUPPLY_CLEARANCE = 1.0
-LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE
+# The core reset synchronizer stood at the east edge of column B, pulled by
+# the tail street, and its tree missed the converter band by 1.5 ns at
+# placement (run 080).
+RESET_SYNC_CELLS = u_core_reset.*
+LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS
 ECO_HOLD_MARGIN = 0.04
 ECO_CLOCK_SKEW_TARGET = 0.35
 ECO_FINAL_ELECTRICAL = 1

@@ -164,6 +164,43 @@ proc keep_reset_trees {pattern} {
   puts "resets: $kept nets of the reset trees kept"
 }
 
+# A reset synchronizer whose loads span the die stands in the macro-free
+# strip nearest the core's centre, at half its height, while the cells are
+# placed around it. Left to the placer, it follows the largest units' pull
+# to one side, and its tree then misses the period at the far side.
+proc hold_in_centre_channel {pattern} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set strip_x ""
+  set x [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $x} {
+      set middle [expr {($x + $low) / 2}]
+      if {$strip_x eq "" || abs($middle - $centre_x) < abs($strip_x - $centre_x)} { set strip_x $middle }
+    }
+    set x [expr {max($x, $high)}]
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [plain_name $inst]]} continue
+    $inst setLocation $strip_x $centre_y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  if {![llength $held]} { error "placement: no cell matches $pattern" }
+  puts [format "resets: %d cells of %s held at (%.1f, %.1f)" [llength $held] $pattern [microns $strip_x] [microns $centre_y]]
+  return $held
+}
+
 # REPORTS
 proc report_stage {name} {
   set reports [stage_file reports]

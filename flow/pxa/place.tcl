@@ -9,6 +9,9 @@ stitch_scan_chains [setting SCAN_CHAINS] [setting SCAN_APB_CHAIN] [setting SYNC_
 
 # PLACEMENT
 set held [hold_read_registers]
+if {[info exists ::env(RESET_SYNC_CELLS)] && $::env(RESET_SYNC_CELLS) ne ""} {
+  lappend held {*}[hold_in_centre_channel $::env(RESET_SYNC_CELLS)]
+}
 global_placement -timing_driven -routability_driven -incremental -density [setting PLACE_DENSITY]
 release_read_registers $held
 
