@@ -25,13 +25,15 @@ test-model:
 CASES_BUILD ?= build/cases
 
 cases-check:
-	rm -rf $(CASES_BUILD) $(CASES_BUILD)_final $(CASES_BUILD)_eco1 && mkdir -p $(CASES_BUILD) $(CASES_BUILD)_final $(CASES_BUILD)_eco1
+	rm -rf $(CASES_BUILD) $(CASES_BUILD)_final $(CASES_BUILD)_eco1 $(CASES_BUILD)_pxa8 && mkdir -p $(CASES_BUILD) $(CASES_BUILD)_final $(CASES_BUILD)_eco1 $(CASES_BUILD)_pxa8
 	python3 model/gen_cases.py --out $(CASES_BUILD)
 	diff -r tests/cases $(CASES_BUILD)
 	python3 model/gen_cases.py --revision 1 --out $(CASES_BUILD)_final
 	diff -r tests/cases_final $(CASES_BUILD)_final
 	python3 model/gen_cases.py --revision 2 --out $(CASES_BUILD)_eco1
 	diff -r tests/cases_eco1 $(CASES_BUILD)_eco1
+	python3 model/gen_cases.py --revision 2 --lanes 8 --out $(CASES_BUILD)_pxa8
+	diff -r tests/cases_pxa8 $(CASES_BUILD)_pxa8
 
 # FOUR-STATE RESET
 # CONFIG after reset by revision, from the interface note's "Registers".

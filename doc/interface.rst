@@ -10,7 +10,8 @@ This note gives what is seen at the ports and through the registers. The
 internal structure is in the design plan.
 
 The build described here has 16 MAC lanes (``LANES = 16``). The digitizer
-sends a push every 1,690 ``core_clk`` cycles (13 us at 130 MHz).
+sends a push every 1,690 ``core_clk`` cycles (13 us at 130 MHz). The 8-lane
+derivative differs only as given in "8-lane derivative".
 
 The note covers both revisions and the eco1 revision, a metal-only change
 of the final revision. All three have the same ports, registers and memory
@@ -457,7 +458,7 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
    * - 0x002C
      - ``CONFIG``
      - RO
-     - Bits 7:0 lane count (16). Bits 15:8 revision (0 base, 1 final, 2
+     - Bits 7:0 lane count (16, or 8 in the 8-lane derivative). Bits 15:8 revision (0 base, 1 final, 2
        eco1), so it reads ``0x0010`` in the base revision, ``0x0110`` in the
        final and ``0x0210`` in the eco1 revision
    * - 0x1000 to 0x13FF
@@ -629,3 +630,69 @@ With ``scan_mode`` high the reset synchronizers are bypassed, so the reset
 ports reach the flip-flops directly, and every clock gate is enabled while
 ``scan_en`` is high. Chains 0 to 14 are clocked by ``core_clk`` and chain 15
 by ``pclk``. Shift runs at 50 MHz on both clocks.
+
+8-lane derivative
+-----------------
+
+The 8-lane derivative is the eco1 revision's function on 8 MAC lanes, for
+a digitizer that sends a push every 16 us. It has the same ports, clocks,
+resets, registers, memory windows and word layouts, and the host writes
+the matrix at the same addresses. ``CTRL.slow`` and the slow tail component
+act as in the eco1 revision. Every rule of this note holds, with the
+figures below in place of the 16-lane ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 16 lanes (eco1)
+     - 8 lanes
+   * - ``CONFIG``
+     - ``0x0210``
+     - ``0x0208``
+   * - Push period
+     - 1,690 cycles (13 us)
+     - 2,080 cycles (16 us)
+   * - Samples in one push period
+     - 54,080
+     - 66,560 (indices 0 to 66,559)
+   * - Compensation of a push
+     - 8 x 128 = 1,024 cycles plus fill
+     - 16 x 128 = 2,048 cycles plus fill
+   * - Trigger hold-off (four push periods)
+     - 6,760 cycles
+     - 8,320 cycles
+   * - ``PUSH_CYCLES`` with markers at the push period (the workload's
+       figure)
+     - at most 1,690
+     - 2,048 to 2,080
+   * - ``PUSH_CYCLES`` of a push held by a pass of its own
+     - at most 1,537
+     - at most 2,561
+
+The sample index stays 17 bits wide and a push is still cut 4,096 cycles
+after its marker, so windows may end anywhere up to sample 131,071 as
+before. Triggers less than 8,320 cycles after the last accepted one are
+ignored and counted in ``TRIGGERS_IGNORED``, exactly as "Pixels" gives
+for 6,760.
+
+A push reads the vector 16 times over, once for each group of 8 rows, so
+``PUSH_CYCLES`` is at least 2,048. With markers at the push period the
+sequencer must finish each push within the period, which the 2,080-cycle
+bound holds. A push that is not held gives about 2,049, and a held push
+waits less than the 512 cycles of the pass on top of that.
+
+The tail finishes a push only after its 2,048 reads, more than one push
+period after the push ends. A close is therefore served by the next push
+whenever that push's marker comes within 2,080 cycles of the end of the
+closing pixel's last push, and it gets a pass of its own, by the rule in
+"Pixels", only after a longer break in pushes or when ``run`` is cleared.
+The pass takes 512 cycles as in the eco1 revision. Pushes at the push
+period are never held by one, and the example of a held push in "Pixels"
+does not apply.
+
+Row ``r`` of the matrix is held by lane ``r mod 8``, which keeps its 16
+rows in two memories: rows 0 to 63 in the first and rows 64 to 127 in the
+second. This is not seen at the ports. Every row is written and read at
+``0x8000 + 256r + 8w`` and used by every push as in "Spillover and tail".

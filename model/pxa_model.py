@@ -8,10 +8,14 @@ FINAL = 1
 ECO1 = 2
 SAMPLES_PER_CYCLE = 32
 PUSH_PERIOD = 1690
+PUSH_SAMPLES = SAMPLES_PER_CYCLE * PUSH_PERIOD
 HOLD_OFF = 4 * PUSH_PERIOD
 PUSH_TIMEOUT = 4096
 WINDOWS = 128
 ISOTOPES = 128
+COMPENSATION = (ISOTOPES // LANES) * 128
+# The digitizer's push period by lane count: 13 us at 16 lanes, 16 us at 8
+PUSH_PERIODS = {16: 1690, 8: 2080}
 QUEUE_SLOTS = 8
 BEATS = 65
 
@@ -102,7 +106,7 @@ class Push:
     level: int = 0             # sample value under the noise and peaks
     noise: int = 0             # mask on the noise value
     seed: int = 0
-    cycles: int = PUSH_PERIOD  # cycles sent from the marker on, gap cycles included
+    cycles: int = field(default_factory=lambda: PUSH_PERIOD)  # from the marker on, gap cycles included
     gap_start: int = 0         # cycles with smp_valid low, counted from the marker
     gap_length: int = 0
     peakset: int = 0
@@ -408,17 +412,43 @@ APB_MARGIN = 80
 # A closed pixel reaches the queue after its last push is compensated and
 # its close is served, at most this long after the close itself.
 CLOSE_TO_QUEUE = 3 * PUSH_PERIOD
-# The sequencer reads a complete vector 8 times over 128 cycles, plus its
-# fill, so the engine stays busy that long after a push ends.
-RELEASE_MIN = 1000
-RELEASE_MAX = 1300
-# In the final and eco1 revisions a stand-alone close pass can hold the
-# sequencer 256 cycles longer, with slow set or not. A pass serves a close
-# that is still pending after the closing pixel's last push and starts only
-# while no push is converted, so it can only hold a push when an accepted
-# trigger that closes a pixel lies between the previous push's end, less one
-# cycle, and the push's marker.
-RELEASE_MAX_FINAL = RELEASE_MAX + 256
+# The sequencer reads a complete vector once for each group of LANES rows,
+# 128 cycles a group, plus its fill, so the engine stays busy that long after
+# a push ends: from RELEASE_MIN to RELEASE_MAX cycles, and up to
+# RELEASE_MAX_FINAL where a stand-alone close pass may hold the push. At 16
+# lanes RELEASE_MAX also covers the base revision's pass of 256 cycles.
+# In the final and eco1 revisions the pass takes 512 cycles, with slow set or
+# not. A pass serves a close that is still pending after the closing pixel's
+# last push and starts only while no push is converted, so it can only hold a
+# push when an accepted trigger that closes a pixel lies between the previous
+# push's end, less one cycle, and the push's marker.
+#
+# At 8 lanes the 2,048 reads end about 2,062 cycles after a push's end.
+# RELEASE_MAX must then stay under the push period of 2,080, or the bounds of
+# pushes back to back would drift apart by the difference at every push.
+# The 8-lane derivative carries revision 2 alone, whose holds are flagged.
+RELEASES = {16: (1000, 1300, 1556), 8: (2024, 2076, 2590)}
+# A stand-alone pass of the final and eco1 revisions, the latest the tail
+# finishes a push after the sequencer's last read of it, and the converter's
+# latency from a push's end to its vector being complete
+PASS_CYCLES_FINAL = 512
+TAIL_LAG = 150
+CONVERTER_LATENCY = 12
+RELEASE_MIN, RELEASE_MAX, RELEASE_MAX_FINAL = RELEASES[LANES]
+
+
+def set_lanes(lanes):
+    """Sets every constant that follows the lane count."""
+    global LANES, PUSH_PERIOD, PUSH_SAMPLES, HOLD_OFF, COMPENSATION, CLOSE_TO_QUEUE
+    global RELEASE_MIN, RELEASE_MAX, RELEASE_MAX_FINAL
+    assert lanes in PUSH_PERIODS
+    LANES = lanes
+    PUSH_PERIOD = PUSH_PERIODS[lanes]
+    PUSH_SAMPLES = SAMPLES_PER_CYCLE * PUSH_PERIOD
+    HOLD_OFF = 4 * PUSH_PERIOD
+    COMPENSATION = (ISOTOPES // LANES) * 128
+    CLOSE_TO_QUEUE = 3 * PUSH_PERIOD
+    RELEASE_MIN, RELEASE_MAX, RELEASE_MAX_FINAL = RELEASES[lanes]
 
 
 @dataclass
@@ -569,7 +599,19 @@ def simulate(chip, session, peaksets, variant=None):
         late = RELEASE_MAX_FINAL if may_hold else RELEASE_MAX
         return (max(end, before[0]) + RELEASE_MIN, max(end, before[1]) + late)
 
-    for push in candidates:
+    # The pass also waits for the tail to finish the previous push, after the
+    # sequencer's last read of it, so a push that begins before that serves
+    # the close. At 8 lanes that holds for every push at the push period. A
+    # push is held only if its vector is complete before the pass ends, and
+    # the push ends at the latest at the next marker.
+    def may_hold(trigger, finished, push, following):
+        end = push.start + conversion_of(push, None).end
+        if following is not None:
+            end = min(end, following.start)
+        return max(trigger + 2, finished + TAIL_LAG) + PASS_CYCLES_FINAL > end + CONVERTER_LATENCY
+
+    for index, push in enumerate(candidates):
+        following = candidates[index + 1] if index + 1 < len(candidates) else None
         halves = []
         if accepted:
             last = accepted[-1]
@@ -594,7 +636,10 @@ def simulate(chip, session, peaksets, variant=None):
             held.append(False)
         else:
             after = min(natural, push.start) - 1 if accepted else run_set
-            held.append(any(after <= cycle <= push.start for cycle in triggers[1:]))
+            finished = releases[-1] if accepted else (run_set, run_set)
+            held.append(push.start > finished[0]
+                        and any(after <= cycle <= push.start and may_hold(cycle, finished[1], push, following)
+                                for cycle in triggers[1:]))
         accepted.append(push)
 
     conversions = []

@@ -236,10 +236,10 @@ def test_slow_words_from_the_host():
         assert chip.tail[200] == ([5, 6] if revision == m.BASE else [None, 6])
 
 
-def release_session(triggers):
+def release_session(triggers, second=8500):
     # Push 1 follows push 0 after a break and push 3 meets push 1's half.
     session = Session()
-    session.pushes = [Push(start, level=1, cycles=300) for start in (7200, 7500, 8800, 10200)]
+    session.pushes = [Push(start, level=1, cycles=300) for start in (7200, second, 8800, 10200)]
     session.ops = [Op(20, True, m.CTRL, 1), Op(12000, True, m.CTRL, 0)]
     session.triggers = triggers
     return session
@@ -255,14 +255,23 @@ def test_final_revision_without_a_pending_close_releases_as_the_base(triggers):
 
 
 def test_final_revision_releases_later_after_a_pending_close():
-    # The trigger at 7,470 closes pixel 0 after push 0 ends at 7,455, so a
-    # stand-alone pass may hold push 1. Its half is free at push 3's marker
-    # only in the base revision.
+    # The trigger at 7,470 closes pixel 0 after push 0 ends at 7,455, and
+    # push 1 comes after the tail has finished push 0 (at least 1,000 cycles
+    # after its end), so a stand-alone pass may hold push 1. Its half is free
+    # at push 3's marker only in the base revision.
     triggers = [(400, 2), (7470, 2)]
     outcome = m.simulate(tail_chip(m.BASE), release_session(triggers), {})
     assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
     with pytest.raises(AssertionError, match="marker at 10200 may or may not be refused"):
         m.simulate(tail_chip(m.FINAL), release_session(triggers), {})
+
+
+def test_push_before_the_tail_finishes_serves_the_close():
+    # Push 1 at 7,500 begins before the tail can have finished push 0, so it
+    # serves the close and no pass holds it
+    for revision in (m.BASE, m.FINAL, m.ECO1):
+        outcome = m.simulate(tail_chip(revision), release_session([(400, 2), (7470, 2)], 7500), {})
+        assert outcome.counters["pushes"] == 4 and outcome.counters["overruns"] == 0
 
 
 def test_longer_close_pass_leaves_a_refusal_open():
@@ -388,3 +397,86 @@ def test_eco1_timing_stays_final_with_slow_clear():
     triggers = [(400, 2), (7470, 2)]
     with pytest.raises(AssertionError, match="marker at 10200 may or may not be refused"):
         m.simulate(tail_chip(m.ECO1), release_session(triggers), {})
+
+
+# 8-LANE DERIVATIVE
+
+@pytest.fixture
+def eight_lanes():
+    m.set_lanes(8)
+    yield
+    m.set_lanes(16)
+
+
+def test_derivative_constants(eight_lanes):
+    assert (m.LANES, m.PUSH_PERIOD, m.PUSH_SAMPLES) == (8, 2080, 66560)
+    assert (m.HOLD_OFF, m.COMPENSATION, m.CLOSE_TO_QUEUE) == (8320, 2048, 6240)
+    assert m.Push(0).cycles == 2080
+    assert m.Chip(m.ECO1).access(False, m.CONFIG) == (True, 0x0208)
+    # the reads end about 2,062 cycles after a push's end, inside the push period
+    assert m.RELEASE_MIN < 2062 < m.RELEASE_MAX < m.PUSH_PERIOD - 2
+    assert m.RELEASE_MAX_FINAL >= 2062 + 512
+
+
+def test_sixteen_lanes_restored(eight_lanes):
+    m.set_lanes(16)
+    assert (m.LANES, m.PUSH_PERIOD, m.HOLD_OFF, m.COMPENSATION) == (16, 1690, 6760, 1024)
+    assert (m.RELEASE_MIN, m.RELEASE_MAX, m.RELEASE_MAX_FINAL) == (1000, 1300, 1556)
+    assert m.Push(0).cycles == 1690
+    assert m.Chip(m.ECO1).access(False, m.CONFIG) == (True, 0x0210)
+
+
+def hold_off_session():
+    session = Session()
+    session.pushes = [Push(200 + 2080 * n, level=1, cycles=300) for n in range(14)]
+    session.ops = [Op(20, True, m.CTRL, 1), Op(200 + 2080 * 14, True, m.CTRL, 0)]
+    session.triggers = [(1000, 2), (1000 + 8320, 2), (1000 + 2 * 8320 - 1, 2), (1000 + 8320 + 10000, 2)]
+    return session
+
+
+def test_derivative_hold_off(eight_lanes):
+    # accepted at exactly 8,320 cycles and ignored at 8,319, so that push 9,
+    # which ends at 19,175, joins pixel 1
+    outcome = m.simulate(tail_chip(m.ECO1), hold_off_session(), {})
+    assert outcome.counters["triggers_ignored"] == 1
+    assert [r.pushes for r in outcome.records] == [4, 5, 4]
+
+
+def test_hold_off_at_sixteen_lanes():
+    # 6,760 cycles: the third trigger is accepted, the fourth ignored
+    outcome = m.simulate(tail_chip(m.ECO1), hold_off_session(), {})
+    assert outcome.counters["triggers_ignored"] == 1
+    assert [r.pushes for r in outcome.records] == [4, 4, 5]
+
+
+def full_period_chip():
+    # window 127 ends at the last sample of the push period
+    chip = tail_chip(m.ECO1)
+    for k in range(m.WINDOWS):
+        start = 520 * k if k < m.WINDOWS - 1 else m.PUSH_SAMPLES - 64
+        word = m.window_word(start, start + 63, 0x1000, 0)
+        chip.window[k] = [word & m.MAX32, word >> 32]
+    return chip
+
+
+def full_period_session():
+    session = Session()
+    session.pushes = [Push(200 + m.PUSH_PERIOD * n, level=1) for n in range(12)]
+    session.ops = [Op(20, True, m.CTRL, 1), Op(200 + m.PUSH_PERIOD * 12 + 100, True, m.CTRL, 0)]
+    session.triggers = [(200 + m.PUSH_PERIOD * n - 1, 2) for n in (2, 6, 10)]
+    return session
+
+
+def test_derivative_pushes_fill_the_push_period(eight_lanes):
+    outcome = m.simulate(full_period_chip(), full_period_session(), {})
+    assert all(end == 200 + 2080 * n + 2079 for n, (end, _) in enumerate(outcome.conversions))
+    assert outcome.counters["pushes"] == 12 and outcome.counters["overruns"] == 0
+    assert [r.pushes for r in outcome.records] == [4, 4, 2]
+
+
+def test_derivative_release_bound_must_stay_under_the_push_period(eight_lanes, monkeypatch):
+    # a bound past the push period drifts by the difference at every push
+    # until a marker may or may not be refused
+    monkeypatch.setattr(m, "RELEASE_MAX", 2090)
+    with pytest.raises(AssertionError, match="may or may not be refused"):
+        m.simulate(full_period_chip(), full_period_session(), {})
