@@ -1413,3 +1413,121 @@ the bench was not run on the lp RTL.
 What we could not settle: the fast-corner hold and skew of the tree with
 about 109 gates (W1), which only a clock tree run on the lp RTL shows, and
 the slews on that layout, since the spare wires depend on how W3 is fixed.
+
+8-lane derivative (level pxa8)
+------------------------------
+
+The derivative's plan (the design plan's "8-lane derivative") was read
+with the requirements, the interface note and lp's RTL, before the
+derivative's RTL and layout existed. The RTL cases were worked by hand on
+lp's RTL with the changes that the plan describes, and the outline by
+repeating the floorplan stage's street sizing on lp's synthesized unit
+areas. Nothing was synthesized, simulated or laid out for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Case
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The outline. Streets sized at 76% give lane pairs of 338 um, and
+       column C (lane 7, the queue pair, and the tail pair with a 408-um
+       street for 204,000 um2 of tail and pixel logic) needs 1,594 um
+       against 1,393 and 1,374 for columns A and B. The core is then about
+       2,885 x 1,599 um, every lane street of A and B is padded, and the
+       routed utilization comes to about 50%. No arrangement of the
+       eleven pairs in three columns does better than 1,581 um.
+     - Serious
+     - Column C's streets take channel B-C and the east band beside them
+       into their region and are sized on that width (``WIDE_STREETS``).
+       Column C needs 1,486 um, and the planned utilization is 56.7%
+     - Run 081: 53.6% at placement. Routed utilization of the first full
+       pass (``make check-utilization``)
+   * - D2
+     - The trigger hold-off counter is 13 bits in lp, and 8,320 needs 14.
+       With the constant alone changed it truncates to 128, and a trigger
+       1,100 cycles after an accepted one is accepted
+     - Serious
+     - Counter and constant are 14 bits
+     - Bench case 23: triggers at 8,319 (ignored, placed so that accepting
+       it moves a push), 8,320 and 8,321
+   * - D3
+     - The plan's operand branches paired lanes 2 with 6 and 3 with 7,
+       about 2,110 um apart, against 904 and 932 um for the 16-lane
+       block's pairs, which stand side by side (A4 with B4, B1 with C1)
+     - Minor
+     - Branches by street as in the 16-lane block: A1 and A3 (lanes 0, 1),
+       A4 and B4 (2, 3), B3 and B2 (4, 5), B1 and C1 (6, 7)
+     - Placement and routed timing of the first full pass
+   * - D4
+     - The matrix clear writes 256 words a lane, and a lane now holds 512
+       with one macro enabled a cycle. Kept at 256, rows 64 to 127 would
+       not be cleared
+     - Minor
+     - The clear counts 512 words in 9 bits, one macro a cycle
+     - Bench ``apb`` and case 23 (rows 64 to 71 and 127 read back after
+       clears)
+   * - D5
+     - A macro select loaded beside the address register, which reloads
+       every cycle, holds the last host access's bit when the read data is
+       captured, so groups 8 to 15 would read the low macro
+     - Minor
+     - The select is registered with the read (``read_high``), one cycle
+       after the address, and steers the capture multiplexer
+     - Every bench run (groups 8 to 15 use rows 64 to 127)
+   * - D6
+     - After a break in pushes a stand-alone close pass can hold a push by
+       up to 511 cycles: ``PUSH_CYCLES`` reaches about 2,293 at markers at
+       the period after the break, 2,561 at most, and the pushes after it
+       stay late for up to seven periods while the backlog drains by 31
+       cycles a push. At the push period no pass can start, because the
+       tail finishes a push after the next marker
+     - Minor
+     - None in this release: the workload's sustained figure is 2,049,
+       under the 2,080-cycle goal. The interface note gives both bounds,
+       and the open-item list names the held push
+     - Bench ``spacing`` and ``limits`` (held pushes read 2,104), the
+       workload's ``FIGURE push_cycles``
+   * - D7
+     - Back to back, the sequencer has 31 cycles to spare, and a push cut
+       by the next marker about 17 at the vector buffer, so a marker 19
+       cycles early after a cut push is refused and counted in
+       ``OVERRUNS``
+     - Minor
+     - The interface note's 8-lane section gives the push period and the
+       bounds that follow from it
+     - Bench ``cut`` and case 23 (17 pushes of exactly 2,080 cycles)
+   * - D8
+     - The interface note and the plan gave only 16-lane figures
+     - Minor
+     - The interface note's "8-lane derivative" and the plan's section of
+       the same name give them
+     - The derivative's bench, written from that section
+   * - D9
+     - A ``MIN_STREET`` of 100 um leaves the vector buffer's street under
+       the 160 um that the 16-lane plan kept for the operand tree and the
+       converter's traffic
+     - Minor
+     - None: the street holds 31,000 um2 of cells, about a third of what
+       its height takes at 76%, and the operand tree has half the lanes
+       to reach. Column A's spare height makes it 133.6 um
+     - Global routing's congestion at street A2 in the first full pass
+   * - D10
+     - The 2.8 ns insertion aim had no derivation. The die is about 150 um
+       lower than the 16-lane block's, worth tens of picoseconds on the
+       trunk, and lp's 2.977 ns comes from its gated branches and the ECO
+       stage's balancing, which the derivative keeps
+     - Minor
+     - The bound stays 3.0 ns. The figure is measured and reported
+     - ``make check-clock-tree`` on the layout of record
+   * - D11
+     - The ``apb`` case reads back no word of a high macro for lanes 1 to
+       6
+     - Minor
+     - Case 23 of the derivative's ``apb`` run reads back every word of
+       rows 64 to 71 (the high macro of every lane) and row 127
+     - Bench ``apb``

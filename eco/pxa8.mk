@@ -22,13 +22,20 @@ UTILIZATION = 57
 # A lane street holds one lane (about 48,000 um2 of cells) between its two
 # macros, about 100 um at the streets' density.
 MIN_STREET = 100
-# The queue's and the tail's streets also span channel B-C and the east
-# band beside them:
-# sized in its column's width alone, its 206,000 um2 of cells made column C
-# the tallest by 230 um and padded every lane street of columns A and B.
-WIDE_STREETS = C,2 C,3
+# Column C's streets also span channel B-C and the east band beside them.
+# Sized in its column's width alone, the tail's 206,000 um2 of cells made
+# column C the tallest by 230 um and padded every lane street of columns A
+# and B. Lane 7's street, the column's shortest at 100 um, stood at 81.7%
+# at placement and had no room for its tree's buffers (run 081).
+WIDE_STREETS = C,1 C,2 C,3
 PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS
 CLOCK_SKEW_TARGET = 0.45
+# Channels of 120 um, as the 16-lane block's, overflowed global routing
+# (run 082, 12% of the die over what detailed routing can fill, 6,848 gcell
+# edges short): the lane streets are half as high, so more of the vertical
+# traffic turns in the channels, and column C's streets reach into channel
+# B-C. At 150 um global routing left no edge short (run 083).
+CHANNEL = 150
 
 # POWER MEASURES OF THE LP REVISION
 CLOCK_LEAF_BUFFER = sg13g2_buf_4
