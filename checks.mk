@@ -16,7 +16,7 @@ KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/
 
 .PHONY: signoff signoff-function-lp signoff-function-pxa8 ci ci-final ci-eco1 ci-lp picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
-ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1 ci-lp
+ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp signoff-function-pxa8 gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1 ci-lp ci-pxa8
 
 # MODEL AND GENERATED CASES
 test-model:
@@ -98,7 +98,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 signoff-early: $(BUILD_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out $(SIGNOFF_DIR)/early$(if $(filter-out base,$(RUN)),-$(RUN))
 
 # FLOW GATES
 # The routed layout is timed as sign-off times it, and the ECO stage closes
@@ -140,9 +140,17 @@ signoff-function-lp: lp-src
 	signoff run $(SIGNOFF_CONFIG) -D variant=lp -D design=$(LP_DIR)/design.json --only lock,design,bench --out $(SIGNOFF_DIR)/function-lp
 
 # PXA8 LEVEL
-# CI runs the derivative's bench, coverage and mutants on its RTL.
+# CI runs the derivative's bench, coverage and mutants on its RTL, its
+# four-state reset check, and its placement with the floorplan check and
+# the early sign-off. make signoff RUN=pxa8 lays it out to GDS.
 signoff-function-pxa8: pxa8-src
 	signoff run signoff/pxa8.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function-pxa8
+
+.PHONY: ci-pxa8
+ci-pxa8: pxa8-src
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory reset-check RUN=pxa8
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-floorplan RUN=pxa8
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory signoff-early RUN=pxa8
 
 ci-lp:
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-lp-rtl test-check-lp-rtl RUN=lp
