@@ -1644,18 +1644,30 @@ memories, and the tail with the pixel memory
      -
 
 The result chain runs in lane order, up column A, down column B and into
-column C, to the tail. The operand tree's four branches serve lanes 0 and 1
-(column A, south), 2 and 6 (street A4 and B1), 4 and 5 (column B, middle)
-and 3 and 7 (street B4 and C1), each pair no further apart than the 16-lane
-block's.
+column C, to the tail. The operand tree's four branches serve the lanes of
+streets A1 and A3, A4 and B4, B3 and B2, and B1 and C1, the pairs that the
+16-lane block's branches serve.
 
-A lane street holds one lane, about 48,000 um2 of cells on the 16-lane
-block's synthesis (run 064), and at the streets' density of 76% with 19%
-of growth it needs about 96 um between its macros, against 196 um for two
-lanes. The lane streets are therefore about half as high, and the core
-about 300 um lower than the 16-lane block's 1,750 um, at the same width.
-The floorplan stage sizes every street from the derivative's own
-synthesis, with a smallest street of 100 um (``MIN_STREET``).
+A lane street holds one lane, about 49,000 um2 of cells on the
+derivative's trial synthesis, and at the streets' density of 76% with 19%
+of growth it needs about 98 um between its macros, against 196 um for two
+lanes. The tail with the slow component and the pixel unit need 206,000
+um2 in their street, and the queue 68,000 um2. Column C holds lane 7, the
+queue pair and the tail pair, so sized in its own 785-um width the tail's
+street (411 um) made column C 230 um taller than columns A and B, and every
+lane street of A and B would have been padded to fill it (design review
+D1). Column C's streets therefore also take channel B-C and the east band
+beside them into their regions (``WIDE_STREETS``), and are sized on that
+width. The smallest street is 100 um (``MIN_STREET``).
+
+The channels are 150 um wide against the 16-lane block's 120 um. With
+half-height lane streets, more of the vertical traffic turns in the
+channels, and column C's cells now stand in channel B-C, so at 120 um
+global routing overflowed (run 082). The core reset synchronizer is held
+in channel A-B at the core's half height while the cells are placed
+(``RESET_SYNC_CELLS``). Left to the placer, the tail street pulled it to
+column B's east edge, and its tree missed the converter band by 1.5 ns at
+placement (run 080).
 
 Outline
 ~~~~~~~

@@ -51,7 +51,12 @@ SPARE_SUPPLY_CLEARANCE = 1.0
 # the tail street, and its tree missed the converter band by 1.5 ns at
 # placement (run 080).
 RESET_SYNC_CELLS = u_core_reset.*
-LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS
+# The kept reset tree's 1x and 2x buffers drove up to 0.28 pF of routed
+# wire each: at global routing the tree reached the converter's registers
+# 0.78 ns late, and the repair there rebuilt the window memory's capture
+# logic 700 um from its pins (run 084, -0.608 ns after the ECO stage).
+RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_inv_4
+LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS RESET_TREE_CELLS
 ECO_HOLD_MARGIN = 0.04
 ECO_CLOCK_SKEW_TARGET = 0.35
 ECO_FINAL_ELECTRICAL = 1

@@ -129,3 +129,8 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 077,run 076 with the ECO stage balancing the clock to within 0.35 ns of the latest sink,eco,0.142,0.00,0.036,0.00,0,1691955,204773,clock check 2.971/0.531 ns slow (pass); sign-off electrical failed: a scan-enable buffer at 4.36 ns of slew behind a detour and 14 SRAM outputs over 64 fF (112 fF at most),
 078,run 077 with a last electrical check on the ECO stage's extraction (1 driver made stronger; 13 SRAM outputs buffered at the pin),eco,0.142,0.00,0.038,0.00,0,1692151,204754,clock check 2.970/0.530 ns slow and 1.364/0.262 ns fast; router and antenna 0,
 079,lp of record: run 078 with SRAM outputs also buffered where their nets carry over 0.055 pF at slow (19 buffered),eco,0.134,0.00,0.034,0.00,0,1692238,204751,clock check 2.977/0.537 ns slow and 1.366/0.264 ns fast; run 078's sign-off electrical check had found 3 SRAM outputs at 67 to 73 fF with loads under 400 um away,
+080,pxa8 first placement: the 8-lane RTL (63387 synthesized cells) in its own outline (die 2921.12 x 1528.22 um) with the queue and tail streets wide,place,-1.532,-273.64,0.000,0.00,,1197693,81753,core reset synchronizer pulled to column B's east edge: its tree into the converter band's registers -1.526 ns; u_seq.vec_read_half to u_vecbuf.read_written -1.532 ns behind 1x buffers once setup repair had stopped early (target out of reach),
+081,run 080 with the core reset synchronizer held in channel A-B at the core's half height during placement,cts,0.029,0.00,0.005,0.00,,1194868,81574,met at placement; the clock tree stage stopped (DPL-0036): lane 7's 100-um street at 81.7% had no room for 9 tree buffers,
+082,run 081 with column C's streets all wide,route,0.293,0.00,0.041,0.00,6848,1226779,83292,global routing overflowed (GRT-0116; 6848 gcell edges short) in both channels and across the rows of streets A2-C2; adjustments of 0.4/0.4/0.1/0.1 and 0.3/0.3/0.05/0.05 on its clock tree database left 5902 and 3671 edges short,
+083,run 082 with channels of 150 um (trial at 4 threads),route,0.338,0.00,0.007,0.00,0,1212112,81423,global routing on its clock tree database: no gcell edge short (6% of the die over 115%); clock tree stage met,
+084,run 083 at 8 threads: first full pass of pxa8 (routed with 0 router and 0 antenna violations; setup -0.686 ns at slow on the routing's extraction),eco,-0.608,-2.34,0.013,0.00,0,1252386,174369,window memory to u_conv.capture[6] -0.608 ns: at global routing the kept reset tree's 1x and 2x buffers reached the converter's registers 0.78 ns late and the repair there rebuilt the capture logic 700 um from the SRAM's pins; u_conv.end_stage to u_regs.idle_seen -0.237 ns; stopped after the ECO stage's third round,

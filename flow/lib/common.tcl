@@ -164,6 +164,45 @@ proc keep_reset_trees {pattern} {
   puts "resets: $kept nets of the reset trees kept"
 }
 
+# A kept tree's buffers and inverters of less drive than the named cells
+# take them. Sized for placement's wire estimate, 1x and 2x buffers in a
+# long reset tree lose several times their delay once the wires are routed,
+# and the tree is then kept from repair.
+proc strengthen_reset_trees {pattern cells} {
+  set block [ord::get_db_block]
+  set strong {}
+  foreach name $cells {
+    regexp {^sg13g2_(buf|inv)_(\d+)$} $name -> kind drive
+    dict set strong $kind [list [[ord::get_db] findMaster $name] $drive]
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [plain_name $inst]]} continue
+    set nets [list [[$inst findITerm Q] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {![$load isInputSignal] || [$master isSequential] || [$master isBlock]} continue
+        if {![regexp {^sg13g2_(buf|inv|mux2)_(\d+)$} [$master getName] -> kind drive]} continue
+        if {[dict exists $strong $kind] && $drive < [lindex [dict get $strong $kind] 1]} {
+          $cell swapMaster [lindex [dict get $strong $kind] 0]
+          incr changed
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  puts "resets: $changed buffers and inverters of the reset trees made stronger"
+}
+
 # A reset synchronizer whose loads span the die stands in the macro-free
 # strip nearest the core's centre, at half its height, while the cells are
 # placed around it. Left to the placer, it follows the largest units' pull

@@ -22,6 +22,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
 keep_reset_trees [setting RESET_REGISTERS]
+if {[info exists ::env(RESET_TREE_CELLS)] && $::env(RESET_TREE_CELLS) ne ""} {
+  strengthen_reset_trees [setting RESET_REGISTERS] $::env(RESET_TREE_CELLS)
+}
 repair_timing -hold
 join_fences
 detailed_placement
