@@ -761,6 +761,81 @@ What the locked bench cannot see in lp stands in ``tb/pending``: the idle
 words of the gated distribution stages (``lp_idle_words``), the gates' test
 enable (``lp_gate_test_enable``) and the clock-enable mutant.
 
+8-lane derivative
+~~~~~~~~~~~~~~~~~
+
+The derivative's bench is the lp revision's bench with ``eco/pxa8-tb.patch``
+applied to a copy (``make pxa8-src``): push period 2,080 cycles, 8 lanes,
+and ``tests/cases_pxa8``, which the generator writes with ``--revision 2
+--lanes 8``. Every constant that counts push periods or compensation cycles
+follows the lane count in the model. The sessions are those of the eco1
+cases, with windows up to the 66,560 samples of a push and triggers spaced
+from the 8,320-cycle hold-off.
+
+- **Revision.** Every run first reads ``CONFIG`` and ends with ``BENCH
+  FAIL`` unless the whole word reads ``0x00000208``.
+- **Matrix memories** (``apb``, case 23). Rows 56 to 63 (the last of each
+  lane's first memory), 64 to 71 (the first of its second) and 127 are dense
+  and distinct. All their words are read back, both halves, with the
+  diagonal word of every other row. A run uses them, and all 128 isotopes of
+  every pixel are compared.
+- **Exact push period** (case 23). 17 pushes of exactly 2,080 cycles, each
+  ending in the cycle before the next marker. Pixel 0 closes in the cycle in
+  which the next push begins. ``PUSH_CYCLES`` must lie from 2,048 to 2,080.
+- **Hold-off** (case 23). Triggers at exactly 8,320 cycles, at 8,319
+  (ignored, and placed before a push's end, so that accepting it would move
+  that push into the next pixel) and at 8,321 after the last accepted one.
+- **Close service and held push** (``spacing``, ``limits``). Closes are swept
+  from 150 cycles before to 150 after an estimated pass start of 2,110
+  cycles after the push's end. The held pushes come 2,300 cycles after the
+  early push's end, because at 8 lanes no pass holds a push at the push
+  period. ``PUSH_CYCLES`` must lie from 2,050 to 2,561.
+- **Throughput.** The ``workload`` run's ``FIGURE push_cycles`` is held to
+  2,080.
+
+All twelve runs pass on the pxa8 RTL. Sign-off's ``--only
+lock,design,bench,coverage,mutants`` (``make signoff-function-pxa8``) gave
+bench 16 of 16 items, ``bench_push_cycles`` 2,049, 99.87% of lines and
+97.40% of branches, and 27 of 30 mutants caught over all modules (90%) and
+18 of 20 in control logic (90%). Swept closes up to 2,109 cycles after the
+end were copied by the next push and from 2,110 on by a pass of their own,
+and both held pushes gave 2,104.
+
+The surviving mutants are the lp revision's three (``u_regs.abandoned``,
+``u_outq.load``, ``u_tail.queue_number``) and two resets held off in control
+logic: ``u_conv.queue_word`` and ``u_outq.slot_push_count``. Both registers
+are written before they are read after every reset, so no run at the ports
+sees their reset value. They are listed here and not covered by a better
+test in this release.
+
+We saw each new check fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Build and cases
+     - Outcome
+   * - lp RTL, derivative bench
+     - Every run fails at ``CONFIG reads 00000210``
+   * - lp RTL, derivative cases, bench with 16 lanes
+     - ``apb`` fails on ``CONFIG``, on pixels 1 to 3 (trigger at 8,319
+       accepted) and on ``PUSH_CYCLES is 1025, outside 2048 to 2080``.
+       ``limits`` and ``spacing`` fail their held-push and service checks.
+       The other eight runs pass
+   * - pxa8 RTL, bench with the push period at 2,048
+     - ``workload`` fails with ``PUSH_CYCLES is 2049, outside 1 to 2048``
+   * - pxa8 RTL, cases from a model whose hold-off rule is 8,322, and one whose
+       rule is 8,319
+     - Fail on pixel 0 (4 pushes against 7), and on pixels 1 to 3
+   * - pxa8 RTL, ``apb`` case with a read of row 64 and isotope 64 of a
+       pixel changed by one
+     - Fails on both
+
+Not covered: a fault in which a lane's two memories alias was not put into
+the RTL. The ``spacing`` run reaches about 410,000 of the watchdog's
+520,000 cycles.
+
 Figures
 -------
 
