@@ -60,7 +60,11 @@ LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS RESET_TREE_CELLS
 ECO_HOLD_MARGIN = 0.04
 ECO_CLOCK_SKEW_TARGET = 0.35
 ECO_FINAL_ELECTRICAL = 1
-LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD
+# The first round's hold cells, aimed at 0.04 ns on the routing's
+# extraction, left +0.010 ns at fast on their own extraction (run 085), so
+# later rounds repair hold again until it reaches 0.03 ns.
+ECO_HOLD_FLOOR = 0.03
+LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD ECO_HOLD_FLOOR
 endif
 
 .PHONY: pxa8-src

@@ -285,6 +285,9 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
   # failing is repaired once more on that extraction. On run 055's final
   # revision the first round ended at -0.17 ns on a clock gate's enable,
   # which its own estimate had read at +0.11 ns before its hold cells.
+  # With ECO_HOLD_FLOOR set, a round also follows while the fast hold on
+  # the last extraction stays under it; empty stops at a hold of zero.
+  set hold_floor [expr {[setting ECO_HOLD_FLOOR] ne "" ? [setting ECO_HOLD_FLOOR] : 0}]
   for {set round 2} {$round <= [setting ECO_ROUNDS]} {incr round} {
     set spef [stage_file 6_eco_round.spef]
     write_def [stage_file 6_eco_round.def]
@@ -305,7 +308,7 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
     }]]
     close $file
     set setup [expr {min([mode_worst_setup func], [mode_worst_setup shift])}]
-    if {$setup >= 0 && [worst_slack -min] >= 0 && !$electrical} break
+    if {$setup >= 0 && [worst_slack -min] >= $hold_floor && !$electrical} break
     remove_fillers
     global_route -start_incremental
     if {[remove_reset_chains] || $electrical} {
@@ -314,7 +317,7 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
     if {$setup < 0} {
       repair_setup_by_mode $setup_margin
     }
-    if {[worst_slack -min] < 0} {
+    if {[worst_slack -min] < $hold_floor} {
       repair_timing -hold -hold_margin $hold_margin
     }
     join_fences

@@ -162,6 +162,9 @@ ECO_HOLD_MARGIN = 0.03
 ECO_ELECTRICAL_MARGIN = 5
 # Rounds of repair, each on the extraction of the one before
 ECO_ROUNDS = 3
+# Fast hold that a later round must reach on the extraction of the one
+# before, in ns; empty stops the rounds once hold is met.
+ECO_HOLD_FLOOR ?=
 # Clock branches are balanced again on the extraction to within this of the
 # latest sink; 0 leaves the tree as routed.
 ECO_CLOCK_SKEW_TARGET = 0.45
