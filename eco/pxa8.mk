@@ -56,7 +56,7 @@ RESET_SYNC_CELLS = u_core_reset.*
 # 0.78 ns late, and the repair there rebuilt the window memory's capture
 # logic 700 um from its pins (run 084, -0.608 ns after the ECO stage).
 RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_inv_4
-LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS RESET_TREE_CELLS
+LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS RESET_TREE_CELLS WIDE_STREETS
 ECO_HOLD_MARGIN = 0.04
 ECO_CLOCK_SKEW_TARGET = 0.35
 ECO_FINAL_ELECTRICAL = 1

@@ -224,6 +224,20 @@ proc create_spare_cluster {cluster x y group clock_net} {
   return $members
 }
 
+# Whether a point in um lies in a street's region, whose own clusters
+# cover it
+proc inside_region {x y} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[dbu $x] >= [$box xMin] && [dbu $x] <= [$box xMax] && [dbu $y] >= [$box yMin] && [dbu $y] <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # CLUSTER PLACES
 # A grid over each street's region, the converter band included, and one
 # over each vertical strip of the core that the regions leave free and that
@@ -235,10 +249,31 @@ proc spare_centers {} {
   set radius [expr {[setting SPARE_DISTANCE] - [setting SPARE_CLUSTER_WIDTH] / 2.0}]
   set centers {}
   set spans {}
+  # A wide street's region reaches into the channel and the east band
+  # (WIDE_STREETS), but it holds only part of their height, so the strips
+  # beside its column are found from the column's macros instead.
+  set wide {}
+  if {[info exists ::env(WIDE_STREETS)]} {
+    foreach street $::env(WIDE_STREETS) { lappend wide "street_[string map {, {}} $street]" }
+  }
   foreach region [$block getRegions] {
     set group [$block findGroup [$region getName]]
     foreach box [$region getBoundaries] {
-      lappend spans [list [microns [$box xMin]] [microns [$box xMax]]]
+      set span [list [microns [$box xMin]] [microns [$box xMax]]]
+      if {[$region getName] in $wide} {
+        set span {}
+        foreach inst [$block getInsts] {
+          if {![[$inst getMaster] isBlock]} continue
+          set macro [$inst getBBox]
+          if {[$macro xMin] < [$box xMin] || [$macro xMax] > [$box xMax]} continue
+          if {![llength $span]} {
+            set span [list [microns [$macro xMin]] [microns [$macro xMax]]]
+          }
+          set span [list [expr {min([lindex $span 0], [microns [$macro xMin]])}] [expr {max([lindex $span 1], [microns [$macro xMax]])}]]
+        }
+      }
+      if {![llength $span]} { set span [list [microns [$box xMin]] [microns [$box xMax]]] }
+      lappend spans $span
       foreach center [cover_box [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $radius] {
         lappend centers [list {*}$center $group]
       }
@@ -253,6 +288,7 @@ proc spare_centers {} {
     lassign $span x_min x_max
     if {$x_min - $x >= [setting SPARE_CLUSTER_WIDTH]} {
       foreach center [cover_box $x [microns [$core yMin]] $x_min [microns [$core yMax]] $radius] {
+        if {[inside_region {*}$center]} continue
         lappend centers [list {*}$center NULL]
       }
     }
