@@ -1673,10 +1673,16 @@ Outline
 ~~~~~~~
 
 The outline follows from the streets at the floorplan stage, as the
-base's did, and is fixed at the derivative's RTL freeze from the first
-full pass: the function's routed cells over 0.57, plus the 22 macros'
-2,171,083 um2, plus the die margins. ``signoff/pxa8.toml`` then holds the
-die area as a goal.
+base's did, and was fixed at the derivative's RTL freeze (the RTL patch of
+commit 8dd5db6) from run 085: die 2,983.52 x 1,513.10 um (4,514,364 um2),
+core 2,963.52 x 1,493.10 um, against the 16-lane block's 2,883.68 x
+1,770.14 um. The function's routed cells there are 1,216,974 um2, 54.3%
+of the core less the macros. At 57% the same arithmetic (cells over 0.57,
+plus the macros' 2,171,083 um2, plus the die margins) would give about
+4,410,000 um2, but column C's stack sets the height, and the channels'
+traffic their width. ``signoff/pxa8.toml`` holds the die at most
+4,515,000 um2 as a goal, and the open-item list keeps the difference
+(``pxa8_outline``).
 
 Clock tree, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
