@@ -90,14 +90,27 @@ the kept reset tree's buffers and inverters at least 4x drive
 the routing's extraction +0.094 ns, and the ECO stage ended at +0.136 ns
 with hold at +0.010 ns at fast.
 
+Spares
+------
+
+Run 085's spares left 468 registers more than 150 um from a spare
+flip-flop, up to 235 um, in channel B-C and the east band: the spare
+clusters' strips were found as the core's widths that no street region
+covers, and the wide streets' regions now cover those widths over part of
+their height. Beside a wide street's column the strips are found from the
+column's macros, and a strip cluster that falls in a street's region is
+left to that region's clusters. Run 086 has 80 clusters (1,920 cells,
+23,224 um2) and every register within 133 um of a spare of each kind.
+
 Hold
 ----
 
 Run 085's first ECO round aimed hold at 0.04 ns on the routing's
 extraction, and its own extraction read +0.010 ns
 (``u_trigger.sent_event[17]`` to ``u_tail.close_push_count``). The later
-rounds stopped once hold was met. Run 086 repeats run 085's ECO stage with
-later rounds repairing hold until it reaches 0.03 ns (``ECO_HOLD_FLOOR``).
+rounds stopped once hold was met. Later rounds now repair hold until it reaches 0.03 ns
+(``ECO_HOLD_FLOOR``). On run 085's routing that took the third round to
++0.035 ns, and run 086 ended its second round at +0.040 ns.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +150,8 @@ later rounds repairing hold until it reaches 0.03 ns (``ECO_HOLD_FLOOR``).
      - +0.136
      - +0.010
      - 4x reset tree
+   * - 086
+     - ECO
+     - +0.053
+     - +0.040
+     - spares in the strips, hold floor; layout of record

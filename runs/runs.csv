@@ -135,3 +135,4 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 083,run 082 with channels of 150 um (trial at 4 threads),route,0.338,0.00,0.007,0.00,0,1212112,81423,global routing on its clock tree database: no gcell edge short (6% of the die over 115%); clock tree stage met,
 084,run 083 at 8 threads: first full pass of pxa8 (routed with 0 router and 0 antenna violations; setup -0.686 ns at slow on the routing's extraction),eco,-0.608,-2.34,0.013,0.00,0,1252386,174369,window memory to u_conv.capture[6] -0.608 ns: at global routing the kept reset tree's 1x and 2x buffers reached the converter's registers 0.78 ns late and the repair there rebuilt the capture logic 700 um from the SRAM's pins; u_conv.end_stage to u_regs.idle_seen -0.237 ns; stopped after the ECO stage's third round,
 085,run 084 with the kept reset tree's buffers and inverters at 4x drive or more,eco,0.136,0.00,0.010,0.00,0,1239518,174849,met; thinnest hold u_trigger.sent_event[17] to u_tail.close_push_count at fast (+0.010 ns) after the first round's hold cells were extracted,
+086,run 085 with spare clusters in channel B-C and the east band beside the wide streets and later ECO rounds repairing hold to 0.03 ns: pxa8 layout of record,eco,0.053,0.00,0.040,0.00,0,1240634,174959,met; thinnest setup u_tail.clear_active to u_regs.idle_seen at slow; every register within 133 um of a spare of each kind (run 085: 235 um),
