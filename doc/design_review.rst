@@ -1445,8 +1445,9 @@ areas. Nothing was synthesized, simulated or laid out for the review.
      - Column C's streets take channel B-C and the east band beside them
        into their region and are sized on that width (``WIDE_STREETS``).
        Column C needs 1,486 um, and the planned utilization is 56.7%
-     - Run 081: 53.6% at placement. Routed utilization of the first full
-       pass (``make check-utilization``)
+     - Run 086: 54.3% routed (``make check-utilization``), with channels
+       of 150 um that global routing needed (run 082). The difference to
+       57% stays open (``pxa8_outline``)
    * - D2
      - The trigger hold-off counter is 13 bits in lp, and 8,320 needs 14.
        With the constant alone changed it truncates to 128, and a trigger
@@ -1462,7 +1463,7 @@ areas. Nothing was synthesized, simulated or laid out for the review.
      - Minor
      - Branches by street as in the 16-lane block: A1 and A3 (lanes 0, 1),
        A4 and B4 (2, 3), B3 and B2 (4, 5), B1 and C1 (6, 7)
-     - Placement and routed timing of the first full pass
+     - Run 086: the operand stages meet setup at slow after routing
    * - D4
      - The matrix clear writes 256 words a lane, and a lane now holds 512
        with one macro enabled a cycle. Kept at 256, rows 64 to 127 would
@@ -1515,7 +1516,8 @@ areas. Nothing was synthesized, simulated or laid out for the review.
      - None: the street holds 31,000 um2 of cells, about a third of what
        its height takes at 76%, and the operand tree has half the lanes
        to reach. Column A's spare height makes it 133.6 um
-     - Global routing's congestion at street A2 in the first full pass
+     - Runs 083 to 086: global routing leaves no gcell edge short; the
+       streets of column A are 127.6 um high
    * - D10
      - The 2.8 ns insertion aim had no derivation. The die is about 150 um
        lower than the 16-lane block's, worth tens of picoseconds on the
@@ -1523,7 +1525,8 @@ areas. Nothing was synthesized, simulated or laid out for the review.
        stage's balancing, which the derivative keeps
      - Minor
      - The bound stays 3.0 ns. The figure is measured and reported
-     - ``make check-clock-tree`` on the layout of record
+     - ``make check-clock-tree`` on run 086: 2.579 ns and 0.536 ns at
+       slow, 1.079 ns and 0.198 ns at fast
    * - D11
      - The ``apb`` case reads back no word of a high macro for lanes 1 to
        6
