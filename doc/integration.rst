@@ -725,6 +725,24 @@ mean of 2.67 ns at slow and 1.21 ns at fast, so the chip balances to lp's
 own views where lp is placed. Workload power is 43.83 mW against eco1's
 60.67 mW (``runs/signoff-lp.rst``).
 
+The 8-lane derivative, level ``pxa8`` (release 1.4, flow run 086), is a
+block of its own for the chip's smaller variant, which pushes every 16 us
+(2,080 core cycles). Its top module ``pxa`` has the same ports, port names
+and edges, so either block fits the same instance, but not the same slot:
+its die is 2,983.52 x 1,513.10 um against 2,883.68 x 1,770.14 um, and its
+pins stand at positions of their own on the same edges (samples and push
+marker in the west edge's middle third, pixel stream on the east edge at
+the queue street, APB, laser trigger, clock and reset on the north edge,
+scan on the south). Its views, with the abstract's pins, come from ``make
+views RUN=pxa8``; ``make check-views RUN=pxa8`` passed at both corners.
+``CONFIG`` reads ``0x0208``, the host writes the matrix at the same
+addresses, and the interface note's "8-lane derivative" gives what else
+the host sees differently. Its clock reaches the port registers at a mean
+of 2.285 ns at slow and 0.994 ns at fast, with 0.174 ns of port skew on
+``core_clk`` at slow (``runs/signoff-pxa8.rst``), so the chip balances to
+its own views. Its chains hold 560 or 561 flip-flops (88 on ``pclk``), so
+a shift takes 561 cycles.
+
 On average the final revision's clock reaches its registers 0.12 ns later
 than the base's at slow and at the same time at fast (means of 2.580 ns
 against 2.459 ns and 1.140 ns against 1.141 ns in the views), and its port

@@ -1603,6 +1603,12 @@ and the lane's pipeline is unchanged. The host writes row ``r`` at the
 same addresses as at 16 lanes; the registers route it to lane ``r mod 8``,
 lane row ``r div 8``.
 
+The derivative's first synthesis gave 63,387 cells with 8,490 registers
+(sign-off counts 63,365 at the layout of record), against 88,663 for the
+16-lane lp revision, and its placement 80,215 instances with the spare and
+tie cells, over the estimate of about 70,000 placed cells by 15%. The
+routed layout holds 82,408 cells of the function (run 086).
+
 The converter, vector buffer, tail, pixel and output queue are the lp
 revision's. The tail gets 8 results a group, so each group uses 32 of its
 128 cycles for the final revision's two words an isotope. The push's

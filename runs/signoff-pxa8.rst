@@ -1,0 +1,94 @@
+Sign-off of the 8-lane derivative (run 086)
+===========================================
+
+``make -j4 signoff RUN=pxa8 SIGNOFF_FLAGS=--record`` on flow run 086
+(built by ``make RUN=pxa8`` at 8 threads from the scripts of commit
+bea72f5), ran the project's checks, then::
+
+    signoff run signoff/pxa8.toml -D run=pxa8 -j 10 --record
+
+Excerpt of its output:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 36 s
+   PASS  placement    3 of 3 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 62 s
+   PASS  antenna      1 of 1 items passed, 122 s
+   PASS  grid         7 of 7 items passed, 128 s
+   PASS  crossings    7 of 7 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 224 s
+   PASS  parasitics   3 of 3 items passed, 243 s
+   PASS  electrical   19 of 19 items passed, 244 s
+   PASS  slack        36 of 36 items passed, 248 s
+   PASS  corners      12 of 12 items passed, 249 s
+   PASS  macros       15 of 15 items passed, 312 s
+   PASS  clocks       16 of 16 items passed, 525 s
+   PASS  constrained  19 of 19 items passed, 525 s
+   PASS  exceptions   3 of 3 items passed, 525 s
+   PASS  sdc          21 of 21 items passed, 580 s
+   PASS  gatesim      24 of 24 items passed, 722 s
+   PASS  power        4 of 4 items passed, 777 s
+   PASS  mutants      2 of 2 items passed, 879 s
+   PASS  ir           2 of 2 items passed, 1034 s
+   PASS  rtl          7 of 7 items passed, 1058 s
+   PASS  routing      6 of 6 items passed, 1061 s
+   PASS  lvs          12 of 12 items passed, 1348 s
+   PASS  drc          3 of 3 items passed, 1451 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_push_cycles=2049 synth_cells=63365 die_area_um2=4.5144e+06 core_area_um2=4.4129e+06 cell_area_um2=1.2406e+06 wire_length_um=6.4061e+06 power_mw=44.083 period_ns=7.692 setup_slack_ns=0.051284 hold_slack_ns=0.039432 timed_endpoints=39718 exceptions=21 excepted_endpoints=17865 max_delays_ns=46.692 multicycles=3
+   SIGNOFF PASS pxa8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks in the same make: equivalence of the routed netlist
+with pxa8's RTL (exit 0 after 55 s), scan shift through all 16 chains (560
+or 561 flip-flops, and 88 on ``pclk``), the four-state reset check on
+pxa8's RTL and routed netlist (CTRL 0, CONFIG 0x0208), the clock tree
+(2.579 ns and 0.536 ns at slow, 1.079 ns and 0.198 ns at fast, over 8,588
+sinks with the 26 SRAM clock pins), no TopMetal2, utilization (54.3%
+routed, 55.3% with the spare cells), the floorplan check (placed
+utilization and street density listed open), ``make views`` with
+``make check-views`` (arcs within 0.02 ns at both corners).
+
+Slack by mode and corner (sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - func
+     - shift
+   * - Setup, slow
+     - +0.051 ns
+     - +2.240 ns
+   * - Setup, typical
+     - +1.297 ns
+     - +5.315 ns
+   * - Setup, fast
+     - +1.960 ns
+     - +7.036 ns
+   * - Hold, slow
+     - +0.187 ns
+     - +0.187 ns
+   * - Hold, fast
+     - +0.0395 ns
+     - +0.0394 ns
+
+Other figures: IR drop 0.075% on VDD and 0.102% on VSS; clock-pin slew
+83.6 ps at typical (at most 150); port skew at slow 0.174 ns on
+``core_clk`` (at most 0.5) and 0.067 ns on ``pclk``; worst SRAM output load
+52.8 fF at slow (at most 64); workload power 44.08 mW; 61,888 cells
+(buffers and ties aside) of sign-off's 63,365 synthesized.
+
+Flow against sign-off (``make slack-table RUN=pxa8``): every one of the
+flow's 200 worst endpoints of each mode, corner and check lies within
+0.05 ns of sign-off's; the worst setup endpoint reads +0.053 ns in the
+flow and +0.051 ns at sign-off.
