@@ -836,6 +836,15 @@ Not covered: a fault in which a lane's two memories alias was not put into
 the RTL. The ``spacing`` run reaches about 410,000 of the watchdog's
 520,000 cycles.
 
+The whole sign-off of the derivative's layout (run 086,
+``runs/signoff-pxa8.rst``) adds: ``gatesim`` 24 of 24 items (every run
+on the synthesized and the routed netlist), ``equiv`` and ``rtl`` against
+pxa8's synthesized netlist and RTL, and the same coverage and mutant
+figures. The project's equivalence check proves the routed netlist equal
+to pxa8's RTL (exit 0 in 55 s), the four-state reset check passes on the
+RTL and the routed netlist (``CTRL`` 0, ``CONFIG`` 0x0208), and the scan
+shift simulation passes through all 16 chains.
+
 Figures
 -------
 
