@@ -92,3 +92,49 @@ Flow against sign-off (``make slack-table RUN=pxa8``): every one of the
 flow's 200 worst endpoints of each mode, corner and check lies within
 0.05 ns of sign-off's; the worst setup endpoint reads +0.053 ns in the
 flow and +0.051 ns at sign-off.
+
+Release run
+-----------
+
+On the same layout, ``signoff run signoff/pxa8.toml --release -D run=pxa8
+-j 10`` (the release bars, nothing open, the record compared with the rows
+above):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  bench        16 of 16 items passed, 37 s
+   PASS  placement    3 of 3 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 99 s
+   PASS  antenna      1 of 1 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 159 s
+   PASS  crossings    7 of 7 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 257 s
+   PASS  parasitics   3 of 3 items passed, 274 s
+   PASS  electrical   19 of 19 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 283 s
+   PASS  corners      12 of 12 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 363 s
+   PASS  macros       15 of 15 items passed, 369 s
+   PASS  constrained  19 of 19 items passed, 541 s
+   PASS  clocks       16 of 16 items passed, 541 s
+   PASS  exceptions   3 of 3 items passed, 597 s
+   PASS  sdc          21 of 21 items passed, 651 s
+   PASS  gatesim      24 of 24 items passed, 782 s
+   PASS  power        4 of 4 items passed, 797 s
+   PASS  mutants      2 of 2 items passed, 940 s
+   PASS  rtl          7 of 7 items passed, 1088 s
+   PASS  ir           2 of 2 items passed, 1089 s
+   PASS  routing      6 of 6 items passed, 1122 s
+   PASS  lvs          12 of 12 items passed, 1469 s
+   PASS  drc          3 of 3 items passed, 1636 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pxa8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
