@@ -1696,6 +1696,20 @@ Clock tree, scan and spares
 The clock tree, the scan chains and the spare cells are lp's: RTL clock
 gates, 4x leaves, 16 chains on the same ports with chain 15 on ``pclk``,
 and spare cells of the same kinds, about 1.5% of the cell area, within
-150 um of every register and 1 um clear of the supply via pads. The die is
-lower, so the trunks are shorter. The tree aims at about 2.8 ns of
-insertion at slow, 0.2 ns under the 3.0 ns bound.
+150 um of every register and 1 um clear of the supply via pads. The tree
+aims at about 2.8 ns of insertion at slow, 0.2 ns under the 3.0 ns bound.
+lp's 2.977 ns came from its gated branches and the ECO stage's balancing
+to within 0.35 ns of the latest sink, which the derivative keeps, so the
+aim rests on the smaller die and on 68 gates against 108 (design review
+D10). Run 086 reads 2.579 ns of insertion and 0.536 ns of skew at slow,
+1.079 ns and 0.198 ns at fast.
+
+The spare clusters stand in a grid over each street's region and over the
+strips that the regions leave, the channels and the east band. Beside the
+wide streets of column C the strips are found from the column's macros,
+since those regions cover the channel over part of its height only. Run
+086 has 80 clusters, 1,920 cells and 23,224 um2, 1.91% of the function's
+cell area, more than the 16-lane block's 1.49% because the converter band
+and the channels keep their clusters while the lanes' cells halve. Every
+register lies within 133 um of a spare of each kind. The chains hold 560
+or 561 flip-flops on ``core_clk`` and 88 on ``pclk``.
