@@ -141,8 +141,9 @@ signoff-function-lp: lp-src
 
 # PXA8 LEVEL
 # CI runs the derivative's bench, coverage and mutants on its RTL, its
-# four-state reset check, and its placement with the floorplan check and
-# the early sign-off. make signoff RUN=pxa8 lays it out to GDS.
+# four-state reset check, its placement with the floorplan check and the
+# early sign-off, and its layout to GDS with the flow's gates and the
+# physical checks.
 signoff-function-pxa8: pxa8-src
 	signoff run signoff/pxa8.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function-pxa8
 
@@ -151,6 +152,9 @@ ci-pxa8: pxa8-src
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory reset-check RUN=pxa8
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-floorplan RUN=pxa8
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory signoff-early RUN=pxa8
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory gds RUN=pxa8
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-slack RUN=pxa8
+	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-physical RUN=pxa8
 
 ci-lp:
 	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory check-lp-rtl test-check-lp-rtl RUN=lp
