@@ -50,10 +50,13 @@ RESET_NETLIST = $(BUILD_DIR)/final/$(TOP).v
 
 .PHONY: reset-check-netlist test-reset-check test-reset-check-eco1
 
-reset-check:
+# The revision's sources are made first, and its file list is read when the
+# check runs, since a clean checkout has neither.
+reset-check: $(RTL_FILES) $(DESIGN_JSON)
 	@test -n "$(RESET_CONFIG)" || { echo "FAIL reset check: no CONFIG reset value for revision $(RUN)"; exit 1; }
-	$(SIM_FOUR_STATE) $(DESIGN_FILES) $(RESET_SOURCES) --top pxa_reset_tb +config=$(RESET_CONFIG) \
-	  > build/reset_check.log 2>&1 || { grep -v warning build/reset_check.log | tail -20; exit 1; }
+	@mkdir -p build
+	$(SIM_FOUR_STATE) $$(python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))") $(RESET_SOURCES) \
+	  --top pxa_reset_tb +config=$(RESET_CONFIG) > build/reset_check.log 2>&1 || { grep -v warning build/reset_check.log | tail -20; exit 1; }
 	grep -q '^RESET PASS' build/reset_check.log
 
 # The routed netlist of the run, which is read and never rebuilt here. The
@@ -222,7 +225,10 @@ SIGNOFF_CHECKS = gds reset-check reset-check-netlist check-slack check-floorplan
 check-views: | views
 endif
 
-signoff: $(SIGNOFF_CHECKS)
+# The layout comes first, and the checks run in a make of their own, since
+# each reads the last stage that stands when make reads its files.
+signoff: $(filter gds,$(SIGNOFF_CHECKS))
+	$(MAKE) --no-print-directory $(filter-out gds,$(SIGNOFF_CHECKS))
 	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
 
 # WORKLOAD POWER TABLE
