@@ -225,9 +225,11 @@ SIGNOFF_CHECKS = gds reset-check reset-check-netlist check-slack check-floorplan
 check-views: | views
 endif
 
-# The layout comes first, and the checks run in a make of their own, since
-# each reads the last stage that stands when make reads its files.
+# The layout and its extraction come first, and the checks run in a make of
+# their own, since each reads the last stage that stands when make reads its
+# files.
 signoff: $(filter gds,$(SIGNOFF_CHECKS))
+	$(MAKE) --no-print-directory report
 	$(MAKE) --no-print-directory $(filter-out gds,$(SIGNOFF_CHECKS))
 	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
 
