@@ -83,3 +83,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_push_cycles"
 max = 2080
+
+# Outline of the derivative as first released (die 2,983.52 x 1,513.10 um,
+# 4,514,364 um2): no later layout of the derivative takes a larger slot.
+[[goal]]
+figure = "die_area_um2"
+max = 4515000
