@@ -233,6 +233,15 @@ signoff: $(filter gds,$(SIGNOFF_CHECKS))
 	$(MAKE) --no-print-directory $(filter-out gds,$(SIGNOFF_CHECKS))
 	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
 
+# KIT'S EXTRA DRC RULES
+# Sign-off's drc with the kit's extra rules on, on the routed GDS of RUN, in
+# a folder of its own (a run of about an hour or more, on one core each).
+EXTRA_DRC_CONFIG = $(if $(filter signoff/pxa8.toml,$(SIGNOFF_CONFIG)),signoff/pxa8-extra.toml,signoff/pxa-extra.toml)
+EXTRA_DRC_CORES ?= 2
+.PHONY: extra-drc
+extra-drc:
+	signoff run $(EXTRA_DRC_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) --only drc -j $(EXTRA_DRC_CORES) --out $(SIGNOFF_DIR)/extra-$(RUN)
+
 # WORKLOAD POWER TABLE
 # Power of a signed-off layout by group, clock network split out, on the
 # inputs of sign-off's power check in the sign-off folder POWER_TABLE_RUN:
