@@ -84,7 +84,7 @@ diff -ruN a/rtl/pxa_lane.sv b/rtl/pxa_lane.sv
                        || read_in_flight
                        || partial_valid
                        || product_valid
-@@ -125,42 +129,68 @@
+@@ -125,42 +129,80 @@
    );
  
    // MEMORY PORT
@@ -112,11 +112,25 @@ diff -ruN a/rtl/pxa_lane.sv b/rtl/pxa_lane.sv
      end
    end
  
++  // The write data and mask are loaded for a write only and otherwise hold.
++  // The kit's memory model charges every toggle of a data or mask pin,
++  // whether the macro is enabled or not, and both macros of a lane share
++  // these registers. Loaded at every cycle of the lane clock, the mask
++  // turned over between a read (all ones) and an idle cycle (one half) on
++  // 32 pins of both macros, 80% of each lane macro's workload power.
++  logic access_write;
++
++  assign access_write = access && (command_valid ? command_write : cfg_write);
++
    always_ff @(posedge lane_clk) begin
 -    memory_address   <= command_valid ? command_word : cfg_word;
-+    memory_address   <= access_word[7:0];
-     memory_data      <= command_valid ? 32'd0 : cfg_wdata;
-     memory_half_mask <= command_valid ? 2'b11 : {cfg_high, !cfg_high};
+-    memory_data      <= command_valid ? 32'd0 : cfg_wdata;
+-    memory_half_mask <= command_valid ? 2'b11 : {cfg_high, !cfg_high};
++    memory_address <= access_word[7:0];
++    if (access_write) begin
++      memory_data      <= command_valid ? 32'd0 : cfg_wdata;
++      memory_half_mask <= command_valid ? 2'b11 : {cfg_high, !cfg_high};
++    end
    end
  
 -  pxa_sram_sp256x64 u_matrix (
@@ -163,7 +177,7 @@ diff -ruN a/rtl/pxa_lane.sv b/rtl/pxa_lane.sv
        end else if (operand_valid) begin
          coefficient_word <= {16'd0, coefficient_word[63:16]};
        end
-@@ -284,6 +314,7 @@
+@@ -284,6 +326,7 @@
    // ASSERTIONS
    assert property (@(posedge clk) disable iff (!rst_n) !(command_valid && cfg_access));
    assert property (@(posedge clk) disable iff (!rst_n) !(cfg_access && answer_held));
