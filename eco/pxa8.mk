@@ -13,29 +13,40 @@ SIGNOFF_CONFIG = signoff/pxa8.toml
 SIGNOFF_VARS =
 
 # PXA8 LAYOUT
-# Its own outline, sized at the floorplan from its synthesized cells as the
-# base's was, with the 16-lane block's columns: eight lane pairs, the window
-# memory and vector buffer at the converter band, the queue at the pixel
-# pins and the register block under the APB pins.
+# Its own outline, sized at the floorplan from its own cells, with three
+# columns of stacked pairs: eight lane pairs, the window memory and vector
+# buffer at the converter band, the queue and tail pairs in the last column
+# at the pixel pins, and the register block under the APB pins.
 MACRO_TABLE = flow/pxa/macros_pxa8.tsv
 UTILIZATION = 57
-# A lane street holds one lane (about 48,000 um2 of cells) between its two
-# macros, about 100 um at the streets' density.
-MIN_STREET = 100
+# Each street and the converter band are sized on the routed cells that run
+# 086 placed there (scripts/street_area.py), at the streets' density, in
+# place of the 16-lane block's 19% growth on the synthesized units: the
+# converter band's routed cells came to 1% over the converter's synthesized
+# area and the tail street's to 11% over the tail's and pixel unit's, so the
+# band came out 40 um wider and column C 20 um taller than their cells need.
+STREET_AREAS = flow/pxa/streets_pxa8.tsv
+# Lane 7's street spans channel B-C and the east band (972 um), where 85 um
+# hold its 59,400 um2 at 72%.
+MIN_STREET = 85
 # Column C's streets also span channel B-C and the east band beside them.
 # Sized in its column's width alone, the tail's 206,000 um2 of cells made
 # column C the tallest by 230 um and padded every lane street of columns A
 # and B. Lane 7's street, the column's shortest at 100 um, stood at 81.7%
 # at placement and had no room for its tree's buffers (run 081).
 WIDE_STREETS = C,1 C,2 C,3
-PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS
 CLOCK_SKEW_TARGET = 0.45
-# Channels of 120 um, as the 16-lane block's, overflowed global routing
-# (run 082, 12% of the die over what detailed routing can fill, 6,848 gcell
-# edges short): the lane streets are half as high, so more of the vertical
-# traffic turns in the channels, and column C's streets reach into channel
-# B-C. At 150 um global routing left no edge short (run 083).
-CHANNEL = 150
+# Each channel gives every net of its busiest cut in run 086's routed
+# layout (scripts/route_traffic.py) one track of those that the global
+# router's adjustments leave: channel A-B 452 nets at the lane 1 and lane 4
+# macros, channel B-C 437 at lane 4's, at 2.81 usable tracks an um. Channels
+# of 120 um overflowed global routing (run 082); run 086's 150 um routed
+# with the detailed router taking part of the reserve.
+CHANNELS = 161.28 156.00
+# The east band's busiest cut held 72 nets (beside the tail memory), 64% of
+# its usable tracks at 40 um.
+EAST_BAND = 32
+PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS STREET_AREAS CHANNELS
 
 # POWER MEASURES OF THE LP REVISION
 CLOCK_LEAF_BUFFER = sg13g2_buf_4

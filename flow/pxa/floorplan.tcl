@@ -111,6 +111,49 @@ foreach owner [lsort -dictionary [dict keys $unit_cells]] {
 puts $report [format "%-22s %8d %12.0f" total [tcl::mathop::+ {*}[dict values $unit_cells]] $total_area]
 close $report
 
+# MEASURED STREET AREAS
+# STREET_AREAS may name a table of the routed cell area of each street and
+# of the converter band, measured on an earlier layout of the same design
+# (scripts/street_area.py). The streets are then sized on those areas as
+# they stand, with no growth added, in place of the synthesized units'.
+set measured {}
+if {[info exists ::env(STREET_AREAS)] && $::env(STREET_AREAS) ne ""} {
+  set file [open $::env(STREET_AREAS)]
+  foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] region area
+    if {![string is double -strict $area]} { error "floorplan: unread line in $::env(STREET_AREAS): $line" }
+    dict set measured $region $area
+  }
+  close $file
+  if {![dict exists $measured band]} { error "floorplan: $::env(STREET_AREAS) has no converter band (band)" }
+}
+proc band_area {} {
+  upvar #0 measured measured unit_area unit_area
+  if {[dict exists $measured band]} { return [dict get $measured band] }
+  return [expr {[setting PLACE_GROWTH] * [dict_value $unit_area u_conv. 0.0]}]
+}
+proc street_growth {street} {
+  upvar #0 measured measured
+  return [expr {[dict exists $measured $street] ? 1.0 : [setting PLACE_GROWTH]}]
+}
+
+# CHANNELS
+# CHANNELS may give each channel its own width, west to east; otherwise
+# every channel is CHANNEL wide.
+proc channel_width {index} {
+  if {[info exists ::env(CHANNELS)] && [llength $::env(CHANNELS)]} {
+    if {$index >= [llength $::env(CHANNELS)]} { error "floorplan: CHANNELS gives no width for channel [expr {$index + 1}]" }
+    return [lindex $::env(CHANNELS) $index]
+  }
+  return [setting CHANNEL]
+}
+proc channels_total {count} {
+  set total 0.0
+  for {set index 0} {$index < $count} {incr index} { set total [expr {$total + [channel_width $index]}] }
+  return $total
+}
+
 # COLUMNS AND ROWS
 set halo [setting MACRO_HALO]
 set columns [lsort -unique [lmap {name place} $table { dict get $place column }]]
@@ -134,6 +177,14 @@ foreach {name place} $table {
     }
   }
 }
+if {[dict size $measured]} {
+  foreach street [dict keys $street_area] {
+    if {![dict exists $measured $street]} { error "floorplan: $::env(STREET_AREAS) has no area for street $street" }
+  }
+  foreach street [dict keys $measured] {
+    if {$street ne "band"} { dict set street_area $street [dict get $measured $street] }
+  }
+}
 set macro_area 0.0
 dict for {name inst} $macros {
   set master [$inst getMaster]
@@ -144,7 +195,7 @@ dict for {name inst} $macros {
 # tree add, at the target utilization, and the converter band holds the
 # converter's alike.
 set row_gap [expr {2 * $halo}]
-set channel [setting CHANNEL]
+set channel [channel_width 0]
 set target [expr {[setting UTILIZATION] / 100.0}]
 proc street_heights {density} {
   upvar column_width column_width street_area street_area rows rows columns columns
@@ -153,7 +204,7 @@ proc street_heights {density} {
     set need [setting MIN_STREET]
     foreach column $columns {
       set area [dict_value $street_area $column,$row 0.0]
-      set need [expr {max($need, [setting PLACE_GROWTH] * $area / ($density * [dict get $column_width $column]))}]
+      set need [expr {max($need, [street_growth $column,$row] * $area / ($density * [dict get $column_width $column]))}]
     }
     dict set heights $row $need
   }
@@ -167,8 +218,8 @@ proc outline {density} {
   foreach row $rows {
     set height [expr {$height + [dict get $macro_height $row,lower] + [dict get $heights $row] + [dict get $macro_height $row,upper]}]
   }
-  set band [expr {max([setting CONVERTER_BAND], [setting PLACE_GROWTH] * [dict_value $unit_area u_conv. 0.0] / ($density * $height))}]
-  set width [expr {$band + $channel * ([llength $columns] - 1) + [setting EAST_BAND]}]
+  set band [expr {max([setting CONVERTER_BAND], [band_area] / ($density * $height))}]
+  set width [expr {$band + [channels_total [expr {[llength $columns] - 1}]] + [setting EAST_BAND]}]
   foreach column $columns {
     set width [expr {$width + [dict get $column_width $column]}]
   }
@@ -183,7 +234,8 @@ proc street_width {street} {
   set column [lindex [split $street ,] 0]
   set width [dict get $column_width $column]
   if {$street in [wide_streets]} {
-    if {$column ne [lindex $columns 0]} { set width [expr {$width + [setting CHANNEL]}] }
+    set index [lsearch $columns $column]
+    if {$index > 0} { set width [expr {$width + [channel_width [expr {$index - 1}]]}] }
     if {$column eq [lindex $columns end]} { set width [expr {$width + [setting EAST_BAND]}] }
   }
   return $width
@@ -206,7 +258,7 @@ proc stacked_outline {density {fixed_height 0}} {
   foreach street [lsort -dictionary [dict keys $pairs]] {
     lassign [split $street ,] column row
     set area [dict_value $street_area $street 0.0]
-    set need [expr {max([setting MIN_STREET], [setting PLACE_GROWTH] * $area / ($density * [street_width $street]))}]
+    set need [expr {max([setting MIN_STREET], [street_growth $street] * $area / ($density * [street_width $street]))}]
     dict set heights $street $need
     set pair [expr {[dict get $pair_height $street,lower] + $need + [dict get $pair_height $street,upper]}]
     if {[dict exists $column_height $column]} { set pair [expr {$pair + $row_gap}] }
@@ -234,8 +286,8 @@ proc stacked_outline {density {fixed_height 0}} {
       dict set heights $street [expr {[dict get $heights $street] + $spare / [llength $streets]}]
     }
   }
-  set band [expr {max([setting CONVERTER_BAND], [setting PLACE_GROWTH] * [dict_value $unit_area u_conv. 0.0] / ($density * $height))}]
-  set width [expr {$band + $channel * ([llength $columns] - 1) + [setting EAST_BAND]}]
+  set band [expr {max([setting CONVERTER_BAND], [band_area] / ($density * $height))}]
+  set width [expr {$band + [channels_total [expr {[llength $columns] - 1}]] + [setting EAST_BAND]}]
   foreach column $columns {
     set width [expr {$width + [dict get $column_width $column]}]
   }
@@ -298,7 +350,7 @@ if {$outline_def ne ""} {
     set density [expr {$density + 0.0025}]
   }
   lassign $result heights band
-  set band [expr {$core_width - [setting CHANNEL] * ([llength $columns] - 1) - [setting EAST_BAND] \
+  set band [expr {$core_width - [channels_total [expr {[llength $columns] - 1}]] - [setting EAST_BAND] \
     - [tcl::mathop::+ {*}[dict values $column_width]]}]
 } elseif {[setting STACKING] eq "columns"} {
   lassign [stacked_outline $density] heights band core_width core_height
@@ -338,7 +390,8 @@ set_routing_layers -signal [setting SIGNAL_LAYERS]
 set x [expr {$margin + $band}]
 foreach column $columns {
   dict set column_x $column $x
-  set x [expr {$x + [dict get $column_width $column] + $channel}]
+  set x [expr {$x + [dict get $column_width $column]}]
+  if {[lsearch $columns $column] < [llength $columns] - 1} { set x [expr {$x + [channel_width [lsearch $columns $column]]}] }
 }
 if {[setting STACKING] eq "columns"} {
   foreach column $columns {
@@ -455,7 +508,8 @@ dict for {street units} $street_units {
   set x_min [dbu [dict get $column_x $column]]
   set x_max [expr {$x_min + [dbu [dict get $column_width $column]]}]
   if {$street in [wide_streets]} {
-    if {$column ne [lindex $columns 0]} { set x_min [expr {$x_min - [dbu $channel]}] }
+    set index [lsearch $columns $column]
+    if {$index > 0} { set x_min [expr {$x_min - [dbu [channel_width [expr {$index - 1}]]]}] }
     if {$column eq [lindex $columns end]} { set x_max [$core xMax] }
   }
   set y_min [dbu [expr {[dict get $street_bottom $street] + $halo}]]
@@ -636,7 +690,8 @@ if {[llength $frozen_pins]} {
 set summary [open [stage_file reports/floorplan.txt] w]
 puts $summary [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 puts $summary [format "converter band %.1f um, street density %.3f, planned utilization after growth %.3f" $band $density $utilization]
-puts $summary [format "stacking %s, channels %.1f um, east band %.1f um" [setting STACKING] $channel [setting EAST_BAND]]
+puts $summary [format "stacking %s, channels %s um, east band %.1f um" [setting STACKING] \
+  [join [lmap index [lsearch -all $columns *] { if {$index == 0} continue; format %.1f [channel_width [expr {$index - 1}]] }] " / "] [setting EAST_BAND]]
 foreach street [lsort [dict keys $street_bottom]] {
   set bottom [dict get $street_bottom $street]
   set top [dict get $street_top $street]
