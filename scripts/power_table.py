@@ -13,7 +13,8 @@ reStructuredText tables:
   clock pulses
 * registers clocked every cycle, grouped by name, with how often a bit's
   value changes
-* each memory's accesses (enable high at a clock edge) per push
+* each memory's accesses (enable high at a clock edge) per push, and its
+  power split by pin group: mask, data, address, and the rest (memory_pins.tsv)
 * the nets with the most switching power (by driver)
 
 Every figure is in mW unless named otherwise. A missing table, column or
@@ -151,6 +152,9 @@ def main():
     pin_caps = read_liberty_caps(args.liberty)
     wire_caps = read_spef_caps(args.spef, {row["net"] for row in nets})
     pins = read_tsv(f"{args.dir}/pins.tsv", ["pin", "toggle_per_s", "duty"])
+    memory_pins = {row["instance"]: row for row in
+                   read_tsv(f"{args.dir}/memory_pins.tsv",
+                            ["instance", "total_w", "mask_w", "data_w", "address_w", "rest_w"])}
 
     try:
         figures = json.load(open(args.report))["checks"]["power"]["figures"]
@@ -334,6 +338,14 @@ def main():
         if row["class"] != "memory":
             continue
         name = row["instance"]
+        if name not in memory_pins:
+            fail(f"memory {name} has no row in memory_pins.tsv")
+        split = memory_pins[name]
+        macro_w = sum(number(row[key], name) for key in ("internal_w", "switching_w", "leakage_w"))
+        if abs(number(split["total_w"], name) - macro_w) > 0.01 * macro_w + 1e-9:
+            fail(f"memory {name}: {number(split['total_w'], name) * 1e3:.4f} mW with its inputs held at their"
+                 f" activity, {macro_w * 1e3:.4f} mW in the instance table")
+        shares = [f"{number(split[key], name) * 1e3:.3f}" for key in ("mask_w", "data_w", "address_w", "rest_w")]
         for port in "AB":
             men = activity.get(f"{name}/{port}_MEN")
             if men is None:
@@ -342,9 +354,11 @@ def main():
             ren = activity.get(f"{name}/{port}_REN", (0.0, 0.0))
             rows.append([f"{name} {port}", f"{men[1] * cycles / args.pushes:.0f}", f"{wen[1] * cycles / args.pushes:.0f}",
                          f"{ren[1] * cycles / args.pushes:.0f}",
-                         f"{(number(row['internal_w'], name) + number(row['switching_w'], name)) * 1e3:.3f}"])
+                         f"{(number(row['internal_w'], name) + number(row['switching_w'], name)) * 1e3:.3f}",
+                         *(shares if port == "A" else [""] * 4)])
     table("Memory accesses per push (enable high at a clock edge, over the workload)",
-          ["Memory port", "Enabled", "Writes", "Reads", "mW (macro)"], rows)
+          ["Memory port", "Enabled", "Writes", "Reads", "mW (macro)", "Mask pins", "Data pins", "Address pins",
+           "Clock, enables, leakage"], rows)
 
     # NETS
     ranked = sorted(((s, n) for n, (k, s) in driver_of.items()), reverse=True)[:args.top]

@@ -110,6 +110,18 @@ foreach inst [sta::network_leaf_instances] {
   dict set rows $plain [list $cell $class {*}[lrange $power 0 2]]
 }
 
+# MEMORY PINS
+# Every signal input of each memory, with the activity that the power above
+# was computed with, read before any activity changes.
+set memory_pins {}
+foreach inst [sta::network_leaf_instances] {
+  if {![regexp {^RM_IHPSG13} [get_property $inst ref_name]]} continue
+  foreach pin [get_pins -of_objects $inst] {
+    if {[$pin is_pwr_gnd] || [get_property $pin direction] ne "input"} continue
+    dict lappend memory_pins [get_full_name $inst] [list $pin {*}[activity_of $pin]]
+  }
+}
+
 # PINS
 set table [open $::env(POWER_OUT)/pins.tsv w]
 puts $table "pin\ttoggle_per_s\tduty"
@@ -182,6 +194,39 @@ puts $table "instance\tcell\tclass\tinternal_w\tswitching_w\tleakage_w\tclock_on
 dict for {name row} $rows {
   set extra [expr {[dict exists $clock_only $name] ? [dict get $clock_only $name] : "-"}]
   puts $table [join [list $name {*}$row $extra] \t]
+}
+close $table
+
+# MEMORY POWER BY PIN GROUP
+# Each memory's inputs are held at the activity read above, then the toggles
+# of its mask pins, its data pins and its address pins are taken away in
+# turn; each step's drop is that group's share. What is left is the clock
+# and enable pins' share with the leakage.
+set table [open $::env(POWER_OUT)/memory_pins.tsv w]
+puts $table "instance\ttotal_w\tmask_w\tdata_w\taddress_w\trest_w"
+proc memory_total {inst} {
+  return [tcl::mathop::+ {*}[lrange [sta::instance_power $inst [sta::cmd_scene]] 0 2]]
+}
+dict for {name pins} $memory_pins {
+  set inst [get_cells $name]
+  foreach entry $pins {
+    lassign $entry pin toggles duty
+    if {![string is double -strict $toggles] || ![string is double -strict $duty]} { fail "no activity on [get_full_name $pin]" }
+    sta::set_power_pin_activity $pin $toggles $duty
+  }
+  set total [memory_total $inst]
+  set row [string map {\\ {}} $name]
+  set steps {}
+  foreach group {{^[AB]_BM\[} {^[AB]_DIN\[} {^[AB]_ADDR\[}} {
+    foreach entry $pins {
+      lassign $entry pin toggles duty
+      if {[regexp $group [get_property $pin lib_pin_name]]} { sta::set_power_pin_activity $pin 0 $duty }
+    }
+    lappend steps [memory_total $inst]
+  }
+  lassign $steps no_mask no_data no_address
+  puts $table [join [list $row $total [expr {$total - $no_mask}] [expr {$no_mask - $no_data}] \
+    [expr {$no_data - $no_address}] $no_address] \t]
 }
 close $table
 
