@@ -29,6 +29,17 @@ STREET_AREAS = flow/pxa/streets_pxa8.tsv
 # Lane 7's street spans channel B-C and the east band (972 um), where 85 um
 # hold its 59,400 um2 at 72%.
 MIN_STREET = 85
+# The lane streets of columns A and B carry more wires along them than
+# their cells need room for: sized on their cells alone (112 to 123 um),
+# global routing came out 1,367 gcell edges short, along the east ends of
+# those streets and through street A2 (run 100), where run 086's streets of
+# 124 and 129 um had routed. Street A2, the window memory's and vector
+# buffer's, carried the most (350 nets across the column's middle in run
+# 086, 1,475 nets out of its east end in run 100).
+STREET_MINIMA = A,*:120 B,*:120 A,2:124
+# The converter band keeps 250 um at least: at 233 um (run 100) 8,200 um2
+# more of the converter stood in street A2 than in run 086.
+CONVERTER_BAND = 250
 # Column C's streets also span channel B-C and the east band beside them.
 # Sized in its column's width alone, the tail's 206,000 um2 of cells made
 # column C the tallest by 230 um and padded every lane street of columns A
@@ -36,17 +47,23 @@ MIN_STREET = 85
 # at placement and had no room for its tree's buffers (run 081).
 WIDE_STREETS = C,1 C,2 C,3
 CLOCK_SKEW_TARGET = 0.45
-# Each channel gives every net of its busiest cut in run 086's routed
-# layout (scripts/route_traffic.py) one track of those that the global
-# router's adjustments leave: channel A-B 452 nets at the lane 1 and lane 4
-# macros, channel B-C 437 at lane 4's, at 2.81 usable tracks an um. Channels
-# of 120 um overflowed global routing (run 082); run 086's 150 um routed
-# with the detailed router taking part of the reserve.
-CHANNELS = 161.28 156.00
+# The channels share the 300 um that run 086 gave them, which routed
+# without a violation, in proportion to the nets at each one's busiest cut
+# in its routed layout (scripts/route_traffic.py): channel A-B 452 nets at
+# the lane 1 and lane 4 macros, channel B-C 437 at lane 4's. Channels of
+# 120 um overflowed global routing (run 082).
+CHANNELS = 152.64 147.36
 # The east band's busiest cut held 72 nets (beside the tail memory), 64% of
 # its usable tracks at 40 um.
 EAST_BAND = 32
-PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS STREET_AREAS CHANNELS
+PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS STREET_AREAS CHANNELS STREET_MINIMA
+
+# SPARE CELLS
+# A street holds one lane, half the 16-lane block's cells, so the same grid
+# of clusters came to 1.91% of the cell area (run 086). A cluster here keeps
+# every kind with one flip-flop and four AND-OR cells, about 230 um2 against
+# 290 um2.
+SPARE_CELLS = flop:sg13g2_dfrbpq_1:1 inverter:sg13g2_inv_2:3 buffer:sg13g2_buf_2:1 nand:sg13g2_nand2_1:3 nor:sg13g2_nor2_1:2 andor:sg13g2_a21oi_1:4 mux:sg13g2_mux2_1:2
 
 # POWER MEASURES OF THE LP REVISION
 CLOCK_LEAF_BUFFER = sg13g2_buf_4

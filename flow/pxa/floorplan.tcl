@@ -138,6 +138,22 @@ proc street_growth {street} {
   return [expr {[dict exists $measured $street] ? 1.0 : [setting PLACE_GROWTH]}]
 }
 
+# STREET MINIMA
+# STREET_MINIMA may raise the smallest height of some streets above
+# MIN_STREET, as street:um with the street as a pattern (A,* for column A).
+proc street_minimum {street} {
+  set minimum [setting MIN_STREET]
+  if {[info exists ::env(STREET_MINIMA)]} {
+    foreach entry $::env(STREET_MINIMA) {
+      set height [lindex [split $entry :] end]
+      set pattern [join [lrange [split $entry :] 0 end-1] :]
+      if {![string is double -strict $height] || $pattern eq ""} { error "floorplan: cannot read '$entry' in STREET_MINIMA" }
+      if {[string match $pattern $street]} { set minimum [expr {max($minimum, $height)}] }
+    }
+  }
+  return $minimum
+}
+
 # CHANNELS
 # CHANNELS may give each channel its own width, west to east; otherwise
 # every channel is CHANNEL wide.
@@ -258,7 +274,7 @@ proc stacked_outline {density {fixed_height 0}} {
   foreach street [lsort -dictionary [dict keys $pairs]] {
     lassign [split $street ,] column row
     set area [dict_value $street_area $street 0.0]
-    set need [expr {max([setting MIN_STREET], [street_growth $street] * $area / ($density * [street_width $street]))}]
+    set need [expr {max([street_minimum $street], [street_growth $street] * $area / ($density * [street_width $street]))}]
     dict set heights $street $need
     set pair [expr {[dict get $pair_height $street,lower] + $need + [dict get $pair_height $street,upper]}]
     if {[dict exists $column_height $column]} { set pair [expr {$pair + $row_gap}] }
