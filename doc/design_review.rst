@@ -1534,3 +1534,253 @@ areas. Nothing was synthesized, simulated or laid out for the review.
      - Case 23 of the derivative's ``apb`` run reads back every word of
        rows 64 to 71 (the high macro of every lane) and row 127
      - Bench ``apb``
+
+Re-spin of the 8-lane derivative (release 1.5)
+----------------------------------------------
+
+The re-spin's plan (the design plan's "Re-spin for area (release 1.5)")
+was read with the interface note's "8-lane derivative", the derivative's
+RTL as patched and the flow's floorplan, street and channel settings for
+it. The cases were worked on run 086's placed and routed layout (its DEF,
+timing reports, clock tree figures and routed traffic tables) and on the
+re-spin's floorplan report and placement (its DEF, timing summary and
+spare report). Street areas, the spare cluster grid and the distances
+between registers were recomputed from the DEFs with small scripts, and the
+recomputed grid gives the cluster counts that both runs' placement logs
+print. Nothing was synthesized, simulated, laid out or signed off for the
+review beyond reading these runs. The bench and the four-state reset check
+were not run on the re-spin's RTL, and the re-spin's later stages were not
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - Id
+     - Case
+     - Finding
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Column heights. The plan's table adds up. Column A needs 968.43 um of
+       macros, 423.9 um of streets at 76% and 24 um of gaps (1,416.3 um), B
+       950.24, 415.1 and 24 um (1,389.3 um) and C 932.85, 509.2 and 16 um
+       (1,458.0 um), and 386 rows and one more give the core's 1,462.86 um.
+       The floorplan report pads each street of A by 10.4 um (41.7 um in all,
+       where the plan says 42.6 and 10.6 um) and each of B by 17.2 um
+       (68.7 um). The padded lane streets are still lower than run 086's (A
+       112.6 to 123.0 um against 124.1 um, B 119.7 to 123.4 um against 128.6
+       and 128.7 um). The die is 4,383,571 um2, not 4,383,631, and the core is
+       30.2 um lower than run 086's 1,493.10 um. The plan's 26.5 um compares
+       run 086's row span of 1,489.3 um.
+     - Minor
+     - Correct the design plan's figures (41.7 um, 10.4 um, 4,383,571 um2,
+       30.2 um). The sizing itself stands.
+     - The re-spin's floorplan report
+   * - G2
+     - Lane 7's street. At 85 um between its macros the street has rows over
+       77 um inside the 4-um halos (20 rows) across 972.5 um. Run 086's
+       59,402 um2 is 71.9% of 85 x 972.5 um (the plan's 72%) but 80.8% of
+       those rows. The re-spin's placement puts 57,169 um2 in the region,
+       76.3% of its area between the halos, and 45,567 um2 within the macros'
+       width, 75.4% by the floorplan check's measure. On that measure
+       run 081's 100-um street stood at 81.7% when the clock tree stage could
+       not legalize nine tree buffers of lane 7's gates, and run 086's at
+       63.1%. Routing added 4% to the cells of run 086's street, which would
+       put the re-spin's near 79% on the same measures.
+     - Minor
+     - None in the plan. The street stands about 6 points under run 081's stop
+       at placement, and its region gives the tree buffers the channel and the
+       east band beside the macros. The plan's 72% is better read against the
+       rows (about 78% placed and 81% routed).
+     - To be run: the re-spin's clock tree stage (legalization in street C1)
+       and the routed density of street C1
+   * - G3
+     - Operand tree and result chain. An element passes four registers between
+       the vector buffer and a lane's multiplier (``u_vecbuf.element``,
+       ``u_seq.element_value``, the branch's ``operand`` and the lane's
+       ``operand``). In the re-spin's placement the root and the branches
+       stand in channel A-B (x 1,058 to 1,167 um, y 189 to 495 um), apart from
+       five bits of branch 2 in channel B-C. The longest hops from a branch
+       reach lane 1 (1,580 um), lane 2 (1,780 um), lane 4 (1,340 um, from
+       those five bits) and lane 7 (1,800 um), against 2,030 um to lane 7 in
+       run 086. The result chain is timed as a single-cycle path, and its hops
+       come to at most 870, 590, 590, 1,160, 1,130, 530 and 390 um from lane 0
+       to lane 7 and 1,220 um from lane 7's ``hold`` up channel B-C to
+       ``u_tail.in_value``. A hop between registers has about 6.7 ns of the
+       7.69-ns period for its wire. The tight stages are the macros' reads.
+       The vector buffer's output (5.555 ns clock to output at slow) reaches
+       ``u_vecbuf.element[0]`` over 794 um in the re-spin's placement (718 um
+       and +0.190 ns in run 086), and the lanes' reads (about 5.46 ns) are the
+       re-spin's worst endpoints at placement (+0.214 ns, ``g_lane[6]``'s
+       ``coefficient_word``).
+     - None
+     - None needed. Run 086's operand stages met setup at slow with +0.300 ns
+       at worst (``g_lane[2].operand[3]``), and no chain endpoint was among
+       its 200 worst (the 200th read +0.562 ns). The new plan moves the macro
+       rows by 9 to 31 um and leaves the vector buffer's read as it was.
+     - To be run: setup at slow after the re-spin's ECO stage on
+       ``u_vecbuf.element``, ``g_lane[*].operand`` and ``u_tail.in_value``
+   * - G4
+     - Converter band and vector buffer. The band is 232.9 um wide and shares
+       one region with street A2. At placement it holds 239,256 um2 (70.4%,
+       run 086 62.0%), and street A2 holds 72,055 um2, 79.9% by the floorplan
+       check's measure (run 086 70.1%), because about 8,200 um2 of the band's
+       cells moved into A2. A2 is the re-spin's densest street. The window
+       memory's capture registers stand over its pins (x 497 to 1,001 um, just
+       above y 488.3 um), and the converter writes the vector buffer's port A
+       from registers at x 199 to 385 um and y 261 to 594 um. The 12-cycle
+       match is a count of registers, which the layout cannot change, and only
+       each stage's slack moves. The longest reach is on the read side. The
+       vector buffer's 256 written-word flags share the band's region and
+       stand at its north end (y 1,278 to 1,467 um), and the select from
+       ``u_seq.vec_read_index`` into ``u_vecbuf.read_written`` spans about
+       1,000 to 1,650 um (1,350 to 1,870 um in run 086). The path into
+       ``u_vecbuf.read_written`` was run 080's worst (-1.532 ns) and read
+       +0.222 ns in run 086.
+     - Minor
+     - None needed for the 12-cycle match. Street A2 stands about 2 points
+       under run 081's stop, with the band in the same region for its tree
+       buffers. A region of street A2 alone for ``u_vecbuf`` would keep the
+       flags beside the macro and shorten the select by about 700 um.
+     - To be run: the re-spin's clock tree stage (street A2) and setup at slow
+       after its ECO stage on ``u_vecbuf.read_written``
+   * - G5
+     - Trigger input. The trigger's pin stands at the north end of the band
+       (x 19.7 um), where the north edge is open, and the placer chooses the
+       synchronizer's place. The re-spin's placement puts
+       ``u_trigger_sync.stage0`` at (1,138.6, 310.0 um), 2,291 um from the
+       pin, under the 3.0-ns bound on ``laser_trig`` (+0.770 ns estimated at
+       placement). Run 086 had it at (1,976.6, 971.5 um), 2,497 um away, with
+       an arrival of 2.561 ns (+0.105 ns). The trigger's delay that matches
+       the converter's 12 cycles counts from the synchronizer and does not
+       depend on its place.
+     - Minor
+     - Hold the trigger synchronizer near its pin while the cells are placed,
+       as the core reset synchronizer is held (``RESET_SYNC_CELLS``). Not
+       needed for the re-spin if the bound holds.
+     - To be run: sign-off setup at slow on the ``laser_trig`` bound of the
+       re-spin
+   * - G6
+     - Channel demand in rows y 300 to 1,200 um. At the new widths channel A-B
+       has 453.6 usable tracks (Metal2 at 0.5, Metal4 at 0.85) for the 452
+       nets of run 086's busiest cut (y 828 um), and channel B-C has 438.8 for
+       437 (y 1,067 um). That is 100% against the 108% and 104% that run 086
+       routed without a violation. The other cuts of those rows fall to 53 to
+       76% (A-B) and 37 to 93% (B-C). The band keeps 62% at its busiest cut
+       (406 nets) and the east band 80% (72 nets at 32 um). The busiest cuts
+       stay at the same macro rows, which move down by 9 to 31 um. The demand
+       that moves is horizontal. The lane streets are 1.1 to 11.5 um lower
+       than run 086's, and the use of their middle cuts rises from 93 to 98%
+       in street B4 (386 nets), 84 to 90% in B2 and 77 to 84% in A1 and A3,
+       and A2 (88 to 89%) takes the band's cells as well. Run 082's horizontal
+       overflow lay across the rows of streets A2 to C2.
+     - Minor
+     - None in the channels. The streets' Metal3 and Metal5 tracks were not
+       part of the sizing. Read the re-spin's global route for horizontal
+       overflow in streets A2, B2 and B4 before the outline is frozen.
+     - To be run: global routing of the re-spin (overflow by row and layer)
+       and the traffic tables of its routed layout
+   * - G7
+     - Reset synchronizer. The flow holds it at the core's half height in the
+       macro-free strip whose middle lies nearest the core's centre
+       (x 1,478.1 um). That is channel A-B (x 1,107.9 um, 370 um away), not
+       B-C (2,051.1 um, 573 um away). The re-spin's placement holds it at
+       (1,107.9, 740.9 um). Its farthest loads are the band's south-west
+       corner (1,827 um) and the east band's corners (2,568 um), against 1,878
+       and 2,577 um in run 086, where the worst reset path read +0.110 ns to
+       ``g_lane[3].coefficient_word[15]``, 1,455 um away. Lane 3's registers
+       are 1,450 um away in the re-spin.
+     - None
+     - None needed. Channel B-C would put the band's corner 2,771 um away.
+     - To be run: setup at slow after the re-spin's ECO stage on the reset
+       paths
+   * - G8
+     - Clock tree. The clock pin follows the open span of the north edge to
+       (1,177.9, 1,482.9 um), against (1,203.8, 1,513.1 um) in run 086. The
+       farthest sinks, lane 7's registers at the south-east corner, are about
+       3,098 um away against 3,122 um. In run 086 they arrived at 2.41 ns, and
+       the 2.579 ns of insertion came from the register block's counters
+       (``u_regs.saturating_count``, 1,599 um from the pin) behind their gate
+       and the ECO stage's balancing. The core is 27.4 um narrower and 30.2 um
+       lower with the same 68 gates, which changes the trunk by about 1%. The
+       2.8-ns aim keeps its 0.22 ns. The skew has less room. Run 086's
+       0.536 ns (2.579 ns against 2.042 ns at the clock pin of lane 4's low
+       macro) stands 64 ps under the 0.6-ns bound, and the design plan sets no
+       aim for it.
+     - Minor
+     - None for insertion. Give the skew in the design plan with its margin
+       and its latest and earliest sinks, to read the re-spin against them.
+     - To be run: ``make check-clock-tree`` on the re-spin (insertion and skew
+       at slow and fast)
+   * - G9
+     - Spare reach. The cluster grid, recomputed for both plans, gives
+       run 086's 80 clusters and the re-spin's 77 (the band now takes one
+       column of 10 against 7 rows of 2), 1,848 cells and 22,353 um2, which
+       the re-spin's placement prints. That is 1.84% of run 086's routed
+       function cells, not about 1.5%. A street between macros needs 4
+       clusters at a reach of 140 um, and the grid's 60 clusters in the
+       regions and 17 in the strips follow from the geometry. The band's
+       corners lie 135.8 um from a cluster centre (125.7 um in run 086), and
+       the east band beside the odd queue memory has spots 151 um from one. At
+       placement the farthest register lies 144.3 um from a spare buffer and
+       134.1 um from a spare flip-flop, against 133 um in run 086, and none
+       lies over 150 um.
+     - Minor
+     - State 1.84% for the re-spin in the design plan. About 1.5% would need
+       smaller clusters rather than a sparser grid.
+     - The re-spin's placement spare report (0 of 8,558 registers over 150 um)
+   * - G10
+     - West edge. The 258 sample, valid and marker pins spread over the middle
+       third of the 1,482.86-um edge, from y 493.9 to 988.3 um in the
+       re-spin's placement, 1.68 to 2.10 um apart on Metal3's 0.42-um tracks,
+       which leaves four or five tracks to a pin. Run 086 spread them over
+       504.0 to 1,008.4 um. The band behind them is 232.9 um wide and holds
+       their capture registers.
+     - None
+     - None needed
+     - The re-spin's placed pins, floorplan check (pin sides)
+   * - G11
+     - Memory power in ``pxa_lane``. ``memory_data`` and ``memory_half_mask``
+       now load only when ``access_write`` is set, which is the condition
+       under which the next edge sets ``memory_write`` together with a macro
+       enable. In that cycle they load the values they loaded before (zeros
+       and both halves for a clear's command write, ``cfg_wdata`` and one half
+       for a host write). The wrapper drives a macro write only with
+       ``enable & write``, and the kit's model ignores ``A_DIN`` and ``A_BM``
+       on a read, so reads see no change, the host's read-back through
+       ``coefficient_word`` and ``readback_out`` included. A host access in a
+       cycle with ``command_valid`` cannot occur, because the windows open
+       only while the engine is idle (an assertion checks it), and would give
+       the command the macro and lose the host's write as before. No other
+       logic, constraint or script reads the two registers. After reset they
+       stay unknown until the lane's first write, where before they loaded
+       during reset. The four-state check reads ``pix_valid``, ``apb_pready``,
+       STATUS, CTRL and CONFIG, and it still holds, since the unknown stays on
+       macro pins that a read does not use.
+     - None (read, not simulated)
+     - None needed
+     - To be run on the re-spin's RTL and netlist: bench ``apb`` (a read, a
+       write of one half and a read of the other half of three matrix words),
+       bench ``random`` (its second part rewrites the changed halves of a new
+       matrix after the first run's reads, and its pixels check them), the
+       four-state reset check
+   * - G12
+     - Scope of the memory-power change. It changes the RTL in a release that
+       the architecture note's re-spin section lists with the RTL unchanged.
+       The lanes' synthesized area grows by 254 to 680 um2 each (lane 7 from
+       49,136 to 49,816 um2, 3,873 um2 for the eight lanes), which run 086's
+       street areas do not hold. At placement the function's cells come to
+       1,168,737 um2 against 1,160,976 um2 in run 086, so the routed
+       utilization should land near 57.7% rather than the plan's 57.3%. The
+       run record that the plan cites for the change (run 100) is not in
+       runs/.
+     - Minor
+     - List the change among the re-spin's items in the design plan, with its
+       checks, and write the run record when run 100 ends. The street sizes
+       need no change, because the growth is under 1% of a street and within
+       the padding of columns A and B, and lane 7's street stays at
+       ``MIN_STREET``.
+     - To be run: the derivative's bench and sign-off on the re-spin's RTL and
+       routed netlist (equivalence, gate-level runs),
+       ``make check-utilization``
