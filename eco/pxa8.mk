@@ -13,50 +13,39 @@ SIGNOFF_CONFIG = signoff/pxa8.toml
 SIGNOFF_VARS =
 
 # PXA8 LAYOUT
-# Its own outline, sized at the floorplan from its own cells, with three
-# columns of stacked pairs: eight lane pairs, the window memory and vector
-# buffer at the converter band, the queue and tail pairs in the last column
-# at the pixel pins, and the register block under the APB pins.
+# Its own outline, sized at the floorplan from its synthesized cells as the
+# base's was, with the 16-lane block's columns: eight lane pairs, the window
+# memory and vector buffer at the converter band, the queue at the pixel
+# pins and the register block under the APB pins.
+#
+# Three smaller outlines in this plan overflowed global routing (runs 100
+# to 102, runs/100-pxa8-respin.rst): streets and band sized on run 086's
+# routed cells (57.3% planned), lane streets kept at 120 um with a band of
+# 250 um (55.9%), and a band of 265 um with channel B-C at 156 um (55.1%).
+# The lane streets and street A2 are bound by the wires along them, not by
+# their cells, so the outline stays that of release 1.4.
 MACRO_TABLE = flow/pxa/macros_pxa8.tsv
 UTILIZATION = 57
-# Each street and the converter band are sized on the routed cells that run
-# 086 placed there (scripts/street_area.py), at the streets' density, in
-# place of the 16-lane block's 19% growth on the synthesized units: the
-# converter band's routed cells came to 1% over the converter's synthesized
-# area and the tail street's to 11% over the tail's and pixel unit's, so the
-# band came out 40 um wider and column C 20 um taller than their cells need.
-STREET_AREAS = flow/pxa/streets_pxa8.tsv
-# Lane 7's street spans channel B-C and the east band (972 um), where 85 um
-# hold its 59,400 um2 at 72%.
-MIN_STREET = 85
-# The lane streets of columns A and B carry more wires along them than
-# their cells need room for: sized on their cells alone (112 to 123 um),
-# global routing came out 1,367 gcell edges short, along the east ends of
-# those streets and through street A2 (run 100), where run 086's streets of
-# 124 and 129 um had routed. Street A2, the window memory's and vector
-# buffer's, carried the most (350 nets across the column's middle in run
-# 086, 1,475 nets out of its east end in run 100).
-STREET_MINIMA = A,*:120 B,*:120 A,2:124
-# The converter band keeps 250 um at least: at 233 um (run 100) 8,200 um2
-# more of the converter stood in street A2 than in run 086.
-CONVERTER_BAND = 250
+# A lane street holds one lane (about 48,000 um2 of cells) between its two
+# macros, about 100 um at the streets' density.
+MIN_STREET = 100
 # Column C's streets also span channel B-C and the east band beside them.
 # Sized in its column's width alone, the tail's 206,000 um2 of cells made
 # column C the tallest by 230 um and padded every lane street of columns A
 # and B. Lane 7's street, the column's shortest at 100 um, stood at 81.7%
 # at placement and had no room for its tree's buffers (run 081).
 WIDE_STREETS = C,1 C,2 C,3
+PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS
 CLOCK_SKEW_TARGET = 0.45
-# The channels share the 300 um that run 086 gave them, which routed
-# without a violation, in proportion to the nets at each one's busiest cut
-# in its routed layout (scripts/route_traffic.py): channel A-B 452 nets at
-# the lane 1 and lane 4 macros, channel B-C 437 at lane 4's. Channels of
-# 120 um overflowed global routing (run 082).
-CHANNELS = 152.64 147.36
-# The east band's busiest cut held 72 nets (beside the tail memory), 64% of
-# its usable tracks at 40 um.
-EAST_BAND = 32
-PXA8_FLOORPLAN_SETTINGS = WIDE_STREETS STREET_AREAS CHANNELS STREET_MINIMA
+# Channels of 120 um, as the 16-lane block's, overflowed global routing
+# (run 082, 12% of the die over what detailed routing can fill, 6,848 gcell
+# edges short): the lane streets are half as high, so more of the vertical
+# traffic turns in the channels, and column C's streets reach into channel
+# B-C. At 150 um global routing left no edge short (run 083).
+CHANNEL = 150
+# The east band gives up 0.5 um, which keeps the die on release 1.4's site
+# grid and inside its slot with the re-spin's 0.3 um wider converter band.
+EAST_BAND = 39.5
 
 # SPARE CELLS
 # A street holds one lane, half the 16-lane block's cells, so the same grid
@@ -92,7 +81,12 @@ ECO_FINAL_ELECTRICAL = 1
 # extraction, left +0.010 ns at fast on their own extraction (run 085), so
 # later rounds repair hold again until it reaches 0.03 ns.
 ECO_HOLD_FLOOR = 0.03
-LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD ECO_HOLD_FLOOR
+# Run 105's rounds ended at -0.442 ns at slow on 16 endpoints, each behind
+# a 1x buffer or gate driving about 0.2 pF of routed wire. A first pass
+# strengthened those and left a lane's adder path at -0.084 ns, whose
+# slowest gate took 0.27 ns, so the later passes take gates over 0.15 ns.
+ECO_SIZING_DELAY = 0.45 0.15
+LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD ECO_HOLD_FLOOR ECO_SIZING_DELAY
 endif
 
 .PHONY: pxa8-src

@@ -434,6 +434,77 @@ if {[setting ECO_FINAL_ELECTRICAL] eq "1"} {
   }
 }
 
+# LAST SETUP SIZING
+# With ECO_SIZING_DELAY set, the routed result is extracted again and every
+# cell on a path that still fails setup whose own delay exceeds a limit is
+# made stronger in place, buffers and inverters to 4x or more and other
+# cells one size up, and the touched nets are routed again, three times at
+# most. ECO_SIZING_DELAY gives the limit of each pass in ns, the last one
+# for the passes after it. Run 105's rounds ended at -0.442 ns on 16
+# endpoints behind 1x buffers and gates that drove 0.2 pF of routed wire
+# (about 1 ns each), which the rounds' repairs, timing their own estimates,
+# left in place. The one path left after them was a MAC lane's adder, with
+# no cell over 0.3 ns.
+proc stronger_master {name} {
+  if {![regexp {^(.*)_([0-9]+)$} $name -> base size]} { return "" }
+  set sizes [expr {[regexp {_(buf|inv)$} $base] ? {4 8 16} : {2 4}}]
+  foreach candidate $sizes {
+    if {$candidate > $size && [[ord::get_db] findMaster ${base}_$candidate] ne "NULL"} { return ${base}_$candidate }
+  }
+  return ""
+}
+if {[setting ECO_SIZING_DELAY] ne ""} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set spef [stage_file 6_eco_sizing.spef]
+    write_def [stage_file 6_eco_sizing.def]
+    exec env EXTRACT_DEF=[stage_file 6_eco_sizing.def] EXTRACT_SPEF=$spef {*}[setting EXTRACT_CMD] \
+      -log [stage_file logs/6_eco_sizing${pass}_extract.log] flow/pxa/extract.tcl > /dev/null 2>@1
+    foreach corner {slow fast} {
+      exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT [setting RC_SCALE_$corner] PF/" $spef > [stage_file 6_eco_sizing.$corner.spef]
+    }
+    read_parasitics [stage_file 6_eco_sizing.slow.spef] [stage_file 6_eco_sizing.fast.spef]
+    read_constraints
+    set failing [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set limit [lindex [setting ECO_SIZING_DELAY] [expr {min($pass, [llength [setting ECO_SIZING_DELAY]]) - 1}]]
+    set slow {}
+    foreach path_end $failing {
+      set previous ""
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set master [get_property [get_cells -of_objects $pin] ref_name]
+          if {$arrival - $previous > $limit && ![string match RM_* $master] && ![string match *dlygate* $master]} {
+            dict set slow [get_full_name [get_cells -of_objects $pin]] 1
+          }
+        }
+        set previous $arrival
+      }
+    }
+    set resized 0
+    foreach name [dict keys $slow] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL"} { set inst [$block findInst $name] }
+      if {$inst eq "NULL"} { error "eco: no instance $name in the database" }
+      set master [stronger_master [[$inst getMaster] getName]]
+      if {$master eq ""} continue
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+    }
+    puts "eco: setup sizing $pass on the extraction: [llength $failing] failing endpoints, [dict size $slow] cells over $limit ns, $resized made stronger"
+    if {!$resized} break
+    remove_fillers
+    global_route -start_incremental
+    join_fences
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [stage_file reports/6_eco.drc] -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    set router_violations [count_router_violations [stage_file reports/6_eco.drc]]
+    filler_placement [setting FILL_CELLS]
+    global_connect
+  }
+}
+
 set antenna_violations [check_antennas -report_file [stage_file reports/6_eco.antenna]]
 
 # ANTENNAS AND ROUTER VIOLATIONS LEFT

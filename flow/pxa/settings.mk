@@ -172,6 +172,9 @@ ECO_CLOCK_SKEW_TARGET = 0.45
 # of its last routing, SRAM outputs included, and repairs what stands over;
 # empty ends with the rounds.
 ECO_FINAL_ELECTRICAL ?=
+# Cells slower than this many ns on a path that still fails setup on the
+# extraction after the rounds are made stronger; empty skips that pass.
+ECO_SIZING_DELAY ?=
 # SRAM outputs with a load further than this many um take a buffer at the
 # pin in that check
 ECO_SRAM_OUTPUT_REACH ?= 400
