@@ -11,13 +11,14 @@ def = "build/flow/$run/final/pxa.def"
 gds = "build/flow/$run/final/pxa.gds"
 
 # OUTLINE
-# Fixed at the derivative's RTL freeze (eco/pxa8-rtl.patch of commit 8dd5db6)
-# from flow run 085: die 2,983.52 x 1,513.10 um. Its 1,216,974 um2 of the
-# function's routed cells over 0.57, plus 2,171,083 um2 of macros, plus the
-# die margins, would give about 4,410,000 um2. Column C's stack (lane 7, the
-# queue pair and the tail pair) and the 150-um channels that global routing
-# needed set the core's height and width instead, so those cells fill 54.3%
-# of the core less the macros (tb/pending, pxa8_outline).
+# Fixed at the re-spin's freeze (commit 51b70a3) from flow run 105: die
+# 2,983.52 x 1,513.10 um, release 1.4's. The function's routed cells of
+# run 086 (1,216,974 um2) over 0.57, plus 2,171,083 um2 of macros, plus the
+# die margins, would give about 4,410,000 um2. Four smaller outlines in the
+# same column plan overflowed global routing (runs 100 to 102 and 106), so
+# the lane streets' wires, not their cells, set the core, and run 105's
+# 1,242,347 um2 of routed function cells fill 55.4% of the core less the
+# macros (tb/pending, pxa8_outline).
 [[goal]]
 figure = "die_area_um2"
 max = 4515000
