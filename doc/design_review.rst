@@ -1576,7 +1576,10 @@ read.
      - Minor
      - Correct the design plan's figures (41.7 um, 10.4 um, 4,383,571 um2,
        30.2 um). The sizing itself stands.
-     - The re-spin's floorplan report
+     - The plan's figures were corrected (41.7 um, 4,383,571 um2). Run 100
+       drew that outline and overflowed global routing (1,367 gcell edges
+       short), so the layout of record keeps release 1.4's outline (run 105,
+       runs/100-pxa8-respin.rst)
    * - G2
      - Lane 7's street. At 85 um between its macros the street has rows over
        77 um inside the 4-um halos (20 rows) across 972.5 um. Run 086's
@@ -1593,8 +1596,9 @@ read.
        at placement, and its region gives the tree buffers the channel and the
        east band beside the macros. The plan's 72% is better read against the
        rows (about 78% placed and 81% routed).
-     - To be run: the re-spin's clock tree stage (legalization in street C1)
-       and the routed density of street C1
+     - Runs 100 to 102 built the clock tree with lane 7's street at 85 to 90
+       um without a legalization failure, and none of them routed. Run 105
+       keeps release 1.4's 100-um street
    * - G3
      - Operand tree and result chain. An element passes four registers between
        the vector buffer and a lane's multiplier (``u_vecbuf.element``,
@@ -1643,8 +1647,11 @@ read.
        under run 081's stop, with the band in the same region for its tree
        buffers. A region of street A2 alone for ``u_vecbuf`` would keep the
        flags beside the macro and shorten the select by about 700 um.
-     - To be run: the re-spin's clock tree stage (street A2) and setup at slow
-       after its ECO stage on ``u_vecbuf.read_written``
+     - Street A2 was the first overflow of every smaller outline: 1,475 nets
+       out of its west end across 899 tracks with the band at 233 um (run
+       100), 1,057 across 828 at 250 um (run 101), 1,094 across 779 at 265 um
+       (run 102). Run 105 keeps the band at 270.3 um and routed. Setup at slow
+       after its ECO stage: met (+0.064 ns worst)
    * - G5
      - Trigger input. The trigger's pin stands at the north end of the band
        (x 19.7 um), where the north edge is open, and the placer chooses the
@@ -1679,8 +1686,12 @@ read.
      - None in the channels. The streets' Metal3 and Metal5 tracks were not
        part of the sizing. Read the re-spin's global route for horizontal
        overflow in streets A2, B2 and B4 before the outline is frozen.
-     - To be run: global routing of the re-spin (overflow by row and layer)
-       and the traffic tables of its routed layout
+     - Runs 100 to 104 and 106 overflowed global routing in street A2, along
+       the lane streets' east ends and in channel B-C beside the tail and
+       queue memories. Run 105 (150-um channels) routed with no edge short,
+       and its routed traffic reads 480 and 498 nets at the busiest cuts of
+       channels A-B and B-C (114% and 118% of the usable tracks, build/traffic
+       of run 105)
    * - G7
      - Reset synchronizer. The flow holds it at the core's half height in the
        macro-free strip whose middle lies nearest the core's centre
@@ -1729,7 +1740,10 @@ read.
      - Minor
      - State 1.84% for the re-spin in the design plan. About 1.5% would need
        smaller clusters rather than a sparser grid.
-     - The re-spin's placement spare report (0 of 8,558 registers over 150 um)
+     - Run 105 has clusters of about 230 um2 (one flip-flop, four AND-OR
+       cells): 80 clusters, 1,680 cells, 17,999 um2, 1.45% of the function's
+       cell area; every register within 150.9 um of each kind (one over 150
+       um, for the multiplexer), none within 1 um of a supply via pad
    * - G10
      - West edge. The 258 sample, valid and marker pins spread over the middle
        third of the 1,482.86-um edge, from y 493.9 to 988.3 um in the

@@ -1724,8 +1724,7 @@ against the 57% that sets an outline. Its streets were sized on the
 needed about 1,400. The re-spin measured each street, the converter band
 and each channel on run 086 and drew smaller outlines in the same three
 columns of stacked pairs. None of them routed, and the re-spin keeps
-release 1.4's outline, with channel B-C widened and the east band
-narrowed from their measured traffic.
+release 1.4's plan and outline with its own RTL.
 
 Street sizes
 ^^^^^^^^^^^^
@@ -1824,7 +1823,7 @@ um), so a channel of one width follows its busiest row.
 What global routing showed
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Three smaller outlines overflowed global routing (``runs/100-pxa8-respin.rst``):
+Four smaller outlines overflowed global routing (``runs/100-pxa8-respin.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -1853,29 +1852,35 @@ Three smaller outlines overflowed global routing (``runs/100-pxa8-respin.rst``):
      - 120.0 to 125.5
      - 265, 150 and 156, 32
      - 58 to 65 after the repairs
+   * - 106
+     - 2,955.68 x 1,501.76
+     - 55.9%
+     - 120.0 to 125.5
+     - 250, 147.4 and 152.6, 32, with Metal3 held back 0.4
+     - 10
 
 Each time street A2 carried more wires out of its ends than it had tracks,
 the lane streets of columns A and B overflowed along their east ends, and
-channel B-C beside the tail memory. About 300 to 390 nets cross the middle
-of each lane street in run 086, which take 95 to 120 um of street at the
-tracks that global routing may use, while the street's cells need about
-100 um. The lane streets are bound by their wires, and with them column
-A's 968 um of macros holds the core's height at about run 086's. A band
-narrower than about 265 um pushes converter cells into street A2. The
-57% outline therefore stays open in this column plan (``pxa8_outline``).
+channel B-C beside the tail and queue memories. About 300 to 390 nets cross
+the middle of each lane street in run 086, which take 95 to 120 um of
+street at the tracks that global routing may use, while the street's cells
+need about 100 um. The lane streets are bound by their wires, and with them
+column A's 968 um of macros holds the core's height at about run 086's. A
+band narrower than about 265 um pushes converter cells into street A2.
+Even release 1.4's outline with channel B-C at 156 um and the east band at
+32 um overflowed with the re-spin's RTL (runs 103 and 104). The 57%
+outline therefore stays open in this column plan (``pxa8_outline``).
 
 Outline of record
 ^^^^^^^^^^^^^^^^^
 
-The re-spin keeps release 1.4's streets, band and channel A-B, widens
-channel B-C to the 156 um that its measured cut asks and that both
-failing routes' peaks pointed at, and narrows the east band to 32 um,
-where its busiest cut used 64% of the tracks at 40 um
-(``CHANNELS``, ``EAST_BAND`` in ``eco/pxa8.mk``). The die is 2,981.60 x
-1,513.10 um (4,511,459 um2) and the core 2,961.60 x 1,493.10 um, under the
-specification's slot of 4,515,000 um2. At 57% the function's routed cells
-would need a die of about 4,410,000 um2, and they fill this one's core
-less the macros to about 54%.
+The re-spin keeps release 1.4's plan and outline (run 105): streets on the
+16-lane rule, the band at 270.3 um, channels of 150 um and the east band
+at 39.5 um, 0.5 um under release 1.4's, which keeps the die on its site
+grid with the 0.3 um wider band that the re-spin's synthesis gives. The die
+is 2,983.52 x 1,513.10 um (4,514,364 um2) and the core 2,963.52 x 1,493.10
+um, release 1.4's, inside the specification's slot of 4,515,000 um2. At
+57% the function's routed cells would need a die of about 4,410,000 um2.
 
 Memory power
 ^^^^^^^^^^^^

@@ -183,6 +183,61 @@ run 086), where the wires were already short. Channel B-C is at its limit
 at 150 um. The three attempts were stopped at global routing, and the 57%
 outline stays open (``pxa8_outline``).
 
+Back to release 1.4's outline
+-----------------------------
+
+Release 1.4's plan with the re-spin's RTL did not route at first either,
+with the changes that the measured traffic asked for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against run 086's plan
+     - Die (um)
+     - Global route
+   * - 103
+     - channel B-C 156 um, east band 32 um
+     - 2,981.60 x 1,513.10
+     - 27 gcell edges short, peak 154% in channel B-C beside the tail
+       memory; street A2 1,024 nets out of its west end across 710 tracks
+   * - 104
+     - run 103 with street A2 at 134.8 um and column A's lane streets at
+       120.1 um
+     - 2,981.60 x 1,513.10
+     - 452 short, peak 174% in the east band beside the tail memory; street
+       A2 1,278 nets across 972 tracks
+   * - 105
+     - the east band at 39.5 um only, which keeps release 1.4's die
+     - 2,983.52 x 1,513.10
+     - no edge short, 15,469 edges over the adjusted capacity by 28,630
+       tracks, all with free tracks; routed with 0 violations
+   * - 106
+     - run 101's outline with Metal3 held back 0.4 instead of 0.5 and the
+       channels 147.4 and 152.6 um
+     - 2,955.68 x 1,501.76
+     - 10 short, peak 150% in channel B-C at the queue street
+
+Street A2's wires run between the converter's cells in the band and its
+cells at the window memory's pins along the street, and between the two
+halves of the vector buffer's logic. Of the nets that leave the middle of
+the street in run 103's placement, 3,166 pins lie to its west and 1,039 to
+its east. Their gcell edges carried 32 to 36 wires against 20 usable
+tracks. Run 104 moved 15 um of column A's lane streets into A2, and then
+the lane streets' east ends and the east band overflowed instead.
+
+On run 104's clock tree database, global routing with Metal3 held back 0.4
+instead of 0.5 left 65 edges short but finished, where 0.5 failed with
+452. Run 086's detailed router put up to 182 nets on the 306 Metal3 tracks
+of its busiest lane street (59%), above the 50% that global routing may
+use. Run 106 tried that setting on run 101's smaller outline and still
+overflowed.
+
+Run 105 is the re-spin's layout: release 1.4's plan, RTL with the memory
+fix, fewer spare cells a cluster and the east band 0.5 um narrower. Its
+global route left no edge short, and detailed routing finished with no
+violation and no antenna violation in 8 minutes at 8 threads.
+
 Run 102's setup at the tree stage missed by 0.652 ns on the kept reset
 tree from the core reset synchronizer to the tail's ``slow_charge_high``
 registers, and at placement by 0.482 ns on ``u_seq.vec_read_half`` to the
@@ -196,3 +251,30 @@ flow/pxa/macros_pxa8.tsv is not placed in the DEF``, and the power table,
 given a memory row 5% off the instance table, with ``FAIL power table:
 memory u_conv.u_window_mem.u_macro: 0.0179 mW with its inputs held at
 their activity, 0.0169 mW in the instance table`` (exit 1).
+
+Timing of run 105
+-----------------
+
+Run 105's timing fell behind run 086's from the clock tree on: +0.271 ns
+at slow after the tree (086: +0.475), -1.748 ns after global routing
+(086: -0.270) and -1.115 ns after detailed routing (086: -0.121). Its
+ECO rounds then ended at -0.578, -0.613 and, after the electrical check,
+-0.442 ns at slow on 16 endpoints:
+
+.. code-block:: text
+
+   u_regs.cfg_target[0]      -> u_regs.response_rdata[31]   -0.442
+   u_tail.u_tail_mem.u_macro -> u_tail.tail_word[41]        -0.385
+   u_vecbuf.u_buffer_mem     -> u_vecbuf.element[9]         -0.382
+   u_mac.g_lane[4].operand[1] -> ...u_lane.partial_low[27]  -0.289
+
+Each of the first three runs through a 1x buffer or gate driving about
+0.2 pF of routed wire (``load_slew38274`` ``sg13g2_buf_1`` 0.988 ns,
+``rebuffer2738`` ``sg13g2_buf_1`` 1.211 ns behind the tail memory's
+output buffer, ``remap35208`` ``sg13g2_or4_1`` 1.111 ns), which the
+rounds' setup repair left in place. The ECO stage now ends with a sizing
+pass on the extraction of its routed result (``ECO_SIZING_DELAY``): every
+cell slower than the pass's limit on a path that still fails is made
+stronger in place and the touched nets are routed again. At 0.45 ns the
+first pass strengthened 24 of 29 such cells and left one endpoint, the
+lane 4 adder at -0.084 ns, whose slowest gate took 0.27 ns.

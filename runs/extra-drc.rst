@@ -1,0 +1,51 @@
+The kit's extra DRC rules on the layouts of record
+=================================================
+
+Sign-off leaves the kit's extra DRC rules out of a release of over 10,000
+cells, and no layout of record had been checked against them. Each layout
+is checked by sign-off's drc with the extra rules on, in a folder of its
+own (``make extra-drc RUN=R``, which runs ``signoff run
+signoff/pxa-extra.toml --only drc`` with the revision's variables, or
+``signoff/pxa8-extra.toml`` for the derivative; both include the
+revision's configuration and add ``[decks] extra_rules = true``).
+
+First attempt
+-------------
+
+The first attempt started all five at once at two cores each: base 064,
+final 062, eco1 068, lp 079 and release 1.4's pxa8 run 086. Together with a
+layout run they took the machine's 47 GB, and the kernel stopped two
+KLayout processes for memory, in base's and final's main deck runs. Those
+two and run 086's were stopped by hand. At two cores sign-off ran the
+extra rules of eco1 and lp as one flat KLayout job each, and both failed:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11458 s
+   klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command
+     - Time
+     - Result
+   * - eco1, run 068
+     - ``make extra-drc RUN=eco1`` (``-j 2``)
+     - 191 min, 11.1 GB at most
+     - failed: the extra rules' KLayout job timed out at 180 minutes;
+       database hold and GDS checks passed
+   * - lp, run 079
+     - ``make extra-drc RUN=lp`` (``-j 2``)
+     - 192 min, 10.1 GB at most
+     - failed in the same way
+   * - base, final, pxa8 run 086
+     - ``make extra-drc`` (``-j 2``)
+     - stopped
+     - not run to the end (memory)
+
+A whole sign-off run splits the extra rules into six KLayout jobs, each
+with part of the deck, which ran 3 to 15 minutes each on the re-spin's
+layout side by side. The released layouts were therefore run again with
+six cores (``EXTRA_DRC_CORES=6``), one or two at a time.
