@@ -60,17 +60,17 @@ pxa-lp,synth_cells,88663
 pxa-lp,timed_endpoints,50826
 pxa-lp,wire_length_um,8.68437e+06
 pxa8,bench_push_cycles,2049
-pxa8,cell_area_um2,1.24063e+06
+pxa8,cell_area_um2,1.26043e+06
 pxa8,core_area_um2,4.41291e+06
 pxa8,die_area_um2,4.51436e+06
 pxa8,excepted_endpoints,17865
 pxa8,exceptions,21
-pxa8,hold_slack_ns,0.039432
+pxa8,hold_slack_ns,0.052182
 pxa8,max_delays_ns,46.692
 pxa8,multicycles,3
 pxa8,period_ns,7.692
-pxa8,power_mw,44.0834
-pxa8,setup_slack_ns,0.051284
-pxa8,synth_cells,63365
+pxa8,power_mw,41.1784
+pxa8,setup_slack_ns,0.065154
+pxa8,synth_cells,63628
 pxa8,timed_endpoints,39718
-pxa8,wire_length_um,6.40609e+06
+pxa8,wire_length_um,7.25698e+06
