@@ -1623,8 +1623,10 @@ read.
        at worst (``g_lane[2].operand[3]``), and no chain endpoint was among
        its 200 worst (the 200th read +0.562 ns). The new plan moves the macro
        rows by 9 to 31 um and leaves the vector buffer's read as it was.
-     - To be run: setup at slow after the re-spin's ECO stage on
-       ``u_vecbuf.element``, ``g_lane[*].operand`` and ``u_tail.in_value``
+     - Run 105 at sign-off: setup at slow +0.065 ns in func mode, the worst
+       endpoint the lane 4 adder (u_mac.g_lane[4].u_lane.partial_low[27]); the
+       vector buffer's elements, the operand stages and the tail's words all
+       at or above it (runs/signoff-pxa8.rst)
    * - G4
      - Converter band and vector buffer. The band is 232.9 um wide and shares
        one region with street A2. At placement it holds 239,256 um2 (70.4%,
@@ -1666,8 +1668,9 @@ read.
      - Hold the trigger synchronizer near its pin while the cells are placed,
        as the core reset synchronizer is held (``RESET_SYNC_CELLS``). Not
        needed for the re-spin if the bound holds.
-     - To be run: sign-off setup at slow on the ``laser_trig`` bound of the
-       re-spin
+     - Run 105 at sign-off: every setup path at slow at +0.065 ns or more,
+       laser_trig's included; at typical its path is the worst of func mode
+       (+1.509 ns). The synchronizer was not held
    * - G6
      - Channel demand in rows y 300 to 1,200 um. At the new widths channel A-B
        has 453.6 usable tracks (Metal2 at 0.5, Metal4 at 0.85) for the 452
@@ -1704,8 +1707,8 @@ read.
        are 1,450 um away in the re-spin.
      - None
      - None needed. Channel B-C would put the band's corner 2,771 um away.
-     - To be run: setup at slow after the re-spin's ECO stage on the reset
-       paths
+     - Run 105 at sign-off: recovery at slow +1.966 ns on the core reset
+       synchronizer, setup +0.065 ns or more on every reset-fed register
    * - G8
      - Clock tree. The clock pin follows the open span of the north edge to
        (1,177.9, 1,482.9 um), against (1,203.8, 1,513.1 um) in run 086. The
@@ -1722,8 +1725,9 @@ read.
      - Minor
      - None for insertion. Give the skew in the design plan with its margin
        and its latest and earliest sinks, to read the re-spin against them.
-     - To be run: ``make check-clock-tree`` on the re-spin (insertion and skew
-       at slow and fast)
+     - make check-clock-tree on run 105: 2.733 ns insertion and 0.516 ns skew
+       at slow, 1.284 and 0.296 ns at fast, over 8,508 sinks with the 26 macro
+       clock pins
    * - G9
      - Spare reach. The cluster grid, recomputed for both plans, gives
        run 086's 80 clusters and the re-spin's 77 (the band now takes one
@@ -1753,7 +1757,8 @@ read.
        their capture registers.
      - None
      - None needed
-     - The re-spin's placed pins, floorplan check (pin sides)
+     - Run 105 keeps release 1.4's pins and edges; make check-floorplan passes
+       (pin sides)
    * - G11
      - Memory power in ``pxa_lane``. ``memory_data`` and ``memory_half_mask``
        now load only when ``access_write`` is set, which is the condition
@@ -1774,11 +1779,10 @@ read.
        macro pins that a read does not use.
      - None (read, not simulated)
      - None needed
-     - To be run on the re-spin's RTL and netlist: bench ``apb`` (a read, a
-       write of one half and a read of the other half of three matrix words),
-       bench ``random`` (its second part rewrites the changed halves of a new
-       matrix after the first run's reads, and its pixels check them), the
-       four-state reset check
+     - The locked bench on the re-spin's RTL (16 of 16) and sign-off's
+       gate-level runs on the routed netlist (24 of 24); the four-state reset
+       check on the RTL and the routed netlist (CTRL 0, CONFIG 0x0208); the
+       routed netlist is equivalent to the RTL (exit 0, 58 s)
    * - G12
      - Scope of the memory-power change. It changes the RTL in a release that
        the architecture note's re-spin section lists with the RTL unchanged.
@@ -1795,6 +1799,7 @@ read.
        need no change, because the growth is under 1% of a street and within
        the padding of columns A and B, and lane 7's street stays at
        ``MIN_STREET``.
-     - To be run: the derivative's bench and sign-off on the re-spin's RTL and
-       routed netlist (equivalence, gate-level runs),
-       ``make check-utilization``
+     - The change is listed in the design plan's re-spin section with its
+       checks. Run 105: 63,650 cells at synthesis, 1,242,347 um2 of routed
+       function cells, 55.4% routed (make check-utilization); bench,
+       gate-level runs, equivalence and sign-off pass

@@ -1,5 +1,109 @@
-Sign-off of the 8-lane derivative (run 086)
-===========================================
+Sign-off of the 8-lane derivative
+=================================
+
+Run 105, release 1.5
+--------------------
+
+``make -j2 signoff RUN=pxa8 SIGNOFF_FLAGS=--record SIGNOFF_CORES=5`` on
+flow run 105 (built by ``make RUN=pxa8`` at 8 threads from the scripts and
+RTL of commit 51b70a3) ran the project's checks, then::
+
+    signoff run signoff/pxa8.toml -D run=pxa8 -j 5 --record
+
+in 80 minutes. Since the re-spin's configuration no longer sets
+``extra_rules = false``, this whole run's drc took the kit's extra rules
+too (862 rules, 0 markers), in six KLayout jobs, the longest of which set
+its time. Excerpt of its output:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  placement    3 of 3 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  bench        16 of 16 items passed, 132 s
+   PASS  crossings    7 of 7 items passed, 198 s
+   PASS  antenna      1 of 1 items passed, 227 s
+   PASS  equiv        6 of 6 items passed, 319 s
+   PASS  parasitics   3 of 3 items passed, 521 s
+   PASS  electrical   19 of 19 items passed, 522 s
+   PASS  slack        36 of 36 items passed, 524 s
+   PASS  corners      12 of 12 items passed, 524 s
+   PASS  coverage     3 of 3 items passed, 525 s
+   PASS  macros       15 of 15 items passed, 645 s
+   PASS  power        4 of 4 items passed, 890 s
+   PASS  clocks       16 of 16 items passed, 1039 s
+   PASS  constrained  19 of 19 items passed, 1039 s
+   PASS  exceptions   3 of 3 items passed, 1040 s
+   PASS  sdc          21 of 21 items passed, 1040 s
+   PASS  rtl          7 of 7 items passed, 1134 s
+   PASS  ir           2 of 2 items passed, 1206 s
+   PASS  lvs          12 of 12 items passed, 1502 s
+   PASS  routing      6 of 6 items passed, 1700 s
+   PASS  gatesim      24 of 24 items passed, 2182 s
+   PASS  mutants      2 of 2 items passed, 3291 s
+   PASS  drc          3 of 3 items passed, 4656 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_push_cycles=2049 synth_cells=63628 die_area_um2=4.5144e+06 core_area_um2=4.4129e+06 cell_area_um2=1.2604e+06 wire_length_um=7.257e+06 power_mw=41.178 period_ns=7.692 setup_slack_ns=0.065154 hold_slack_ns=0.052182 timed_endpoints=39718 exceptions=21 excepted_endpoints=17865 max_delays_ns=46.692 multicycles=3
+   SIGNOFF PASS pxa8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack by mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - slow
+     - typical
+     - fast
+   * - Setup, func
+     - +0.065
+     - +1.509
+     - +2.072
+   * - Setup, shift
+     - +2.325
+     - +5.410
+     - +7.097
+   * - Hold, func
+     - +0.209
+     - +0.113
+     - +0.052
+   * - Hold, shift
+     - +0.209
+     - +0.113
+     - +0.052
+
+The worst setup path at slow is the lane 4 adder
+(``u_mac.g_lane[4].operand[1]`` to ``u_mac.g_lane[4].u_lane.partial_low[27]``),
+the worst hold at fast ``u_mac.g_lane[2].operand[0]`` to lane 2's
+``coefficient_word[15]`` scan input. IR drop 0.097% (VDD) and 0.110%
+(VSS), port skew 0.189 ns (``core_clk``) and 0.008 ns (``pclk``) at slow,
+clock-pin slew 87.7 ps, workload power 41.18 mW, of which the memories
+1.60 mW.
+
+The project's checks in the same make: equivalence of the routed netlist
+with pxa8's RTL (exit 0 after 58 s), scan shift through all 16 chains (560
+or 561 flip-flops, and 88 on ``pclk``), the four-state reset check on
+pxa8's RTL and routed netlist (``CTRL`` 0, ``CONFIG`` 0x0208), the clock
+tree (2.733 ns and 0.516 ns at slow, 1.284 ns and 0.296 ns at fast, over
+8,508 sinks with the 26 SRAM clock pins), no TopMetal2, utilization (55.4%
+routed, 56.2% with the spare cells), the floorplan check, ``make views``
+with ``make check-views`` (arcs within 0.02 ns at both corners). ``make
+slack-table RUN=pxa8`` then held the flow's 200 worst endpoints of each
+mode, corner and check within 0.015 ns of this run.
+
+@@RELEASEEXCERPT@@
+
+Run 086, release 1.4
+--------------------
+
 
 ``make -j4 signoff RUN=pxa8 SIGNOFF_FLAGS=--record`` on flow run 086
 (built by ``make RUN=pxa8`` at 8 threads from the scripts of commit
@@ -94,7 +198,7 @@ flow's 200 worst endpoints of each mode, corner and check lies within
 flow and +0.051 ns at sign-off.
 
 Release run
------------
+~~~~~~~~~~~
 
 On the same layout, ``signoff run signoff/pxa8.toml --release -D run=pxa8
 -j 10`` (the release bars, nothing open, the record compared with the rows
