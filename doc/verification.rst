@@ -845,6 +845,32 @@ to pxa8's RTL (exit 0 in 55 s), the four-state reset check passes on the
 RTL and the routed netlist (``CTRL`` 0, ``CONFIG`` 0x0208), and the scan
 shift simulation passes through all 16 chains.
 
+Release 1.5 changes the derivative's RTL at one place: a lane loads its
+matrix write data and mask for a write only. The locked bench, which
+writes matrix rows from the host, clears them with command writes and
+reads them back and into every run, passes on that RTL (16 of 16 items,
+``bench_push_cycles`` 2,049, the same coverage, 27 of 30 and 18 of 20
+mutants caught) and in the whole sign-off of run 105 on both netlists
+(``gatesim`` 24 of 24). The equivalence check proves run 105's routed
+netlist equal to that RTL (exit 0 in 58 s), and the four-state reset check
+passes on both. Sign-off's mutant draw now sets aside more mutants as
+changing only a RAM's idle pins (28 over all modules), since the mask and
+data registers no longer move while the macros are idle.
+
+The five survivors were answered with a bench of their own,
+``tests/survivors/pxa_survivors_tb.sv``, written from the interface note:
+an abandoned APB transfer at every cycle of a matrix read and write, a
+stream held back and dropped under back-pressure, and a core reset in the
+middle of a push with pixels queued. Its checks fail on 37 of the 45
+mutants that the locked bench catches, and it passes on the RTL and on
+all five survivors. No stimulus within the interface note reaches them:
+the abandoned flag is cleared before the next request can arrive at the
+minimum ``presetn`` length (the mutant fails only with ``presetn`` held one
+cycle), the header's early start only moves idle cycles, bit 28 of a pixel
+number needs 2^28 closes, and the two lost reset values are written before
+any output reads them (``tests/survivors/README.rst``). The bench is not
+part of sign-off, make or CI.
+
 Figures
 -------
 

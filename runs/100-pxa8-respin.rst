@@ -113,6 +113,14 @@ the 73 M clock edges, so the model's energy is read as the kit gives it and
 only the weighting differs. The same weighting applies to every revision's
 memories, and the figures stay as sign-off gives them.
 
+With the fix, run 105's lane macros read 0.024 mW each (mask pins 0.000,
+data pins 0.000, address pins 0.001, clock, enables and leakage 0.022 mW)
+at the same 268 enables, 11 writes and 256 reads a push. The memory group
+falls from 5.01 to 1.59 mW and sign-off's workload power from 44.08 to
+41.18 mW (``make power-table RUN=pxa8`` on run 086's and run 105's
+sign-off). The vector buffer, read in 2,050 cycles a push, now makes 1.03
+mW of the 1.59.
+
 Smaller outlines in the same column plan
 ----------------------------------------
 
