@@ -99,7 +99,48 @@ with ``make check-views`` (arcs within 0.02 ns at both corners). ``make
 slack-table RUN=pxa8`` then held the flow's 200 worst endpoints of each
 mode, corner and check within 0.015 ns of this run.
 
-@@RELEASEEXCERPT@@
+The release run on the same layout, ``signoff run signoff/pxa8.toml -D
+run=pxa8 --release -j 5 --out build/signoff/release-pxa8``, took 38
+minutes and left the extra rules out (590 rules, 0 markers), as a release
+of this size does. It compared the 17 figures of the record:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  bench        16 of 16 items passed, 40 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 112 s
+   PASS  placement    3 of 3 items passed, 139 s
+   PASS  antenna      1 of 1 items passed, 144 s
+   PASS  crossings    7 of 7 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 256 s
+   PASS  coverage     3 of 3 items passed, 301 s
+   PASS  electrical   19 of 19 items passed, 412 s
+   PASS  parasitics   3 of 3 items passed, 415 s
+   PASS  macros       15 of 15 items passed, 415 s
+   PASS  slack        36 of 36 items passed, 418 s
+   PASS  corners      12 of 12 items passed, 419 s
+   PASS  clocks       16 of 16 items passed, 1032 s
+   PASS  constrained  19 of 19 items passed, 1032 s
+   PASS  exceptions   3 of 3 items passed, 1032 s
+   PASS  sdc          21 of 21 items passed, 1033 s
+   PASS  rtl          7 of 7 items passed, 1088 s
+   PASS  lvs          12 of 12 items passed, 1587 s
+   PASS  power        4 of 4 items passed, 1707 s
+   PASS  routing      6 of 6 items passed, 1874 s
+   PASS  gatesim      24 of 24 items passed, 1977 s
+   PASS  ir           2 of 2 items passed, 1980 s
+   PASS  drc          3 of 3 items passed, 2071 s
+   PASS  mutants      2 of 2 items passed, 2256 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pxa8: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Run 086, release 1.4
 --------------------
