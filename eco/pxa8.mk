@@ -18,11 +18,12 @@ SIGNOFF_VARS =
 # memory and vector buffer at the converter band, the queue at the pixel
 # pins and the register block under the APB pins.
 #
-# Three smaller outlines in this plan overflowed global routing (runs 100
-# to 102, runs/100-pxa8-respin.rst): streets and band sized on run 086's
-# routed cells (57.3% planned), lane streets kept at 120 um with a band of
-# 250 um (55.9%), and a band of 265 um with channel B-C at 156 um (55.1%).
-# The lane streets and street A2 are bound by the wires along them, not by
+# Four smaller outlines in this plan overflowed global routing (runs 100
+# to 102 and 106, runs/100-pxa8-respin.rst): streets and band sized on run
+# 086's routed cells (57.3% planned), lane streets kept at 120 um with a
+# band of 250 um (55.9%), a band of 265 um with channel B-C at 156 um
+# (55.1%), and run 101's outline with Metal3 held back 0.4 (55.9%). The
+# lane streets and street A2 are bound by the wires along them, not by
 # their cells, so the outline stays that of release 1.4.
 MACRO_TABLE = flow/pxa/macros_pxa8.tsv
 UTILIZATION = 57

@@ -49,3 +49,28 @@ A whole sign-off run splits the extra rules into six KLayout jobs, each
 with part of the deck, which ran 3 to 15 minutes each on the re-spin's
 layout side by side. The released layouts were therefore run again with
 six cores (``EXTRA_DRC_CORES=6``), one or two at a time.
+
+Results
+-------
+
+With the extra rules sign-off's drc runs 862 KLayout rules, against 590
+without them at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command
+     - Time
+     - Markers
+   * - base, run 064
+     - ``make extra-drc RUN=base EXTRA_DRC_CORES=6``
+     - 82 min (drc check at 4,904 s), 5.3 GB at most
+     - 0 (``PASS drc 3 of 3 items``, 862 rules)
+   * - pxa8, run 105 (release 1.5)
+     - the whole sign-off, ``make -j2 signoff RUN=pxa8
+       SIGNOFF_FLAGS=--record SIGNOFF_CORES=5``, whose configuration no
+       longer turns the extra rules off
+     - drc check at 4,656 s of the run
+     - 0 (``PASS drc 3 of 3 items``, 862 rules)
+@@EXTRAROWS@@
