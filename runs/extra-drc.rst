@@ -1,5 +1,5 @@
 The kit's extra DRC rules on the layouts of record
-=================================================
+==================================================
 
 Sign-off leaves the kit's extra DRC rules out of a release of over 10,000
 cells, and no layout of record had been checked against them. Each layout
