@@ -743,6 +743,15 @@ of 2.285 ns at slow and 0.994 ns at fast, with 0.174 ns of port skew on
 its own views. Its chains hold 560 or 561 flip-flops (88 on ``pclk``), so
 a shift takes 561 cycles.
 
+Release 1.5 replaces that layout with flow run 105 in the same die
+(2,983.52 x 1,513.10 um) and on the same edges, from RTL whose lanes load
+the matrix write data and mask only for a write. The host sees no
+difference. The chip takes the views of run 105 (``make views RUN=pxa8``,
+read back by ``make check-views RUN=pxa8``): its clock reaches the port
+registers at a mean of 2.453 ns at slow and 1.123 ns at fast, with 0.189
+ns of port skew on ``core_clk`` at slow, and its workload power is 41.18
+mW against run 086's 44.08 mW (``runs/signoff-pxa8.rst``).
+
 On average the final revision's clock reaches its registers 0.12 ns later
 than the base's at slow and at the same time at fast (means of 2.580 ns
 against 2.459 ns and 1.140 ns against 1.141 ns in the views), and its port
