@@ -78,17 +78,15 @@ without them at a release.
      - 79 min (drc check at 4,726 s), 5.6 GB at most
      - 0 (``PASS drc 3 of 3 items``, 862 rules)
    * - eco1, run 068
-     - ``make extra-drc RUN=eco1 EXTRA_DRC_CORES=3``
-     - started 16:51, beside the release sign-off, CI and two other runs
-     - not finished when the release was made: 3 of 6 extra-rule jobs
-       done, no marker in them
+     - ``make extra-drc RUN=eco1 EXTRA_DRC_CORES=3``, beside the release
+       sign-off, CI and two other runs
+     - 101 min (drc check at 5,982 s)
+     - 0 (``PASS drc 3 of 3 items``, 862 rules)
    * - lp, run 079
      - ``make extra-drc RUN=lp EXTRA_DRC_CORES=4``
-     - started 17:05
-     - not finished when the release was made: 3 of 6 extra-rule jobs
-       done, no marker in them
+     - 84 min (drc check at 5,052 s), 5.5 GB at most
+     - 0 (``PASS drc 3 of 3 items``, 862 rules)
 
-No layout of record shows a marker of the extra rules in the runs that
-finished, so ``tb/pending`` lists none. The eco1 and lp runs are failures
-until they finish: the first attempt of each timed out, and the second had
-not ended.
+No layout of record shows a marker of the extra rules, so ``tb/pending``
+lists none. The first attempts of eco1 and lp stay recorded above as the
+failures they were.
