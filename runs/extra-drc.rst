@@ -80,7 +80,7 @@ without them at a release.
    * - eco1, run 068
      - ``make extra-drc RUN=eco1 EXTRA_DRC_CORES=3``, beside the release
        sign-off, CI and two other runs
-     - 101 min (drc check at 5,982 s)
+     - 100 min (drc check at 5,982 s), 5.6 GB at most
      - 0 (``PASS drc 3 of 3 items``, 862 rules)
    * - lp, run 079
      - ``make extra-drc RUN=lp EXTRA_DRC_CORES=4``
