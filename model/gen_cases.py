@@ -626,6 +626,7 @@ def spacing(program, rng):
     if program.revision != m.BASE:
         held_push(program, rng)
     program.drain()
+    restart(program, rng)
 
 
 # Every push of these sessions ends when window 127 closes, 1,600 cycles
@@ -742,6 +743,54 @@ def held_push(program, rng):
         program.tail_states(range(0, m.ISOTOPES, 7))
 
 
+# In the first two restart cases window 127 ends this many cycles after the
+# marker, in the third this many, so that the last push has ended before run
+# is cleared.
+RESTART_PUSH_END = 1515
+RESTART_SHORT_PUSH_END = 421
+
+
+def restart(program, rng):
+    """A write that sets run while the engine still finishes the run before
+    ends with PSLVERR and changes nothing: during the last push, during a
+    last push that serves a close, and after the last push while it is
+    compensated, with a marker after the write. The last pixel then holds
+    every push of its run and leaves after the pixels before it."""
+    for case in range(3):
+        push_end = RESTART_SHORT_PUSH_END if case == 2 else RESTART_PUSH_END
+        width = (64, 100) if case == 2 else (64, 300)
+        program.configure(spread_windows(rng, 0, 32 * push_end - 1, width=width))
+        session = Session()
+        session.pushes = push_train(rng, 8, level=(8, 30))
+        last = session.pushes[-1]
+        run_clear = last.start + (260, 414, 470)[case]
+        restart_write = run_clear + (44, 21, 20)[case]
+        session.ops = run_ops(run_clear)
+        session.ops.append(Op(restart_write, True, m.CTRL, 1, error=True))
+        session.ops.append(Op(restart_write + 60, False, m.CTRL))
+        if case == 2:
+            last.cycles = push_end + 30
+            session.pushes.append(Push(run_clear + m.APB_MARGIN + 20, level=20, noise=0x0F,
+                                       seed=rng.randrange(1 << 16), cycles=400))
+        settle(program, session, rng)
+        ends = push_ends(program, session)
+        assert ends[7] < run_clear if case == 2 else ends[7] > restart_write
+        session.triggers = [(FIRST_MARKER - 100, 2)]
+        if case == 0:
+            session.triggers.append((place(ends[4] + 300, ends), 2))
+        else:
+            session.triggers.append((place(last.start + 110, ends), 2))
+        session.ready = [(0, READY_ALWAYS, 0)]
+        session.end = session_end(session)
+        outcome = program.session(session)
+        assert outcome.counters["pixels_closed"] == 2 and outcome.counters["pushes"] == 8
+        assert outcome.records[-1].last and outcome.records[-1].pushes == (3 if case == 0 else 1)
+        program.counters()
+        program.tail_states(range(0, m.ISOTOPES, 11))
+        program.pixel_check(outcome.records[-1], list(range(0, m.ISOTOPES, 13)))
+    program.drain()
+
+
 def membership(program, rng):
     program.note(3)
     program.clear()
@@ -853,6 +902,27 @@ def cut(program, rng):
     assert outcome.counters["pixels_closed"] == 2
     assert all(conversion.vector[0] for _, conversion in outcome.conversions)
     program.counters()
+    program.drain()
+
+    # Windows reach past the push period, so that the next marker cuts every
+    # push, the one that comes after run is cleared too.
+    program.configure(spread_windows(rng, 300, m.PUSH_SAMPLES + 20000, width=(64, 400)))
+    session = Session()
+    session.pushes = push_train(rng, 6, level=(10, 30))
+    last = session.pushes[4]
+    run_clear = last.start + 313
+    session.ops = run_ops(run_clear)
+    settle(program, session, rng)
+    ends = push_ends(program, session)
+    assert ends[4] == session.pushes[5].start
+    session.triggers = [(FIRST_MARKER - 100, 2)]
+    session.ready = [(0, READY_RANDOM, 200)]
+    session.end = session_end(session)
+    outcome = program.session(session)
+    assert outcome.counters["pushes"] == 5 and outcome.counters["pushes_cut"] == 5
+    assert outcome.records[-1].last and outcome.records[-1].cut and outcome.records[-1].pushes == 5
+    program.counters()
+    program.pixel_check(outcome.records[-1], list(range(0, m.ISOTOPES, 7)))
     program.drain()
 
 

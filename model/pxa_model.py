@@ -324,6 +324,9 @@ class Chip:
             run, clear = bool(data & 1), bool(data & 2)
             if clearing or (run and clear) or (clear and (self.run or not idle)):
                 return False, 0
+            # run is set again only once the engine has finished the run before
+            if run and not self.run and not idle:
+                return False, 0
             # slow follows a write only while the engine is idle
             if self.revision == ECO1 and idle and not self.run:
                 self.slow = bool(data & SLOW)
@@ -642,16 +645,22 @@ def simulate(chip, session, peaksets, variant=None):
                                 for cycle in triggers[1:]))
         accepted.append(push)
 
+    # Every marker ends the push in progress, one that comes while run is
+    # clear too. Samples without a marker must not reach an open push.
     conversions = []
-    for i, push in enumerate(accepted):
-        following = accepted[i + 1].start if i + 1 < len(accepted) else None
+    markers = sorted(p.start for p in pushes if p.marker)
+    for push in accepted:
+        following = next((start for start in markers if start > push.start), None)
         conversion = conversion_of(push, following)
         conversions.append((push.start + conversion.end, conversion))
     for push in pushes:
         if any(push is other for other in accepted):
             continue
         for (end, _), other in zip(conversions, accepted):
-            assert not (other.start < push.start <= end), "samples sent while a push is open"
+            if push.marker:
+                assert not (other.start < push.start < end), "a marker inside a push that it does not end"
+            else:
+                assert not (other.start < push.start <= end), "samples sent while a push is open"
 
     # membership by end cycle
     members, ambiguous = [], set()
@@ -749,7 +758,8 @@ def simulate(chip, session, peaksets, variant=None):
         if not op.write and (address in COUNTERS or address == PUSH_CYCLES):
             raise AssertionError("counters are only read after a session")
         slow_change = chip.revision == ECO1 and bool(op.data & SLOW) != chip.slow
-        if idle is None and (address >= WINDOW_BASE or (address == CTRL and op.write and (op.data & 2 or slow_change))):
+        run_change = address == CTRL and op.write and bool(op.data & 1) and not chip.run
+        if idle is None and (address >= WINDOW_BASE or (address == CTRL and op.write and (op.data & 2 or slow_change or run_change))):
             raise AssertionError("transfer at 0x%04x while the engine may or may not be idle" % address)
         ok, data = chip.access(op.write, op.addr, op.data, idle=bool(idle))
         assert ok == (not op.error), "transfer at 0x%04x: model gives %s" % (op.addr, ok)

@@ -115,6 +115,7 @@ module pxa_conv (
   logic [7:0]  clear_address;
 
   // TRACKER
+  logic        push_marker;
   logic        marker;
   logic        accept;
   logic        refuse;
@@ -139,13 +140,15 @@ module pxa_conv (
   logic        window_load;
   logic        successor_ok;
 
-  assign marker     = in_valid && in_push && in_run;
-  assign accept     = marker && half_free[parity];
-  assign refuse     = marker && !half_free[parity];
-  assign timeout    = active && age == 12'hFFF;
-  assign cut        = active && (marker || timeout);
-  assign continuing = active && !cut;
-  assign member     = in_valid && (accept || continuing);
+  // Any marker ends the push in progress, one that comes while run is clear too
+  assign push_marker = in_valid && in_push;
+  assign marker      = push_marker && in_run;
+  assign accept      = marker && half_free[parity];
+  assign refuse      = marker && !half_free[parity];
+  assign timeout     = active && age == 12'hFFF;
+  assign cut         = active && (push_marker || timeout);
+  assign continuing  = active && !cut;
+  assign member      = in_valid && (accept || continuing);
 
   assign current_word  = accept ? head_word[0][33:0] : queue_word[0][33:0];
   assign next_word     = accept ? head_word[1][16:0] : queue_word[1][16:0];

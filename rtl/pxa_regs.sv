@@ -186,9 +186,11 @@ module pxa_regs #(
 
   assign idle = idle_seen && !run && !clearing;
 
+  // Setting run is refused until the engine has finished the run before
   assign ctrl_refused = clearing
                      || (wdata[0] && wdata[1])
-                     || (wdata[1] && !idle);
+                     || (wdata[1] && !idle)
+                     || (wdata[0] && !run && !idle);
 
   assign refused = !(select_register || select_memory)
                 || (write && read_only)

@@ -150,8 +150,8 @@ module pxa_trigger (
   assign pushes_after = (member_push && pixel_pushes != 16'hFFFF) ? pixel_pushes + 16'd1 : pixel_pushes;
   assign cut_after    = pixel_cut || (member_push && vector_done_cut);
 
-  // A run set again before its last close went out closes the old pixel at once
-  assign last_close    = pixel_open && (run ? run_start : (stopped && pending_pushes == 2'd0));
+  // run is set again only once the engine is idle, so the last close is done by then
+  assign last_close    = pixel_open && stopped && pending_pushes == 2'd0;
   assign trigger_close = pixel_open && accept && !run_start;
   assign close         = last_close || trigger_close;
 

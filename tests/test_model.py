@@ -1,3 +1,4 @@
+import copy
 import sys
 from pathlib import Path
 
@@ -101,6 +102,35 @@ def test_registers():
     assert chip.access(True, m.CTRL, 2, idle=False)[0] is False
     assert chip.access(False, m.tail_address(3), idle=False)[0] is False
     assert chip.access(True, m.pixel_address(0, 1), 5)[0] is False
+
+
+def test_run_set_again_only_when_idle():
+    chip = m.Chip()
+    assert chip.access(True, m.CTRL, 1)[0] is True
+    assert chip.access(True, m.CTRL, 1, idle=False)[0] is True
+    assert chip.access(True, m.CTRL, 0, idle=False)[0] is True
+    assert chip.access(True, m.CTRL, 1, idle=False)[0] is False
+    assert chip.run is False
+    assert chip.access(True, m.CTRL, 1)[0] is True and chip.run
+
+
+def test_marker_while_run_is_clear_cuts_the_push():
+    chip = tail_chip()
+    session = Session()
+    session.pushes = [Push(200, level=1, cycles=400), Push(700, level=1, cycles=300)]
+    session.ops = [Op(20, True, m.CTRL, 1), Op(400, True, m.CTRL, 0)]
+    session.triggers = [(100, 2)]
+    # windows end at sample 8,191, cycle 256, so the first push ends there
+    (end, _), = m.simulate(copy.deepcopy(chip), session, {}).conversions
+    assert end == 200 + 255
+    # windows past the second marker: the first push is cut by it
+    for k in range(m.WINDOWS):
+        word = m.window_word(64 * k, 64 * k + 63 + 20000, 0x1000, 0)
+        chip.window[k] = [word & m.MAX32, word >> 32]
+    outcome = m.simulate(chip, session, {})
+    (end, conversion), = outcome.conversions
+    assert end == 700 and conversion.cut
+    assert outcome.records[-1].cut and outcome.records[-1].last
 
 
 def tail_chip(revision=m.BASE):
