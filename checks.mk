@@ -14,9 +14,9 @@ KIT_SRAM_MODELS = $(foreach macro,$(MACROS),$(KIT_DIR)/sg13g2_sram/verilog/$(mac
   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 KIT_CELL_MODELS = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: signoff signoff-function-lp signoff-function-pxa8 ci ci-final ci-eco1 ci-lp picture-eco1 signoff-function-eco1 test-metal-check test-model cases-check signoff-function signoff-early reset-check check-slack picture
+.PHONY: signoff test-check-slack signoff-function-lp signoff-function-pxa8 ci ci-final ci-eco1 ci-lp signoff-function-eco1 test-model cases-check signoff-function signoff-early reset-check check-slack picture
 
-ci: test-model cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp signoff-function-pxa8 gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1 ci-lp ci-pxa8
+ci: test-model test-check-slack cases-check reset-check signoff-function signoff-function-eco1 signoff-function-lp signoff-function-pxa8 gds check-slack check-floorplan signoff-early check-physical ci-final ci-eco1 test-reset-check-eco1 ci-lp ci-pxa8
 
 # MODEL AND GENERATED CASES
 test-model:
@@ -106,15 +106,24 @@ signoff-early: $(BUILD_DIR)/3_place.def
 # FLOW GATES
 # The routed layout is timed as sign-off times it, and the ECO stage closes
 # what the routing stage leaves, so the routing stage's slack is only shown.
-# The eco1 revision has only its change in metal, whose summary the report
-# stage writes.
 check-slack: $(BUILD_DIR)/reports/6_eco.summary
-ifneq ($(RUN),eco1)
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/3_place.summary --stage place --pending tb/pending
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending tb/pending
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/5_route.summary --stage route --routed --slack-shown --pending tb/pending
-endif
-	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/6_eco.summary --stage eco --routed --pending tb/pending
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/3_place.summary --stage place --pending tb/pending --revision $(RUN)
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending tb/pending --revision $(RUN)
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/5_route.summary --stage route --routed --slack-shown --pending tb/pending --revision $(RUN)
+	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/6_eco.summary --stage eco --routed --pending tb/pending --revision $(RUN)
+
+# The gate fails on a slack below its revision's listed figure, on a row
+# that lists none, and on a row of another revision.
+test-check-slack: FAULT_DIR = build/faults/check-slack
+test-check-slack:
+	@mkdir -p $(FAULT_DIR)
+	printf 'slow  setup wns   -1.532 tns     -10.00  hold wns    0.100 tns       0.00\nfast  setup wns    2.000 tns       0.00  hold wns    0.030 tns       0.00\n' > $(FAULT_DIR)/place.summary
+	printf 'flow_place_setup_lp  -0.200 ns at slow\nflow_place_setup_final  the row of another revision\n' > $(FAULT_DIR)/pending
+	$(call expect_failure,python3 scripts/check_stage.py --summary $(FAULT_DIR)/place.summary --stage place --pending $(FAULT_DIR)/pending --revision lp,check_slack_below,^FAIL place slow setup wns -1.532 ns.*below the -0.200 ns)
+	$(call expect_failure,python3 scripts/check_stage.py --summary $(FAULT_DIR)/place.summary --stage place --pending $(FAULT_DIR)/pending --revision final,check_slack_no_figure,^FAIL place slow setup wns -1.532 ns: row flow_place_setup_final lists no slack)
+	$(call expect_failure,python3 scripts/check_stage.py --summary $(FAULT_DIR)/place.summary --stage place --pending $(FAULT_DIR)/pending --revision base,check_slack_other_revision,^FAIL place slow setup wns -1.532 ns)
+	sed 's/-1.532/-0.150/' $(FAULT_DIR)/place.summary > $(FAULT_DIR)/place_listed.summary
+	python3 scripts/check_stage.py --summary $(FAULT_DIR)/place_listed.summary --stage place --pending $(FAULT_DIR)/pending --revision lp | grep '^OPEN place slow setup wns -0.150 ns'
 
 # FINAL REVISION
 # CI routes the final revision too, for its supply pins against the base's.

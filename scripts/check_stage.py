@@ -6,6 +6,8 @@ import sys
 SUMMARY_LINE = re.compile(r"^(slow|fast)\s+setup wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+) tns\s+(-?[\d.]+)$")
 AREA_LINE = re.compile(r"^cell area \d+ um2, \d+ instances$")
 ROUTE_LINE = re.compile(r"^router violations (\d+), antenna violations (\d+)$")
+# A slack row of the pending list begins with the worst slack that it lists
+LISTED_SLACK = re.compile(r"^(-\d+\.\d+) ns\b")
 
 
 def read_pending(path):
@@ -23,6 +25,7 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--revision", required=True, help="the revision whose pending rows apply")
     parser.add_argument("--routed", action="store_true", help="the summary must carry the router's counts")
     parser.add_argument("--slack-shown", action="store_true", help="prints the slack without judging it")
     arguments = parser.parse_args()
@@ -53,7 +56,7 @@ def main():
         failed += 1
     if routed is not None:
         for kind, count in (("router violations", routed[0]), ("antenna violations", routed[1])):
-            key = "flow_%s_%s" % (arguments.stage, kind.split()[0])
+            key = "flow_%s_%s_%s" % (arguments.stage, kind.split()[0], arguments.revision)
             if count == 0:
                 print("PASS %s %s 0" % (arguments.stage, kind))
             elif key in pending:
@@ -63,13 +66,21 @@ def main():
                 failed += 1
     for corner, (setup_wns, setup_tns, hold_wns, hold_tns) in sorted(corners.items()):
         for kind, wns, tns in (("setup", setup_wns, setup_tns), ("hold", hold_wns, hold_tns)):
-            key = "flow_%s_%s" % (arguments.stage, kind)
+            # A row holds one revision's stage and kind, down to the slack it lists
+            key = "flow_%s_%s_%s" % (arguments.stage, kind, arguments.revision)
+            listed = LISTED_SLACK.match(pending.get(key, ""))
             if arguments.slack_shown:
                 print("INFO %s %s %s wns %.3f ns, tns %.2f ns" % (arguments.stage, corner, kind, wns, tns))
             elif wns >= 0:
                 print("PASS %s %s %s wns %.3f ns" % (arguments.stage, corner, kind, wns))
-            elif key in pending:
+            elif key in pending and not listed:
+                print("FAIL %s %s %s wns %.3f ns: row %s lists no slack to hold" % (arguments.stage, corner, kind, wns, key))
+                failed += 1
+            elif key in pending and wns >= float(listed.group(1)) - 0.0005:
                 print("OPEN %s %s %s wns %.3f ns, tns %.2f ns (%s: %s)" % (arguments.stage, corner, kind, wns, tns, key, pending[key]))
+            elif key in pending:
+                print("FAIL %s %s %s wns %.3f ns, tns %.2f ns, below the %s ns of row %s" % (arguments.stage, corner, kind, wns, tns, listed.group(1), key))
+                failed += 1
             else:
                 print("FAIL %s %s %s wns %.3f ns, tns %.2f ns" % (arguments.stage, corner, kind, wns, tns))
                 failed += 1
