@@ -75,10 +75,7 @@ $(eval $(call stage,pdn,2_pdn,$(BUILD_DIR)/1_floorplan.odb,$(PDN_SETTINGS)))
 $(eval $(call stage,place,3_place,$(BUILD_DIR)/2_pdn.odb,$(PLACE_SETTINGS)))
 $(eval $(call stage,cts,4_cts,$(BUILD_DIR)/3_place.odb,$(CTS_SETTINGS)))
 $(eval $(call stage,route,5_route,$(BUILD_DIR)/4_cts.odb,$(ROUTE_SETTINGS)))
-# The eco1 revision's last stage is a change in metal on the final's layout (eco/eco1.mk)
-ifneq ($(RUN),eco1)
 $(eval $(call stage,eco,6_eco,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.slow.spef $(BUILD_DIR)/5_route.fast.spef,$(ECO_SETTINGS),flow/pxa/extract.tcl))
-endif
 
 # EXTRACTION
 # The extraction's date is left out, so that a stage that reads it reruns

@@ -1,22 +1,38 @@
 # ECO1 REVISION SOURCES
-# The first metal-only change of the final revision: the final's copy of the
-# RTL and bench with the patches eco/eco1-*.patch applied on top, so that
-# the base and final sources stay as they are.
+# The final revision with the slow tail component behind CTRL bit 2: the
+# final's copy of the RTL and bench with the patches eco/eco1-*.patch
+# applied on top, so that the base and final sources stay as they are.
 ECO1_DIR = build/eco1
 ECO1_PATCHES = $(wildcard eco/eco1-rtl.patch eco/eco1-tb.patch)
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(sort $(wildcard rtl/pxa*.sv)))
 
-# The eco1 RTL is synthesized only for the equivalence check's hints. The
-# netlist that sign-off compares the layout with is the final's synthesized
-# netlist with the change applied (CHANGED NETLIST below).
 ifeq ($(RUN),eco1)
 RTL_FILES = $(ECO1_RTL_FILES)
 DESIGN_JSON = $(ECO1_DIR)/design.json
 SIGNOFF_VARS = -D variant=eco1 -D design=$(ECO1_DIR)/design.json
-SYNTH_DIR = $(BUILD_DIR)/resynth
+
+# ECO1 LAYOUT
+# The eco1 revision is laid out from its RTL in the base's outline, signal
+# pins and supply pins, as the final revision is (eco/final.mk): the same
+# outline file, tail street, utilization target and tree settings.
+BASE_DEF = build/flow/base/final/$(TOP).def
+OUTLINE_DEF = $(ECO1_DIR)/outline.def
+SPARE_STREETS = C,3
+UTILIZATION = 62
+CLOCK_SPLIT_LENGTH = 1500
+CLOCK_SKEW_TARGET = 0.45
+
+$(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
+	@mkdir -p $(@D)
+	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@
+
+# The base is built in a make of its own, without eco1's settings.
+$(BASE_DEF):
+	$(WITHOUT_RUN_SETTINGS) env -u SPARE_STREETS -u CLOCK_SPLIT_LENGTH -u CLOCK_SKEW_TARGET -u UTILIZATION \
+	  $(MAKE) gds RUN=base
 endif
 
-.PHONY: eco1-src eco1-netlist
+.PHONY: eco1-src
 
 eco1-src: $(ECO1_DIR)/design.json
 
@@ -48,43 +64,3 @@ $(ECO1_RTL_FILES) $(ECO1_DIR)/design.json &: $(ECO1_DIR)/sources.sig
 	patch -d $(ECO1_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/eco1-rtl.patch
 	$(if $(wildcard eco/eco1-tb.patch),patch -d $(ECO1_DIR)/src -p1 -F 0 --forward --batch --no-backup-if-mismatch < eco/eco1-tb.patch)
 	python3 -c "$$ECO1_DESIGN"
-
-# ECO1 LAYOUT
-# The change is made in metal on the final revision's routed database,
-# which a make of its own builds first. No stage before it is run here.
-ifeq ($(RUN),eco1)
-METAL_START = build/flow/final/6_eco.odb
-METAL_START_DEF = build/flow/final/final/$(TOP).def
-ECO_CHANGE = eco/eco1-netlist.txt
-UTILIZATION = 62
-PHYSICAL_STAGE = 6_eco
-METAL_SETTINGS = $(KIT_SETTINGS) ECO_CHANGE METAL_START METAL_START_DEF SPARE_CELLS SPARE_TIE_FANOUT \
-  METAL_SPARE_REACH METAL_SUPPLY_MARGIN METAL_WINDOW_MARGIN METAL_ATTEMPTS METAL_NEIGHBOUR_DISTANCE
-
-$(METAL_START) $(METAL_START_DEF) &: FORCE
-	$(WITHOUT_RUN_SETTINGS) $(MAKE) --no-print-directory gds RUN=final
-
-eco: $(BUILD_DIR)/6_eco.odb
-
-$(BUILD_DIR)/metal.sig: $(METAL_START) $(METAL_START_DEF) $(ECO_CHANGE) flow/pxa/metal.tcl flow/lib/metal.tcl flow/lib/metal_route.tcl \
-  $(FLOW_TCL) $(PNR_HOOKS) constraints/pxa_func.sdc constraints/pxa_shift.sdc constraints/pxa_common.sdc scripts/check_metal_change.py \
-  scripts/trace_scan_chains.py FORCE
-	$(call signature,$(METAL_SETTINGS))
-
-# CHANGED NETLIST
-# The change list applied to the final revision's synthesized netlist, the
-# nets that layout made named through eco/eco1-synth-nets.txt
-ECO1_NETLIST = $(BUILD_DIR)/synth/$(TOP).v
-
-eco1-netlist: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): build/flow/final/synth/$(TOP).v $(ECO_CHANGE) eco/eco1-synth-nets.txt scripts/apply_change.py
-	@mkdir -p $(@D)
-	python3 scripts/apply_change.py --netlist $< --change $(ECO_CHANGE) --nets eco/eco1-synth-nets.txt --out $@
-
-$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/metal.sig
-	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports $(BUILD_DIR)/final
-	STAGE=metal $(PNR_CMD) -log $(BUILD_DIR)/logs/7_metal.log flow/pxa/metal.tcl > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/logs/7_metal.log; exit 1; }
-	python3 scripts/trace_scan_chains.py --netlist $(BUILD_DIR)/final/$(TOP).v --chains $(SCAN_CHAINS) --out $(BUILD_DIR)/reports/scan_chains.txt
-	@cat $(BUILD_DIR)/reports/7_metal.check
-endif
