@@ -223,12 +223,14 @@ endif
 signoff: $(filter gds,$(SIGNOFF_CHECKS))
 	$(MAKE) --no-print-directory report
 	$(MAKE) --no-print-directory $(filter-out gds,$(SIGNOFF_CHECKS))
-	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
+	signoff run $(SIGNOFF_WHOLE_CONFIG) -D run=$(RUN) $(SIGNOFF_VARS) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/whole-$(RUN)
 
 # KIT'S EXTRA DRC RULES
 # Sign-off's drc with the kit's extra rules on, on the routed GDS of RUN, in
 # a folder of its own (a run of about an hour or more, on one core each).
 EXTRA_DRC_CONFIG = $(if $(filter signoff/pxa8.toml,$(SIGNOFF_CONFIG)),signoff/pxa8-extra.toml,signoff/pxa-extra.toml)
+# The whole run leaves the extra rules to that drc run.
+SIGNOFF_WHOLE_CONFIG = $(if $(filter signoff/pxa8.toml,$(SIGNOFF_CONFIG)),signoff/pxa8-main-rules.toml,signoff/pxa-main-rules.toml)
 EXTRA_DRC_CORES ?= 2
 .PHONY: extra-drc
 extra-drc:

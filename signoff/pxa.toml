@@ -80,6 +80,7 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are word-addressed, so the byte address bits are ignored; a transfer starts in its setup phase and always takes wait states, so the access phase needs no decoding"
 
 # DECKS
-# The kit's extra rules are off by default (they run on one core and take
-# over an hour on this die, and a release of this size leaves them out too).
-# signoff/pxa-extra.toml adds them for a drc run of its own on a layout.
+# A run of this file takes the kit's main and extra DRC rules. The whole
+# sign-off runs signoff/pxa-main-rules.toml, which leaves the extra rules out as a
+# release of this size does, and signoff/pxa-extra.toml runs them on a layout in
+# a drc run of their own.
