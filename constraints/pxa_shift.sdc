@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST INPUTS
-# Scan shift holds scan_en and scan_mode high: every flop takes its scan input,
-# the clock gates are open, and the reset ports reach the flops directly.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode holds scan_mode high: the clock gates are open and the reset
+# ports reach the flops directly. scan_en is timed as an input (SCAN PORTS
+# below), since it changes between shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
 
 # MODE FIGURES
@@ -26,6 +26,14 @@ set_input_delay {*}$apb_outside -max 6.0 $scan_apb_in
 set_input_delay {*}$apb_outside -min 0.0 $scan_apb_in
 set_output_delay {*}$apb_outside -max 6.0 $scan_apb_out
 set_output_delay {*}$apb_outside -min 0.0 $scan_apb_out
+# The scan enable changes at each step between shift and capture and must
+# settle at every scan flop and clock gate within one shift cycle: it takes
+# the scan ports' budget against both clocks, since chain 15 shifts on pclk.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 6.0 $scan_enable
+set_input_delay {*}$core_outside -min 0.0 $scan_enable
+set_input_delay {*}$apb_outside -max 6.0 -add_delay $scan_enable
+set_input_delay {*}$apb_outside -min 0.0 -add_delay $scan_enable
 
 # FUNCTIONAL PORTS
 set idle_inputs [get_ports {smp_data[*] smp_valid smp_push pix_ready}]

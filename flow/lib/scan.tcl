@@ -189,3 +189,143 @@ proc stitch_scan_chains {chains apb_chain patterns buffer_master {report ""}} {
   }
   puts "scan: [llength $core] core_clk flops in $core_chains chains, [llength $apb] pclk flops in chain $apb_chain"
 }
+
+# SCAN ENABLE TREE
+# The buffers and inverters that the placer left between a port and its
+# loads give way to a tree of buffers, each driving at most fanout pins of
+# the level below from the centre of its group. The groups are made by
+# halving the loads along the longer side of their box.
+proc enable_groups {items fanout} {
+  if {[llength $items] <= $fanout} { return [list $items] }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set groups [expr {([llength $sorted] + $fanout - 1) / $fanout}]
+  set first [expr {$fanout * (($groups + 1) / 2)}]
+  return [concat [enable_groups [lrange $sorted 0 [expr {$first - 1}]] $fanout] \
+    [enable_groups [lrange $sorted $first end] $fanout]]
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc build_enable_tree {port fanout masters} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+
+  # loads, with the number of inverters that lie before each
+  set old_cells {}
+  set loads {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+        lappend old_cells $inst
+        set out [driven_net $inst]
+        if {$out ne "NULL"} {
+          lappend queue [list $out [expr {$inverted ^ ($kind eq "inv")}]]
+        }
+      } else {
+        if {$inverted} { error "scan enable tree: [$inst getName] takes $port inverted" }
+        lappend loads $iterm
+      }
+    }
+  }
+
+  # the old tree goes, and every load hangs on the port's net
+  foreach inst $old_cells {
+    set out [driven_net $inst]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL" && $out ne $root} { odb::dbNet_destroy $out }
+  }
+  set items {}
+  foreach iterm $loads {
+    $iterm connect $root
+    lassign [inst_center [$iterm getInst]] x y
+    lappend items [list $iterm $x $y]
+  }
+
+  # levels of buffers, from the loads up
+  set level 0
+  set count 0
+  while {[llength $items] > $fanout} {
+    set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set next {}
+    set serial 0
+    foreach group [enable_groups $items $fanout] {
+      set name [format "%s_tree_%d_%d" $port $level $serial]
+      set inst [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      set sx 0
+      set sy 0
+      foreach item $group {
+        lassign $item iterm x y
+        $iterm connect $net
+        incr sx $x
+        incr sy $y
+      }
+      set x [expr {$sx / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$sy / [llength $group] - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm X] connect $net
+      [$inst findITerm A] connect $root
+      lappend next [list [$inst findITerm A] [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+      incr serial
+      incr count
+    }
+    set items $next
+    incr level
+  }
+  puts [format "scan enable: %d loads, %d old cells removed, %d buffers in %d levels" \
+    [llength $loads] [llength $old_cells] $count $level]
+}
+
+# The electrical repair sizes the tree's buffers for slew alone, and its
+# repeaters on long wires are the smallest, which left the tree 10 ns deep
+# at the slow corner. Its buffers are raised to at least 4x drive, 8x above
+# the first two levels and 2x at the leaves, and the tree is then held as
+# it stands, since timing repair would size them down again on their slack.
+proc hold_enable_tree {port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port] getNet]]
+  set cells 0
+  set raised 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
+      if {$kind eq "buf"} {
+        set name [$inst getName]
+        set least [expr {[regexp "^${port}_tree_0_" $name] ? 2 : [regexp "^${port}_tree_1_" $name] ? 4 : \
+          [regexp "^${port}_tree_" $name] ? 8 : 4}]
+        if {$drive < $least} {
+          $inst swapMaster [$db findMaster sg13g2_buf_$least]
+          incr raised
+        }
+      }
+      $inst setDoNotTouch 1
+      incr cells
+      set out [driven_net $inst]
+      if {$out ne "NULL"} { lappend queue $out }
+    }
+  }
+  puts "scan enable: $cells cells of the tree held, $raised of them raised"
+}

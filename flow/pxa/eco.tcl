@@ -249,11 +249,12 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
   # Without a wire length cap here: cutting the routed long wires again cost
   # the register block's cross-die paths 0.75 ns at sign-off.
   repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
-  # Both modes hold the scan enable and the test mode by case analysis, so
-  # the timer gives their trees no slew, which sign-off still judges: run
-  # 047 failed on 2.55 ns at a buffer of the scan enable's tree, behind
-  # 0.34 pF of detoured wire in channel A-B. Their trees are repaired with
-  # the case analysis lifted, and the constraints read again.
+  # The functional mode holds the scan enable, and both modes the test
+  # mode, by case analysis, so the timer gives their trees no slew there,
+  # which sign-off still judges: run 047 failed on 2.55 ns at a buffer of
+  # the scan enable's tree, behind 0.34 pF of detoured wire in channel A-B.
+  # Their trees are repaired with the case analysis lifted, and the
+  # constraints read again.
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -1,5 +1,12 @@
 source flow/pxa/setup.tcl
 
+# The scan enable has no tree until the repair below, so the placer would
+# buffer its 9,000 loads as a timing path in shift mode. It is held by case
+# analysis in both modes while the cells are placed.
+set_mode shift
+set_case_analysis 1 [get_ports scan_en]
+set_mode func
+
 # FIRST PLACEMENT
 global_placement -timing_driven -routability_driven -density [setting PLACE_DENSITY]
 
@@ -15,12 +22,26 @@ if {[info exists ::env(RESET_SYNC_CELLS)] && $::env(RESET_SYNC_CELLS) ne ""} {
 global_placement -timing_driven -routability_driven -incremental -density [setting PLACE_DENSITY]
 release_read_registers $held
 
+# SCAN ENABLE TREE
+build_enable_tree scan_en 8 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # REPAIR
 # Hold into the SRAMs comes first: its delay cells are many, and legalizing
 # them after setup repair costs the late paths near the SRAMs their slack.
 estimate_parasitics -placement
 buffer_ports
+# The functional mode holds scan_en by case analysis, which would leave its
+# tree without slew and the shift mode's timing repair to rebuild it out of
+# long inverter chains. The trees of both test inputs are built with the
+# case analysis lifted, and the constraints read again.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+set_mode func
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
+read_constraints
+hold_enable_tree scan_en
 keep_reset_trees [setting RESET_REGISTERS]
 if {[info exists ::env(RESET_TREE_CELLS)] && $::env(RESET_TREE_CELLS) ne ""} {
   strengthen_reset_trees [setting RESET_REGISTERS] $::env(RESET_TREE_CELLS)

@@ -32,3 +32,15 @@ foreach scene [scene_names] {
   }
 }
 close $table
+
+# SCAN ENABLE
+# The latest arrival of scan_en at a scan flip-flop or clock gate in shift
+# mode at the slow corner, and the earliest at the fast one, for the
+# integration notes
+set file [open [stage_file reports/6_eco.scan_enable] w]
+foreach {scene delay} {shift_slow max shift_fast min} {
+  with_output_to_variable text [list report_checks -from [get_ports scan_en] -scenes $scene \
+    -path_delay $delay -digits 3 -group_path_count 1]
+  puts $file $text
+}
+close $file
