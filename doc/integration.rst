@@ -58,8 +58,8 @@ Clocks
      - 7.692 ns
      - The digitizer's sample clock. Asynchronous to ``pclk``
    * - ``pclk``
-     - 50 MHz
-     - 20.0 ns
+     - 50 MHz at most
+     - 20.0 ns at least
      - The APB clock. Asynchronous to ``core_clk``
    * - Both, in scan shift
      - 50 MHz
@@ -239,8 +239,10 @@ Resets
      - 8 ``pclk`` cycles (160 ns, 21 ``core_clk`` cycles)
      - Asserted asynchronously, released inside the block on ``core_clk``.
        ``pix_valid`` is low from the first edge in reset, and samples and
-       triggers are ignored until 3 cycles after release. APB transfers end
-       with ``PSLVERR`` meanwhile
+       triggers are ignored until 3 cycles after release. An APB transfer
+       whose setup phase begins while ``core_rst_n`` is low ends with
+       ``PSLVERR`` by the fourth ``pclk`` edge after the one that samples
+       its setup phase
    * - ``presetn``
      - ``pclk``
      - 8 ``pclk`` cycles (160 ns)

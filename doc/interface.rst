@@ -76,7 +76,7 @@ low.
    * - ``pclk``
      - in
      -
-     - APB clock, 50 MHz, asynchronous to ``core_clk``
+     - APB clock, 50 MHz at most, asynchronous to ``core_clk``
    * - ``presetn``
      - in
      - async
@@ -109,8 +109,8 @@ low.
    * - ``laser_trig``
      - in
      - async
-     - Laser trigger. A rising edge opens a new pixel. High for at least
-       2 ``core_clk`` cycles
+     - Laser trigger. A rising edge opens a new pixel. High and low for at
+       least 2 ``core_clk`` cycles each
    * - ``scan_en``
      - in
      - test
@@ -145,11 +145,13 @@ Each sample ``x`` is reduced by the baseline and clamped at zero,
 - ``s[i] > s[i-1]``
 - ``s[i] >= s[i+1]``
 
-A neighbour that is not a sample of the same push counts as 0. This covers
-the sample before index 0, and any neighbour that lies in a cycle without
-``smp_valid``, in a cycle that carries the next marker, or past the end of
-the push. ``BASELINE`` and ``PEAK_THRESHOLD`` are taken at each accepted
-marker and hold for the whole push.
+``s[i-1]`` and ``s[i+1]`` are the samples next to sample ``i`` on the bus
+in time, so one in a cycle without ``smp_valid`` counts as 0. A neighbour
+that is not a sample of the same push also counts as 0. This covers the
+sample before index 0, and any neighbour that lies in a cycle that carries
+the next marker or past the end of the push. ``BASELINE`` and
+``PEAK_THRESHOLD`` are taken at each accepted marker and hold for the whole
+push.
 
 Windows
 -------
@@ -181,8 +183,8 @@ End of a push
 A push ends at the first of these events, and its vector is then complete:
 
 - window 127 closes at its end sample
-- the next marker arrives while ``run`` is set, whether it is accepted or
-  refused (the push is cut)
+- the next marker arrives, whether it is accepted, refused or ignored
+  because ``run`` is clear (the push is cut)
 - 4,096 ``core_clk`` cycles have passed since its marker (the push is cut)
 
 Clearing ``run`` does not end a push that has begun.
@@ -301,12 +303,14 @@ Pixels
 ------
 
 ``laser_trig`` is an asynchronous input. Its rising edge is first seen at
-the ``core_clk`` edge ``t_trig``. While ``run`` is set, a rising edge opens
-a new pixel and closes the open one. An edge less than 6,760 cycles (four
-push periods) after the last accepted one is ignored and counted in
+the ``core_clk`` edge ``t_trig``. The edge is judged 13 cycles later,
+against ``run`` and the hold-off as they are then, and that is the time of
+its close. While ``run`` is set, a rising edge opens a new pixel and
+closes the open one. An edge less than 6,760 cycles (four push periods)
+after the last accepted one is ignored and counted in
 ``TRIGGERS_IGNORED``. The hold-off also spans the end of a run and the
-start of the next. An edge while ``run`` is clear is ignored and not
-counted.
+start of the next. An edge judged while ``run`` is clear is ignored and
+not counted.
 
 A push belongs to the pixel that is open at its end cycle:
 
@@ -343,8 +347,10 @@ after its end, holds the next push, marked 1,690 cycles after it, for about
 Clearing ``run`` stops the acceptance of markers and triggers. The push in
 progress, if any, is completed and joins the open pixel. The open pixel is
 then closed and sent with the flag ``last``, and ``STATUS.idle`` is set once
-its recharge is done. If no pixel is open, nothing is sent. The pixel numbers and counters start again from 0
-when ``run`` is next set.
+its recharge is done. If no pixel is open, nothing is sent. The pixel
+numbers and counters start again from 0 when ``run`` is next set. A new run
+never meets the work of the one before, because ``run`` can be set again
+only once the engine is idle ("Registers").
 
 Pixel stream
 ------------
@@ -480,10 +486,18 @@ have no effect. A read that ends with ``PSLVERR`` returns 0.
      - RW
      - Row ``r``, coefficients ``4w`` to ``4w+3``, at ``0x8000 + 256r + 8w``
 
-Setting ``run`` clears the counters and ``PUSH_CYCLES``. A write to
-``CTRL`` while ``clearing`` is set, or one that sets ``clear`` while
-``run`` is set or while the engine is not idle, or that sets ``run`` and
-``clear`` together, ends with ``PSLVERR`` and has no effect.
+Setting ``run`` (a write of 1 while it reads 0) clears the counters and
+``PUSH_CYCLES``. A write to ``CTRL`` ends with ``PSLVERR`` and has no
+effect if it
+
+- comes while ``clearing`` is set
+- sets ``clear`` while ``run`` is set or while the engine is not idle
+- sets ``run`` while the engine is not idle
+- sets ``run`` and ``clear`` together
+
+After clearing ``run`` the host therefore waits for ``STATUS.idle`` before
+it sets ``run`` again. By then the last pixel of the run before has been
+queued for the stream or counted in ``PIXELS_DROPPED``.
 
 In the eco1 revision a write to ``CTRL`` updates ``slow`` only while the
 engine is idle (``STATUS.idle`` set). A write at any other time, such as one
@@ -585,6 +599,11 @@ Each transfer crosses to ``core_clk`` and back, so it takes wait states,
 usually 6 to 10 ``pclk`` cycles for a register and up to 16 for a matrix word. The order of two transfers is the order in
 which they were issued.
 
+A write to a register takes effect in the core at one cycle between its
+setup phase and its end. A marker is judged at its own cycle and a trigger
+edge 13 cycles after ``t_trig``, so either can meet the old or the new
+value when it falls in that span.
+
 Resets
 ------
 
@@ -595,20 +614,23 @@ least 8 ``pclk`` cycles (160 ns, 21 ``core_clk`` cycles).
 
 - Every core register returns to its reset value (``run`` clear, counters
   zero, ``BASELINE`` and ``PEAK_THRESHOLD`` zero, ``slow`` clear in the eco1
-  revision) and the output queue is emptied. Memory contents are kept. A
-  memory access in flight when the reset is asserted either completes to its
-  own word or does not happen.
+  revision), the output queue is emptied and the trigger hold-off ends.
+  Memory contents are kept. A memory access in flight when the reset is
+  asserted either completes to its own word or does not happen.
 - ``pix_valid`` falls at the first ``core_clk`` edge after the reset is
   asserted and stays low. A pixel cut short is lost. The host link is reset with ``core_rst_n``, so it never
   merges a cut pixel with the next one.
 - Samples, markers and triggers are ignored from the reset until 3
   ``core_clk`` cycles after it ends.
-- An APB transfer that finds the core in reset ends with ``PSLVERR`` within
-  4 ``pclk`` cycles of its setup phase and has no effect. A transfer that was under way when
-  the reset was asserted ends with ``PSLVERR`` or normally. If it was a
-  write, it took effect completely or not at all, and a normal end means
-  that it took effect. Transfers whose setup phase begins 6 or more
-  ``pclk`` cycles after ``core_rst_n`` rises are served normally.
+- An APB transfer whose setup phase begins while ``core_rst_n`` is low
+  ends with ``PSLVERR`` and has no effect. ``apb_pready`` is sampled high by
+  the fourth ``pclk`` edge after the one that samples the setup phase. One
+  whose setup phase begins less than 6 ``pclk`` cycles after ``core_rst_n``
+  rises ends either way, and transfers whose setup phase begins 6 or more
+  ``pclk`` cycles after it rises are served normally. A transfer that was
+  under way when the reset was asserted ends with ``PSLVERR`` or normally.
+  If it was a write, it took effect completely or not at all, and a normal
+  end means that it took effect.
 
 ``presetn`` alone:
 
@@ -663,8 +685,8 @@ figures below in place of the 16-lane ones.
    * - Trigger hold-off (four push periods)
      - 6,760 cycles
      - 8,320 cycles
-   * - ``PUSH_CYCLES`` with markers at the push period (the workload's
-       figure)
+   * - ``PUSH_CYCLES`` with markers at the push period and pushes of
+       equal length (the workload's figure)
      - at most 1,690
      - 2,048 to 2,080
    * - ``PUSH_CYCLES`` of a push held by a pass of its own
@@ -678,10 +700,13 @@ ignored and counted in ``TRIGGERS_IGNORED``, exactly as "Pixels" gives
 for 6,760.
 
 A push reads the vector 16 times over, once for each group of 8 rows, so
-``PUSH_CYCLES`` is at least 2,048. With markers at the push period the
-sequencer must finish each push within the period, which the 2,080-cycle
-bound holds. A push that is not held gives about 2,049, and a held push
-waits less than the 512 cycles of the pass on top of that.
+``PUSH_CYCLES`` is at least 2,048. With markers at the push period each
+push's compensation fits within the period, so a vector buffer half is free
+at every marker. Pushes of unequal length can bring ``PUSH_CYCLES`` near
+twice the compensation, because a short push that follows one ending late
+in its period waits for the compensation of the one before it. A push of
+equal length that is not held gives about 2,049, and a held push waits
+less than the 512 cycles of the pass on top of that.
 
 The tail finishes a push only after its 2,048 reads, more than one push
 period after the push ends. A close is therefore served by the next push
