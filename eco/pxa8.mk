@@ -74,6 +74,12 @@ RESET_SYNC_CELLS = u_core_reset.*
 # 0.78 ns late, and the repair there rebuilt the window memory's capture
 # logic 700 um from its pins (run 084, -0.608 ns after the ECO stage).
 RESET_TREE_CELLS = sg13g2_buf_4 sg13g2_inv_4
+# The scan enable's tree stays as the electrical repair sized it: raised,
+# the ECO stage ended at -0.647 ns on the vector buffer's read into
+# u_vecbuf.element[17], through a chain of 12 buffers from the macro (run
+# 114), where the tree as sized closed at +0.045 ns with the scan enable
+# 1.26 ns inside its budget (run 113).
+SCAN_ENABLE_RAISE = 0
 LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE RESET_SYNC_CELLS RESET_TREE_CELLS WIDE_STREETS
 ECO_HOLD_MARGIN = 0.04
 ECO_CLOCK_SKEW_TARGET = 0.35

@@ -295,10 +295,11 @@ proc build_enable_tree {port fanout masters} {
 
 # The electrical repair sizes the tree's buffers for slew alone, and its
 # repeaters on long wires are the smallest, which left the tree 10 ns deep
-# at the slow corner. Its buffers are raised to at least 4x drive, 8x above
-# the first two levels and 2x at the leaves, and the tree is then held as
-# it stands, since timing repair would size them down again on their slack.
-proc hold_enable_tree {port} {
+# at the slow corner. With raise set, its buffers are raised to at least 4x
+# drive, 8x above the first two levels and 2x at the leaves. The tree is
+# then held as it stands, since timing repair would size it down again on
+# its slack.
+proc hold_enable_tree {port raise} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm $port] getNet]]
@@ -312,7 +313,7 @@ proc hold_enable_tree {port} {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind drive]} continue
-      if {$kind eq "buf"} {
+      if {$raise && $kind eq "buf"} {
         set name [$inst getName]
         set least [expr {[regexp "^${port}_tree_0_" $name] ? 2 : [regexp "^${port}_tree_1_" $name] ? 4 : \
           [regexp "^${port}_tree_" $name] ? 8 : 4}]

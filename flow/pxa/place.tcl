@@ -41,7 +41,7 @@ foreach mode {func shift} {
 set_mode func
 repair_design -max_wire_length [setting MAX_WIRE_LENGTH] -case_ports
 read_constraints
-hold_enable_tree scan_en
+hold_enable_tree scan_en [setting SCAN_ENABLE_RAISE]
 keep_reset_trees [setting RESET_REGISTERS]
 if {[info exists ::env(RESET_TREE_CELLS)] && $::env(RESET_TREE_CELLS) ne ""} {
   strengthen_reset_trees [setting RESET_REGISTERS] $::env(RESET_TREE_CELLS)

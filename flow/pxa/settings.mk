@@ -84,6 +84,9 @@ MAX_WIRE_LENGTH = 500
 RESET_REGISTERS = *_reset.stage1*
 HOLD_MARGIN = 0.1
 SETUP_MARGIN = 0.0
+# The scan enable's tree buffers are raised above the electrical repair's
+# sizes before the tree is held (flow/lib/scan.tcl); 0 holds them as sized.
+SCAN_ENABLE_RAISE ?= 1
 
 # SPARE CELLS
 # One cluster's spare cells as kind:cell:count. Every register has a spare
