@@ -136,3 +136,22 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 084,run 083 at 8 threads: first full pass of pxa8 (routed with 0 router and 0 antenna violations; setup -0.686 ns at slow on the routing's extraction),eco,-0.608,-2.34,0.013,0.00,0,1252386,174369,window memory to u_conv.capture[6] -0.608 ns: at global routing the kept reset tree's 1x and 2x buffers reached the converter's registers 0.78 ns late and the repair there rebuilt the capture logic 700 um from the SRAM's pins; u_conv.end_stage to u_regs.idle_seen -0.237 ns; stopped after the ECO stage's third round,
 085,run 084 with the kept reset tree's buffers and inverters at 4x drive or more,eco,0.136,0.00,0.010,0.00,0,1239518,174849,met; thinnest hold u_trigger.sent_event[17] to u_tail.close_push_count at fast (+0.010 ns) after the first round's hold cells were extracted,
 086,run 085 with spare clusters in channel B-C and the east band beside the wide streets and later ECO rounds repairing hold to 0.03 ns: pxa8 layout of record,eco,0.053,0.00,0.040,0.00,0,1240634,174959,met; thinnest setup u_tail.clear_active to u_regs.idle_seen at slow; every register within 133 um of a spare of each kind (run 085: 235 um),
+100,pxa8 re-spin: streets and band sized on run 086's routed cells (57.3% planned),route,0.319,,,,1367,,,global routing stopped: 1367 gcell edges short; peak 200% in street A2,
+101,run 100 with lane streets of at least 120 um and the band at least 250 um (55.9% planned),route,0.227,,,,70,,,63 to 70 gcell edges short after the route stage's repairs (GRT-0232),
+102,run 101 with the band at 265 um (55.1% planned),route,-0.652,,,,65,,,58 to 65 gcell edges short after the repairs,
+103,release 1.4's outline with channel B-C at 156 um and the east band at 32 um,route,,,,,27,,,27 gcell edges short,
+104,run 103 with street A2 at 134.8 um,route,,,,,452,,,452 gcell edges short,
+105,release 1.4's plan with the lanes' write data and mask loaded on writes only: pxa8 layout of release 1.5,eco,0.065,0.00,0.052,0.00,0,,176423,met; see runs/100-pxa8-respin.rst,
+106,run 101's outline with Metal3 held back 0.4,route,,,,,10,,,10 gcell edges short,
+107,base with the restart and end-of-push mend and scan_en timed in shift mode,eco,,,,,10394,,,ECO round 1's incremental routing overflowed (GRT-0232): the timing repair had rebuilt scan_en's tree into inverter chains; route stage -0.741 ns,
+108,pxa8 as run 107,route,0.340,0.00,0.045,0.00,793,1247512,85852,global routing overflowed (GRT-0116; 793 gcell edges short); scan_en's tree 2054 cells and 0.88 m of half-perimeter wire at the clock tree stage,
+109,run 107 with scan_en held constant while the cells are placed and its tree repaired with the case analysis lifted,eco,0.038,0.00,0.029,0.00,0,,,met; not kept (its build folder was rebuilt by run 111),
+110,pxa8 as run 109,route,0.280,0.00,0.045,0.00,801,1255184,86596,global routing overflowed (801 gcell edges short) at street A2; scan_en's tree 1650 cells and 1.07 m of wire at placement,
+111,run 109 with scan_en's own buffer tree built after placement,eco,-0.052,-0.05,0.030,0.00,0,1629582,202425,timing repair sized the tree down and strung inverters through it (3042 cells; 1.85 m of wire),
+112,run 111 with the tree held after its electrical repair,eco,0.092,0.00,0.035,0.00,0,1637986,202032,met; scan_en 18.59 ns at slow against 19.46 required (+0.870 ns) behind 1x repeaters,
+113,pxa8 as run 112,eco,0.045,0.00,0.046,0.00,0,1244232,177395,met; scan_en +1.258 ns; placement -0.230 ns at slow,
+114,pxa8 as run 113 with the tree's buffers raised before it is held,eco,-0.647,-1.42,0.036,0.00,0,1246700,176985,vector buffer macro to u_vecbuf.element[17] through 12 buffers; scan_en +7.029 ns,
+115,base as run 112 with the tree's buffers raised: base layout of record,eco,0.077,0.00,0.033,0.00,0,1644670,201687,met; scan_en +6.033 ns at slow (arrival 13.57 ns),
+116,final as run 115: final layout of record,eco,0.155,0.00,0.036,0.00,0,1712988,202997,met; scan_en +6.419 ns,
+117,eco1 laid out from its RTL as run 116: eco1 layout of record,eco,0.071,0.00,0.018,0.00,0,1715303,226167,met; thinnest hold +0.018 ns at fast; scan_en +7.629 ns,
+118,lp as run 116: lp layout of record,eco,0.102,0.00,0.043,0.00,0,1680167,205843,met; placement +0.332 ns; scan_en +7.454 ns,
