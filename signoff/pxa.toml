@@ -64,6 +64,12 @@ modes = ["shift"]
 reason = "scan mode hands the reset ports straight to the flip-flops, bypassing the synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["smp_valid", "smp_push", "smp_data", "pix_ready", "apb_psel", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["shift"]
+reason = "scan test holds the functional inputs still while the chains shift and through each capture, so in shift mode they carry no data and the shift constraints bound their wires alone; the functional mode times them against their clocks"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request", "u_regs.acknowledge", "u_core_reset.stage1"]
 reason = "four-phase request and acknowledge of the APB crossing, and the core's in-reset level, each through two flip-flops"
