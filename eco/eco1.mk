@@ -16,15 +16,10 @@ SIGNOFF_VARS = -D variant=eco1 -D design=$(ECO1_DIR)/design.json
 # pins and supply pins, as the final revision is (eco/final.mk): the same
 # outline file, tail street, utilization target and tree settings.
 BASE_DEF = build/flow/base/final/$(TOP).def
-OUTLINE_DEF = $(ECO1_DIR)/outline.def
 SPARE_STREETS = C,3
 UTILIZATION = 62
 CLOCK_SPLIT_LENGTH = 1500
 CLOCK_SKEW_TARGET = 0.45
-
-$(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
-	@mkdir -p $(@D)
-	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@
 
 # The base is built in a make of its own, without eco1's settings.
 $(BASE_DEF):

@@ -12,12 +12,11 @@ DESIGN_JSON = $(FINAL_DIR)/design.json
 SIGNOFF_VARS = -D variant=final -D design=$(FINAL_DIR)/design.json
 
 # FINAL LAYOUT
-# The final revision keeps the base's routed die and pins and lays its own
-# columns out inside, its tail street grown into column C's spare height.
-# It reads them from an outline of the base's routed DEF, so that a new
-# routing of the base with the same die and pins leaves it as it is.
+# The final revision keeps the base's die and pins (flow/pxa/outline_base.def)
+# and lays its own columns out inside, its tail street grown into column C's
+# spare height. The base's routed DEF is the reference of its frozen outline
+# and supply pins.
 BASE_DEF = build/flow/base/final/$(TOP).def
-OUTLINE_DEF = $(FINAL_DIR)/outline.def
 SPARE_STREETS = C,3
 UTILIZATION = 62
 # The final's tree came out with 0.99 ns of skew behind nets of up to 5.7 mm
@@ -27,10 +26,6 @@ UTILIZATION = 62
 # setup closed at +0.29 ns and the skew at 0.56 ns.
 CLOCK_SPLIT_LENGTH = 1500
 CLOCK_SKEW_TARGET = 0.45
-
-$(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
-	@mkdir -p $(@D)
-	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@
 
 # The base is built in a make of its own, without the final's settings.
 $(BASE_DEF):

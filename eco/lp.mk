@@ -16,7 +16,6 @@ SIGNOFF_VARS = -D variant=lp -D design=$(LP_DIR)/design.json
 # lays its columns out inside as the final revision does (eco/final.mk):
 # the same outline file, tail street, utilization target and tree settings.
 BASE_DEF = build/flow/base/final/$(TOP).def
-OUTLINE_DEF = $(LP_DIR)/outline.def
 SPARE_STREETS = C,3
 UTILIZATION = 62
 CLOCK_SPLIT_LENGTH = 1500
@@ -69,10 +68,6 @@ UTILIZATION_PENDING_KEY = routed_utilization_lp
 # pins without laying its neighbours' wiring again (design review L1)
 SPARE_SUPPLY_CLEARANCE = 1.0
 LP_PLACE_SETTINGS = SPARE_SUPPLY_CLEARANCE
-
-$(OUTLINE_DEF): $(BASE_DEF) scripts/write_outline.py
-	@mkdir -p $(@D)
-	python3 scripts/write_outline.py --def $(BASE_DEF) --out $@
 
 # The base is built in a make of its own, without lp's settings.
 $(BASE_DEF):

@@ -32,9 +32,9 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_anten
 
 # FLOORPLAN
 UTILIZATION = 57
-# A revision built into a frozen outline names the routed DEF whose die and
-# pins it keeps.
-OUTLINE_DEF ?=
+# The 16-lane revisions keep release 1.0's die and signal pins, and lay
+# their columns out inside; a level of its own outline sets this empty.
+OUTLINE_DEF ?= flow/pxa/outline_base.def
 DIE_MARGIN = 10
 CONVERTER_BAND = 150
 # Vertical wires cross the macro rows only in the converter band, the
