@@ -7,8 +7,8 @@ PXA8_PATCHES = $(wildcard eco/pxa8-rtl.patch eco/pxa8-tb.patch)
 PXA8_RTL_FILES = $(patsubst rtl/%,$(PXA8_DIR)/src/rtl/%,$(sort $(wildcard rtl/pxa*.sv)))
 
 ifeq ($(RUN),pxa8)
-# The derivative has an outline of its own.
-OUTLINE_DEF =
+# The derivative keeps the die and signal pins of release 1.5.
+OUTLINE_DEF = flow/pxa/outline_pxa8.def
 RTL_FILES = $(PXA8_RTL_FILES)
 DESIGN_JSON = designs/pxa8.json
 SIGNOFF_CONFIG = signoff/pxa8.toml
