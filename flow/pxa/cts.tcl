@@ -262,7 +262,15 @@ if {[setting CLOCK_SPLIT_LENGTH] > 0} {
     lappend locked $inst
   }
   join_fences
-  detailed_placement
+  # Where the rows beside a split point are full, the cells around it move
+  # too (lp run 119: 15 buffers found no free piece of row).
+  if {[catch {detailed_placement} message]} {
+    puts "clock tree: split buffers legalized with the other cells free ($message)"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
