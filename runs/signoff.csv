@@ -30,20 +30,20 @@ pxa-eco1,synth_cells,88533
 pxa-eco1,timed_endpoints,50651
 pxa-eco1,wire_length_um,7.86219e+06
 pxa-final,bench_push_cycles,1025
-pxa-final,cell_area_um2,1.70869e+06
+pxa-final,cell_area_um2,1.72682e+06
 pxa-final,core_area_um2,5.00018e+06
 pxa-final,die_area_um2,5.10452e+06
-pxa-final,excepted_endpoints,22611
-pxa-final,exceptions,21
-pxa-final,hold_slack_ns,0.028227
+pxa-final,excepted_endpoints,45143
+pxa-final,exceptions,20
+pxa-final,hold_slack_ns,0.029356
 pxa-final,max_delays_ns,46.692
 pxa-final,multicycles,3
 pxa-final,period_ns,7.692
-pxa-final,power_mw,60.5424
-pxa-final,setup_slack_ns,0.152311
-pxa-final,synth_cells,88502
-pxa-final,timed_endpoints,50647
-pxa-final,wire_length_um,7.85546e+06
+pxa-final,power_mw,60.6805
+pxa-final,setup_slack_ns,0.110366
+pxa-final,synth_cells,88761
+pxa-final,timed_endpoints,61913
+pxa-final,wire_length_um,8.31578e+06
 pxa-lp,bench_push_cycles,1025
 pxa-lp,cell_area_um2,1.69224e+06
 pxa-lp,core_area_um2,5.00018e+06
@@ -60,17 +60,17 @@ pxa-lp,synth_cells,88663
 pxa-lp,timed_endpoints,50826
 pxa-lp,wire_length_um,8.68437e+06
 pxa8,bench_push_cycles,2049
-pxa8,cell_area_um2,1.26043e+06
+pxa8,cell_area_um2,1.25397e+06
 pxa8,core_area_um2,4.41291e+06
 pxa8,die_area_um2,4.51436e+06
-pxa8,excepted_endpoints,17865
-pxa8,exceptions,21
-pxa8,hold_slack_ns,0.052182
+pxa8,excepted_endpoints,34981
+pxa8,exceptions,20
+pxa8,hold_slack_ns,0.045332
 pxa8,max_delays_ns,46.692
 pxa8,multicycles,3
 pxa8,period_ns,7.692
-pxa8,power_mw,41.1784
-pxa8,setup_slack_ns,0.065154
-pxa8,synth_cells,63628
-pxa8,timed_endpoints,39718
-pxa8,wire_length_um,7.25698e+06
+pxa8,power_mw,41.4965
+pxa8,setup_slack_ns,0.035387
+pxa8,synth_cells,63830
+pxa8,timed_endpoints,48276
+pxa8,wire_length_um,6.85781e+06
