@@ -15,20 +15,20 @@ pxa-base,synth_cells,82798
 pxa-base,timed_endpoints,49563
 pxa-base,wire_length_um,7.91021e+06
 pxa-eco1,bench_push_cycles,1025
-pxa-eco1,cell_area_um2,1.70869e+06
+pxa-eco1,cell_area_um2,1.70451e+06
 pxa-eco1,core_area_um2,5.00018e+06
 pxa-eco1,die_area_um2,5.10452e+06
-pxa-eco1,excepted_endpoints,22615
-pxa-eco1,exceptions,21
-pxa-eco1,hold_slack_ns,0.028001
+pxa-eco1,excepted_endpoints,45147
+pxa-eco1,exceptions,20
+pxa-eco1,hold_slack_ns,0.02981
 pxa-eco1,max_delays_ns,46.692
 pxa-eco1,multicycles,3
 pxa-eco1,period_ns,7.692
-pxa-eco1,power_mw,60.6657
-pxa-eco1,setup_slack_ns,0.15231
-pxa-eco1,synth_cells,88533
-pxa-eco1,timed_endpoints,50651
-pxa-eco1,wire_length_um,7.86219e+06
+pxa-eco1,power_mw,59.812
+pxa-eco1,setup_slack_ns,0.119955
+pxa-eco1,synth_cells,89086
+pxa-eco1,timed_endpoints,61918
+pxa-eco1,wire_length_um,8.04829e+06
 pxa-final,bench_push_cycles,1025
 pxa-final,cell_area_um2,1.72682e+06
 pxa-final,core_area_um2,5.00018e+06
