@@ -9,6 +9,31 @@ read_constraints
 report_stage 5_route
 append_route_checks 5_route
 
+# ELECTRICAL REPAIR
+# With ECO_KEEP_SRAM_OUTPUTS set, the nets that the SRAMs drive are held
+# while the repair runs. Their Liberty capacitance limit, which this tool
+# reads far tighter than sign-off does, made each pass put one more buffer
+# at the pin: base run 120's vector buffer read reached u_vecbuf.element[19]
+# through 16 of them and missed setup by 1.274 ns.
+proc repair_electrical {margin} {
+  set held {}
+  if {[setting ECO_KEEP_SRAM_OUTPUTS] eq "1"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Setup of both modes counts: run 061's first round left shift mode's reset
 # path at -0.144 ns while the functional mode met, and sign-off failed it.
 proc mode_worst_setup {mode} {
@@ -248,7 +273,7 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
   puts "eco: [llength $weak] SRAM inputs over [format %.3f $input_limit] ns, $strengthened drivers strengthened, $buffered delay cells buffered"
   # Without a wire length cap here: cutting the routed long wires again cost
   # the register block's cross-die paths 0.75 ns at sign-off.
-  repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
+  repair_electrical $electrical_margin
   # The functional mode holds the scan enable, and both modes the test
   # mode, by case analysis, so the timer gives their trees no slew there,
   # which sign-off still judges: run 047 failed on 2.55 ns at a buffer of
@@ -260,7 +285,7 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
     unset_case_analysis [get_ports {scan_en scan_mode}]
   }
   set_mode func
-  repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
+  repair_electrical $electrical_margin
   read_constraints
   repair_setup_by_mode $setup_margin
   if {[worst_slack -min] < $hold_margin} {
@@ -271,7 +296,7 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
     join_fences
     detailed_placement
     estimate_parasitics -placement
-    repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
+    repair_electrical $electrical_margin
   }
   join_fences
   detailed_placement
@@ -313,7 +338,7 @@ if {[llength $clock_plan] || $electrical > 0 || min([mode_worst_setup func], [mo
     remove_fillers
     global_route -start_incremental
     if {[remove_reset_chains] || $electrical} {
-      repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
+      repair_electrical $electrical_margin
     }
     if {$setup < 0} {
       repair_setup_by_mode $setup_margin

@@ -178,6 +178,13 @@ ECO_FINAL_ELECTRICAL ?=
 # Cells slower than this many ns on a path that still fails setup on the
 # extraction after the rounds are made stronger; empty skips that pass.
 ECO_SIZING_DELAY ?=
+# The base holds the SRAMs' output nets in the ECO stage's electrical
+# repair (flow/pxa/eco.tcl, repair_electrical): in release 1.0's outline its
+# rounds grew the vector buffer's read into a chain of 16 buffers (run 120).
+ECO_KEEP_SRAM_OUTPUTS ?=
+ifeq ($(RUN),base)
+ECO_KEEP_SRAM_OUTPUTS = 1
+endif
 # SRAM outputs with a load further than this many um take a buffer at the
 # pin in that check
 ECO_SRAM_OUTPUT_REACH ?= 400
