@@ -257,8 +257,44 @@ directly.
 Scan
 ----
 
-Functional mode holds ``scan_en`` and ``scan_mode`` low. Shift holds both
-high, with both clocks at 20 ns, and every clock gate is then open. Chain
+Functional mode holds ``scan_en`` and ``scan_mode`` low. Scan test holds
+``scan_mode`` high, with both clocks at 20 ns, and every clock gate is then
+open. ``scan_en`` is high to shift and low to capture, and must settle at
+every scan flip-flop and clock gate within one shift cycle. It is timed as
+an input with the scan ports' budget (at most 6.0 ns after the mean clock
+arrival) against both clocks, and a buffer tree of its own carries it.
+
+.. list-table:: ``scan_en`` in shift mode, flow's report on the routed extraction
+   :header-rows: 1
+
+   * - Revision, run
+     - Tree delay, slow
+     - Setup slack, slow
+     - Hold slack, fast
+   * - base, 127
+     - 6.61 ns
+     - +6.08 ns
+     - +0.61 ns
+   * - final, 121
+     - 6.11 ns
+     - +6.46 ns
+     - +0.51 ns
+   * - eco1, 122
+     - 5.18 ns
+     - +7.41 ns
+     - +0.50 ns
+   * - lp, 126
+     - 5.03 ns
+     - +7.45 ns
+     - +0.55 ns
+   * - pxa8, 123
+     - 9.10 ns
+     - +3.49 ns
+     - +0.95 ns
+
+The tree delay runs from the port to the latest scan flip-flop. The setup
+slack is the worst of both clocks, where a path from the ``pclk`` budget to
+a ``core_clk`` flip-flop is bounded at one 20 ns shift cycle. Chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and their positions are
 in the pin table. The chains of flow run 064 were stitched by placement
 (run 061's placement). The spare flip-flops (166 on run 064) are in no
@@ -283,7 +319,7 @@ chain, and their reset holds them at 0 in shift as well.
 
 No chain crosses a clock domain or ends on a synchronizer's first stage.
 ``make check-scan-shift`` shifts through all 16 chains of the routed
-netlist, and passed on runs 064 and 062.
+netlist, and passed on runs 121, 122 and 123 (release 1.6).
 
 Power
 -----

@@ -1,4 +1,4 @@
-Restart, end of push and scan enable, runs 107 to 118
+Restart, end of push and scan enable, runs 107 to 127
 =====================================================
 
 Release 1.6 changes the base RTL, so every revision is laid out again:
@@ -124,6 +124,45 @@ of inverters, and global routing overflowed.
 
 The tree on pxa8's placement holds 1,349 cells and 0.17 m of wire.
 
+Outlines
+--------
+
+Run 115's base came out one row taller than release 1.0's die (2,883.68 x
+1,773.92 um, 5,115,400 um2, over the goal of 5,110,000), because the
+floorplan sizes the columns from the synthesized cells and the mend added
+a few. final, eco1 and lp (runs 116 to 118) followed it through their
+outline of the base's DEF, and pxa8's run 113 came out one site wider
+than release 1.5 (4,515,090 um2, over 4,515,000). The outlines of release
+1.0 and 1.5, die and signal pins, are now committed files, written from
+the floorplans of commit 6a36078, and every revision lays its columns out
+inside its own. The floorplan raises the street density until the columns
+fit (base 76.2%, lp 76.7%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 119 lp
+     - release 1.0's outline
+     - the clock tree stage's locked legalization left 15 split buffers
+       without a row (DPL-0036). The stage now retries with the other
+       cells free (run 126)
+   * - 120 base
+     - release 1.0's outline
+     - -1.274 ns: the ECO rounds' electrical repair put one more buffer at
+       the vector buffer's SRAM pin each pass, 16 in all, before
+       ``u_vecbuf.element[19]``; the route stage had read +0.01 to +0.15 ns
+   * - 124, 125 base
+     - tree as sized; a last sizing pass
+     - -1.542 and -1.247 ns on the same read
+   * - 127 base
+     - SRAM output nets held in the ECO stage's electrical repair
+       (``ECO_KEEP_SRAM_OUTPUTS``, base only)
+     - +0.032 ns setup, +0.045 ns hold; the clock tree stage reads -0.135
+       ns on placement estimates (listed)
+
 Layouts of record
 -----------------
 
@@ -134,40 +173,35 @@ Layouts of record
      - Run
      - Setup slow
      - Hold fast
-     - ``scan_en`` slack, slow
-     - Cell area (um2)
+     - ``scan_en`` setup slack, slow
    * - base
-     - 115
-     - +0.077
-     - +0.033
-     - +6.033
-     - 1,644,670
-   * - final
-     - 116
-     - +0.155
-     - +0.036
-     - +6.419
-     - 1,712,988
-   * - eco1
-     - 117
-     - +0.071
-     - +0.018
-     - +7.629
-     - 1,715,303
-   * - lp
-     - 118
-     - +0.102
-     - +0.043
-     - +7.454
-     - 1,680,167
-   * - pxa8
-     - 113
+     - 127
+     - +0.032
      - +0.045
-     - +0.046
-     - +1.258
-     - 1,244,232
+     - +6.075
+   * - final
+     - 121
+     - +0.110
+     - +0.029
+     - +6.463
+   * - eco1
+     - 122
+     - +0.119
+     - +0.030
+     - +7.414
+   * - lp
+     - 126
+     - +0.020
+     - +0.044
+     - +7.452
+   * - pxa8
+     - 123
+     - +0.038
+     - +0.045
+     - +3.488
 
-Every run routed with 0 router and 0 antenna violations.
+Every run routed with 0 router and 0 antenna violations. Sign-off results
+are in ``runs/signoff-107.rst``.
 
 Flow gate
 ---------
@@ -175,14 +209,17 @@ Flow gate
 ``scripts/check_stage.py`` keyed a pending row by stage and kind alone and
 never compared the figure. Its key now carries the revision, and the row
 must begin with the worst slack that it lists. lp's placement now meets
-(+0.332 ns, run 118), so its row was removed. pxa8's placement reads
--0.230 ns setup and -0.004 ns hold on ideal clocks (run 113), listed
-under ``flow_place_setup_pxa8`` and ``flow_place_hold_pxa8``.
+(+0.139 ns, run 126), so its row was removed, and so does every other
+placement. The base's clock tree stage reads -0.135 ns on placement
+estimates (run 127), listed under ``flow_cts_setup_base``.
 
 Not run
 -------
 
-The extra DRC rules and sign-off figures are given in
-``runs/signoff-107.rst``. The eco1 revision is no longer a change in metal
-of the final revision, and its metal-only flow did not run on the new
-final layout.
+The kit's extra DRC rules did not run on these layouts. The eco1
+revision is no longer a change in metal of the final revision, and its
+metal-only flow did not run on the new final layout. final, eco1 and pxa8
+were built before the clock tree stage's retry and the ECO stage's
+``repair_electrical`` were added, which change nothing where the locked
+legalization passes and the setting is empty; they were not rebuilt at
+the release commit.

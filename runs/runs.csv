@@ -151,7 +151,16 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 112,run 111 with the tree held after its electrical repair,eco,0.092,0.00,0.035,0.00,0,1637986,202032,met; scan_en 18.59 ns at slow against 19.46 required (+0.870 ns) behind 1x repeaters,
 113,pxa8 as run 112,eco,0.045,0.00,0.046,0.00,0,1244232,177395,met; scan_en +1.258 ns; placement -0.230 ns at slow,
 114,pxa8 as run 113 with the tree's buffers raised before it is held,eco,-0.647,-1.42,0.036,0.00,0,1246700,176985,vector buffer macro to u_vecbuf.element[17] through 12 buffers; scan_en +7.029 ns,
-115,base as run 112 with the tree's buffers raised: base layout of record,eco,0.077,0.00,0.033,0.00,0,1644670,201687,met; scan_en +6.033 ns at slow (arrival 13.57 ns),
-116,final as run 115: final layout of record,eco,0.155,0.00,0.036,0.00,0,1712988,202997,met; scan_en +6.419 ns,
-117,eco1 laid out from its RTL as run 116: eco1 layout of record,eco,0.071,0.00,0.018,0.00,0,1715303,226167,met; thinnest hold +0.018 ns at fast; scan_en +7.629 ns,
-118,lp as run 116: lp layout of record,eco,0.102,0.00,0.043,0.00,0,1680167,205843,met; placement +0.332 ns; scan_en +7.454 ns,
+115,base as run 112 with the tree's buffers raised (one row taller than release 1.0's die: 5115400 um2 over the goal),eco,0.077,0.00,0.033,0.00,0,1644670,201687,met; scan_en +6.033 ns at slow (arrival 13.57 ns),
+116,final as run 115 in run 115's outline,eco,0.155,0.00,0.036,0.00,0,1712988,202997,met; scan_en +6.419 ns,
+117,eco1 laid out from its RTL as run 116,eco,0.071,0.00,0.018,0.00,0,1715303,226167,met; thinnest hold +0.018 ns at fast; scan_en +7.629 ns,
+118,lp as run 116,eco,0.102,0.00,0.043,0.00,0,1680167,205843,met; placement +0.332 ns; scan_en +7.454 ns,
+119,lp in release 1.0's outline (flow/pxa/outline_base.def),cts,,,,,,,,detailed placement failed: 15 clock split buffers found no free piece of row with every other cell locked (DPL-0036),
+120,base in release 1.0's outline,eco,-1.274,-2.35,0.046,0.00,0,,,vector buffer macro to u_vecbuf.element[19] through 16 buffers that the ECO rounds put at the SRAM pin; route stage -0.364 ns,
+121,final in release 1.0's outline: final layout of record,eco,0.110,0.00,0.029,0.00,0,,,met; SIGNOFF PASS pxa-final: 30 passed,
+122,eco1 in release 1.0's outline: eco1 layout of record,eco,0.119,0.00,0.030,0.00,0,1704507,222570,met; SIGNOFF PASS pxa-eco1: 30 passed,
+123,pxa8 in release 1.5's outline (flow/pxa/outline_pxa8.def): pxa8 layout of record,eco,0.038,0.00,0.045,0.00,0,,,met; placement +0.281 ns; SIGNOFF PASS pxa8: 29 passed,
+124,run 120 with the scan enable's tree as sized (trial),eco,-1.542,-5.29,0.034,0.00,0,1636485,198400,the same vector buffer read,
+125,run 120 with a last setup sizing pass (trial),eco,-1.247,-1.25,0.046,0.00,0,1625795,199262,the same vector buffer read,
+126,run 119 with the split buffers legalized with their neighbours free: lp layout of record,eco,0.020,0.00,0.044,0.00,0,,,met,
+127,run 120 with the SRAMs' output nets held in the ECO stage's electrical repair: base layout of record,eco,0.032,0.00,0.045,0.00,0,1625672,199284,met; clock tree stage -0.135 ns (listed),
