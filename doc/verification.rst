@@ -906,6 +906,31 @@ the same coverage and mutant figures (``runs/signoff-038.rst``).
 Two more of each draw were proved to change no output or were set aside by
 sign-off's rule for a memory's idle pins, and were drawn again.
 
+Restart and end of push
+-----------------------
+
+The ``cut`` and ``spacing`` cases of every case set end with sessions for
+two rules of the interface note. The words that the files held before are
+kept, and the new sessions follow them.
+
+- ``spacing``: three runs in which a ``CTRL`` write that sets ``run`` comes
+  while the engine still finishes the run before. The bench expects
+  ``PSLVERR`` on it and ``run`` clear when ``CTRL`` is read back. The write
+  comes during the last push, during a last push that serves a trigger
+  close, and after the last push ended while it is compensated, with a
+  marker 100 cycles after the write. The last pixel must hold every push of
+  its run and leave after the pixels before it.
+- ``cut``: windows reach past the push period, so each marker cuts the push
+  before it, and ``run`` is cleared during the fifth push. The sixth marker
+  comes while ``run`` is clear and must cut the fifth push, whose pixel then
+  leaves with ``cut`` and ``last``.
+
+On the base RTL before the mend, ``cut`` failed with 3 errors and
+``spacing`` with 4 (``PSLVERR`` 0 where 1 was due, ``run`` read back set,
+the last pixel with 2 pushes where 3 were due, the watchdog). After it,
+both pass on the base, final, eco1, lp and pxa8 RTL. The RTL before the
+mend was not run on the other revisions.
+
 Known survivors
 ---------------
 

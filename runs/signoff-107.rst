@@ -1,0 +1,77 @@
+Release 1.6 sign-off, runs 121 to 127
+======================================
+
+Each layout of record was signed off by ``make signoff RUN=R SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=5``, which runs the project's checks and then the whole sign-off with
+the kit's main DRC rules (``signoff/pxa-main-rules.toml``, ``pxa8-main-rules.toml``).
+The kit's extra rules were not run on these layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, run
+     - Verdict
+     - Setup slow func / shift
+     - Hold fast
+     - Power
+     - Cells synthesized
+   * - final, 121
+     - ``SIGNOFF PASS pxa-final: 30 passed``
+     - +0.110 / +2.317 ns
+     - +0.0294 ns
+     - 60.68 mW
+     - 88,761
+   * - eco1, 122
+     - ``SIGNOFF PASS pxa-eco1: 30 passed``
+     - +0.120 / +2.510 ns
+     - +0.0298 ns
+     - 59.81 mW
+     - 89,086
+   * - pxa8, 123
+     - ``SIGNOFF PASS pxa8: 29 passed``
+     - +0.035 / +0.165 ns
+     - +0.0453 ns
+     - 41.50 mW
+     - 63,830
+@ROWS@
+
+pxa8, run 123 (the other revisions' lists differ only in their figures and
+the frozen check, which holds ports, pins, pin order and outline against the base):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  bench        16 of 16 items passed, 97 s
+    PASS  crossings    10 of 10 items passed, 172 s
+    PASS  placement    3 of 3 items passed, 203 s
+    PASS  antenna      1 of 1 items passed, 259 s
+    PASS  equiv        6 of 6 items passed, 259 s
+    PASS  coverage     3 of 3 items passed, 346 s
+    PASS  parasitics   3 of 3 items passed, 554 s
+    PASS  electrical   19 of 19 items passed, 558 s
+    PASS  power        4 of 4 items passed, 562 s
+    PASS  corners      12 of 12 items passed, 563 s
+    PASS  slack        36 of 36 items passed, 564 s
+    PASS  grid         7 of 7 items passed, 594 s
+    PASS  rtl          7 of 7 items passed, 741 s
+    PASS  clocks       16 of 16 items passed, 1048 s
+    PASS  constrained  19 of 19 items passed, 1048 s
+    PASS  sdc          21 of 21 items passed, 1048 s
+    PASS  exceptions   3 of 3 items passed, 1048 s
+    PASS  lvs          12 of 12 items passed, 1291 s
+    PASS  ir           2 of 2 items passed, 1417 s
+    PASS  drc          3 of 3 items passed, 1477 s
+    PASS  routing      6 of 6 items passed, 1541 s
+    PASS  macros       15 of 15 items passed, 1579 s
+    PASS  gatesim      24 of 24 items passed, 1591 s
+    PASS  mutants      2 of 2 items passed, 1827 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pxa8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
