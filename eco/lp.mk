@@ -41,7 +41,7 @@ ECO_CLOCK_SKEW_TARGET = 0.35
 # buffer at 4.4 ns of slew and 14 SRAM outputs over 64 fF, which sign-off's
 # electrical check failed).
 ECO_FINAL_ELECTRICAL = 1
-LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD
+REVISION_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD
 CLOCK_SKEW_TARGET = 0.45
 
 # POWER RECOVERY (doc/plan.rst, "Power recovery")

@@ -95,7 +95,7 @@ ECO_HOLD_FLOOR = 0.03
 # strengthened those and left a lane's adder path at -0.084 ns, whose
 # slowest gate took 0.27 ns, so the later passes take gates over 0.15 ns.
 ECO_SIZING_DELAY = 0.45 0.15
-LP_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD ECO_HOLD_FLOOR ECO_SIZING_DELAY
+REVISION_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD ECO_HOLD_FLOOR ECO_SIZING_DELAY
 endif
 
 .PHONY: pxa8-src

@@ -182,8 +182,14 @@ ECO_SIZING_DELAY ?=
 # repair (flow/pxa/eco.tcl, repair_electrical): in release 1.0's outline its
 # rounds grew the vector buffer's read into a chain of 16 buffers (run 120).
 ECO_KEEP_SRAM_OUTPUTS ?=
+# The base then buffers the SRAM outputs that stand over in the electrical
+# check on its last routing (ECO_FINAL_ELECTRICAL above): with the nets
+# held, run 127 left the vector buffer's B_DOUT[19] at 78.94 fF where
+# sign-off allows 64 fF.
 ifeq ($(RUN),base)
 ECO_KEEP_SRAM_OUTPUTS = 1
+ECO_FINAL_ELECTRICAL = 1
+REVISION_ECO_SETTINGS = ECO_FINAL_ELECTRICAL ECO_SRAM_OUTPUT_REACH ECO_SRAM_OUTPUT_LOAD
 endif
 # SRAM outputs with a load further than this many um take a buffer at the
 # pin in that check
