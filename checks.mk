@@ -111,9 +111,17 @@ check-slack: $(BUILD_DIR)/reports/6_eco.summary
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/4_cts.summary --stage cts --pending tb/pending --revision $(RUN)
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/5_route.summary --stage route --routed --slack-shown --pending tb/pending --revision $(RUN)
 	python3 scripts/check_stage.py --summary $(BUILD_DIR)/reports/6_eco.summary --stage eco --routed --pending tb/pending --revision $(RUN)
+	python3 scripts/check_scan_enable.py --report $(BUILD_DIR)/reports/6_eco.scan_enable --budget $(SCAN_ENABLE_BUDGET)
+
+# scan_en is timed in shift mode with the scan ports' input budget (the
+# shift constraints' SCAN PORTS), and its paths must be reported and met.
+SCAN_ENABLE_BUDGET = 6.0
 
 # The gate fails on a slack below its revision's listed figure, on a row
-# that lists none, and on a row of another revision.
+# that lists none, and on a row of another revision. The scan enable's gate
+# fails on a report with no path from scan_en (as the constraints that held
+# it constant gave), a violated path, a wrong budget, a missing scene, a
+# cut-off path, a line it does not know and a missing report.
 test-check-slack: FAULT_DIR = build/faults/check-slack
 test-check-slack:
 	@mkdir -p $(FAULT_DIR)
@@ -124,6 +132,20 @@ test-check-slack:
 	$(call expect_failure,python3 scripts/check_stage.py --summary $(FAULT_DIR)/place.summary --stage place --pending $(FAULT_DIR)/pending --revision base,check_slack_other_revision,^FAIL place slow setup wns -1.532 ns)
 	sed 's/-1.532/-0.150/' $(FAULT_DIR)/place.summary > $(FAULT_DIR)/place_listed.summary
 	python3 scripts/check_stage.py --summary $(FAULT_DIR)/place_listed.summary --stage place --pending $(FAULT_DIR)/pending --revision lp | grep '^OPEN place slow setup wns -0.150 ns'
+	python3 scripts/check_scan_enable.py --report tests/flow/scan_enable.rpt --budget $(SCAN_ENABLE_BUDGET) | grep '^PASS scan enable: 2 paths'
+	printf 'No paths found.\n\nNo paths found.\n' > $(FAULT_DIR)/untimed.rpt
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/untimed.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_untimed,^FAIL scan enable: .*no path from scan_en is timed)
+	sed 's/8.400   slack (MET)/-0.100   slack (VIOLATED)/' tests/flow/scan_enable.rpt > $(FAULT_DIR)/violated.rpt
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/violated.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_violated,^FAIL scan enable: .*max slack -0.100 ns)
+	sed 's/6.000    8.000 ^ input external delay/2.000    4.000 ^ input external delay/' tests/flow/scan_enable.rpt > $(FAULT_DIR)/budget.rpt
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/budget.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_budget,^FAIL scan enable: .*input delay 2.000 ns)
+	awk '/^Startpoint/ { paths++ } paths < 2' tests/flow/scan_enable.rpt > $(FAULT_DIR)/max_only.rpt
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/max_only.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_no_min,^FAIL scan enable: .*no min path)
+	sed '/Path Type: min/,$$d' tests/flow/scan_enable.rpt > $(FAULT_DIR)/truncated.rpt
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/truncated.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_truncated,^FAIL scan enable: .*lists no)
+	{ cat tests/flow/scan_enable.rpt; echo 'Warning: scene shift_fast has no parasitics'; } > $(FAULT_DIR)/unparsed.rpt
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/unparsed.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_unparsed,^FAIL scan enable: .*line not understood)
+	$(call expect_failure,python3 scripts/check_scan_enable.py --report $(FAULT_DIR)/missing.rpt --budget $(SCAN_ENABLE_BUDGET),scan_enable_missing,^FAIL scan enable: cannot read)
 
 # FINAL REVISION
 # CI routes the final revision too, for its supply pins against the base's.

@@ -271,7 +271,7 @@ arrival) against both clocks, and a buffer tree of its own carries it.
      - Tree delay, slow
      - Setup slack, slow
      - Hold slack, fast
-   * - base, 127
+   * - base, 128
      - 6.61 ns
      - +6.08 ns
      - +0.61 ns
@@ -294,7 +294,9 @@ arrival) against both clocks, and a buffer tree of its own carries it.
 
 The tree delay runs from the port to the latest scan flip-flop. The setup
 slack is the worst of both clocks, where a path from the ``pclk`` budget to
-a ``core_clk`` flip-flop is bounded at one 20 ns shift cycle. Chain
+a ``core_clk`` flip-flop is bounded at one 20 ns shift cycle. ``make
+check-slack`` prints these figures and fails when a path is missing or
+missed (``scripts/check_scan_enable.py``). Chain
 ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and their positions are
 in the pin table. The chains of flow run 064 were stitched by placement
 (run 061's placement). The spare flip-flops (166 on run 064) are in no

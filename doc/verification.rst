@@ -931,6 +931,26 @@ the last pixel with 2 pushes where 3 were due, the watchdog). After it,
 both pass on the base, final, eco1, lp and pxa8 RTL. The RTL before the
 mend was not run on the other revisions.
 
+Slack gates
+-----------
+
+``scripts/check_stage.py`` keys a pending row by stage, kind and revision,
+and fails a slack below the figure that the row begins with
+(``make test-check-slack`` shows it failing on a slack of -1.532 ns under a
+row of -0.200 ns, on a row with no figure and on another revision's row).
+
+``scripts/check_scan_enable.py`` (in ``make check-slack``) reads the report
+stage's paths from ``scan_en`` in shift mode and fails unless both the
+slow and the fast scene report a path from ``scan_en``, each from the scan
+ports' 6.0 ns budget (0.0 ns for hold), all met. Run on base run 128's
+routed layout under the shift constraints of the commit before ``scan_en``
+was timed, the report read ``No paths found.`` at both scenes and the gate
+failed; under the current constraints it passes on base 128, final 121,
+eco1 122, lp 126 and pxa8 123 (the integration notes' "Scan" gives the
+figures). ``make test-check-slack`` shows it failing on a report with no
+path, a violated path, a wrong budget, no fast scene, a cut-off path, a
+line it does not know and a missing report.
+
 Known survivors
 ---------------
 
