@@ -1,4 +1,4 @@
-Restart, end of push and scan enable, runs 107 to 127
+Restart, end of push and scan enable, runs 107 to 128
 =====================================================
 
 Release 1.6 changes the base RTL, so every revision is laid out again:
@@ -161,7 +161,14 @@ fit (base 76.2%, lp 76.7%).
      - SRAM output nets held in the ECO stage's electrical repair
        (``ECO_KEEP_SRAM_OUTPUTS``, base only)
      - +0.032 ns setup, +0.045 ns hold; the clock tree stage reads -0.135
-       ns on placement estimates (listed)
+       ns on placement estimates (listed). Sign-off failed its electrical
+       check: with the nets held, ``u_vecbuf.u_buffer_mem.u_macro/B_DOUT[19]``
+       drove 78.94 fF at slow, over the SRAM's 64 fF
+   * - 128 base
+     - run 127's routing with the ECO stage's electrical check on the last
+       routing (``ECO_FINAL_ELECTRICAL``), as lp and pxa8 run it
+     - 3 SRAM outputs buffered at their pins; +0.031 ns setup, +0.045 ns
+       hold
 
 Layouts of record
 -----------------
@@ -175,8 +182,8 @@ Layouts of record
      - Hold fast
      - ``scan_en`` setup slack, slow
    * - base
-     - 127
-     - +0.032
+     - 128
+     - +0.031
      - +0.045
      - +6.075
    * - final

@@ -163,4 +163,5 @@ run,change,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 124,run 120 with the scan enable's tree as sized (trial),eco,-1.542,-5.29,0.034,0.00,0,1636485,198400,the same vector buffer read,
 125,run 120 with a last setup sizing pass (trial),eco,-1.247,-1.25,0.046,0.00,0,1625795,199262,the same vector buffer read,
 126,run 119 with the split buffers legalized with their neighbours free: lp layout of record,eco,0.020,0.00,0.044,0.00,0,,,met,
-127,run 120 with the SRAMs' output nets held in the ECO stage's electrical repair: base layout of record,eco,0.032,0.00,0.045,0.00,0,1625672,199284,met; clock tree stage -0.135 ns (listed),
+127,run 120 with the SRAMs' output nets held in the ECO stage's electrical repair (sign-off: B_DOUT[19] 78.94 fF over 64),eco,0.032,0.00,0.045,0.00,0,1625672,199284,met; clock tree stage -0.135 ns (listed),
+128,run 127's routing with the ECO stage's electrical check on the last routing (3 SRAM outputs buffered): base layout of record,eco,0.031,0.00,0.045,0.00,0,1625715,199275,met; clock tree stage -0.135 ns (listed),

@@ -1,4 +1,4 @@
-Release 1.6 sign-off, runs 121 to 127
+Release 1.6 sign-off, runs 121 to 128
 ======================================
 
 Each layout of record was signed off by ``make signoff RUN=R SIGNOFF_FLAGS=--record
@@ -33,7 +33,18 @@ The kit's extra rules were not run on these layouts.
      - +0.0453 ns
      - 41.50 mW
      - 63,830
-@ROWS@
+   * - lp, 126
+     - ``SIGNOFF PASS pxa-lp: 30 passed``
+     - +0.022 / +1.625 ns
+     - +0.0438 ns
+     - 44.06 mW
+     - 88,458
+   * - base, 128
+     - ``SIGNOFF PASS pxa-base: 29 passed``
+     - +0.028 / +1.719 ns
+     - +0.0452 ns
+     - 59.58 mW
+     - 83,237
 
 pxa8, run 123 (the other revisions' lists differ only in their figures and
 the frozen check, which holds ports, pins, pin order and outline against the base):
@@ -75,3 +86,17 @@ the frozen check, which holds ports, pins, pin order and outline against the bas
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pxa8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Base run 127 failed sign-off on one check, electrical, with 28 checks
+passed: ``u_vecbuf.u_buffer_mem.u_macro/B_DOUT[19]`` drove 78.94 fF at the
+slow corner (71.9 fF typical, 64.97 fF fast) where the SRAM allows 64 fF,
+in both modes. Run 128 buffers three SRAM outputs, and no pin stands over.
+
+base, run 128, its electrical check and verdict:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 265 s
+                       capacitance/func/slow_1p08V_125C: 0 pins over;
+                       worst u_vecbuf.u_buffer_mem.u_macro/B_DOUT[22] 50.7 fF (at most 64)
+    SIGNOFF PASS pxa-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

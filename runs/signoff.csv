@@ -1,19 +1,19 @@
 name,figure,value
 pxa-base,bench_push_cycles,1025
-pxa-base,cell_area_um2,1.64476e+06
+pxa-base,cell_area_um2,1.62572e+06
 pxa-base,core_area_um2,5.00018e+06
 pxa-base,die_area_um2,5.10452e+06
-pxa-base,excepted_endpoints,22069
-pxa-base,exceptions,21
-pxa-base,hold_slack_ns,0.055788
+pxa-base,excepted_endpoints,44065
+pxa-base,exceptions,20
+pxa-base,hold_slack_ns,0.045214
 pxa-base,max_delays_ns,46.692
 pxa-base,multicycles,3
 pxa-base,period_ns,7.692
-pxa-base,power_mw,59.4736
-pxa-base,setup_slack_ns,0.119823
-pxa-base,synth_cells,82798
-pxa-base,timed_endpoints,49563
-pxa-base,wire_length_um,7.91021e+06
+pxa-base,power_mw,59.5761
+pxa-base,setup_slack_ns,0.028209
+pxa-base,synth_cells,83237
+pxa-base,timed_endpoints,60561
+pxa-base,wire_length_um,7.30001e+06
 pxa-eco1,bench_push_cycles,1025
 pxa-eco1,cell_area_um2,1.70451e+06
 pxa-eco1,core_area_um2,5.00018e+06
@@ -45,20 +45,20 @@ pxa-final,synth_cells,88761
 pxa-final,timed_endpoints,61913
 pxa-final,wire_length_um,8.31578e+06
 pxa-lp,bench_push_cycles,1025
-pxa-lp,cell_area_um2,1.69224e+06
+pxa-lp,cell_area_um2,1.69889e+06
 pxa-lp,core_area_um2,5.00018e+06
 pxa-lp,die_area_um2,5.10452e+06
-pxa-lp,excepted_endpoints,22787
-pxa-lp,exceptions,21
-pxa-lp,hold_slack_ns,0.034387
+pxa-lp,excepted_endpoints,45497
+pxa-lp,exceptions,20
+pxa-lp,hold_slack_ns,0.043829
 pxa-lp,max_delays_ns,46.692
 pxa-lp,multicycles,3
 pxa-lp,period_ns,7.692
-pxa-lp,power_mw,43.8268
-pxa-lp,setup_slack_ns,0.133869
-pxa-lp,synth_cells,88663
-pxa-lp,timed_endpoints,50826
-pxa-lp,wire_length_um,8.68437e+06
+pxa-lp,power_mw,44.0643
+pxa-lp,setup_slack_ns,0.021926
+pxa-lp,synth_cells,88458
+pxa-lp,timed_endpoints,62181
+pxa-lp,wire_length_um,8.57931e+06
 pxa8,bench_push_cycles,2049
 pxa8,cell_area_um2,1.25397e+06
 pxa8,core_area_um2,4.41291e+06
