@@ -87,6 +87,27 @@ without them at a release.
      - 84 min (drc check at 5,052 s), 5.5 GB at most
      - 0 (``PASS drc 3 of 3 items``, 862 rules)
 
-No layout of record shows a marker of the extra rules, so ``tb/pending``
-lists none. The first attempts of eco1 and lp stay recorded above as the
+Release 1.6
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command
+     - Time
+     - Markers
+   * - base, run 128 (as a clean clone of commit 0936dff rebuilt it,
+       with run 128's sign-off figures)
+     - ``make extra-drc RUN=base EXTRA_DRC_CORES=4``, beside two whole
+       sign-offs
+     - 94 min (drc check at 5,622 s), 4.5 GB in the main deck's KLayout
+       run
+     - 0 (``PASS drc 3 of 3 items``, 862 rules)
+
+The extra rules were not run on release 1.6's final, eco1, lp and pxa8
+layouts.
+
+No layout that was checked shows a marker of the extra rules, so
+``tb/pending`` lists none. The first attempts of eco1 and lp stay recorded above as the
 failures they were.

@@ -4,7 +4,8 @@ Release 1.6 sign-off, runs 121 to 128
 Each layout of record was signed off by ``make signoff RUN=R SIGNOFF_FLAGS=--record
 SIGNOFF_CORES=5``, which runs the project's checks and then the whole sign-off with
 the kit's main DRC rules (``signoff/pxa-main-rules.toml``, ``pxa8-main-rules.toml``).
-The kit's extra rules were not run on these layouts.
+The kit's extra rules were run on the base layout alone (0 markers,
+``runs/extra-drc.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,41 @@ base, run 128, its electrical check and verdict:
                        capacitance/func/slow_1p08V_125C: 0 pins over;
                        worst u_vecbuf.u_buffer_mem.u_macro/B_DOUT[22] 50.7 fF (at most 64)
     SIGNOFF PASS pxa-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Rebuilt from the release commit
+-------------------------------
+
+A clean clone of commit 0936dff (the scripts and RTL of commit c4d1fc4)
+ran ``.ci/run`` with an empty home and passed in 8,481 s. Its routed
+layouts were copied into a build folder and signed off by ``make signoff
+RUN=R SIGNOFF_CORES=N`` without ``--record``, so that the record check
+compares the figures with those that the runs of record wrote to
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cores
+     - Verdict
+     - Record check
+   * - base (run 128)
+     - 6
+     - ``SIGNOFF PASS pxa-base: 30 passed``
+     - ``PASS  record       17 of 17 items passed``
+   * - final (run 121)
+     - 7
+     - ``SIGNOFF PASS pxa-final: 31 passed``
+     - ``PASS  record       17 of 17 items passed``
+   * - eco1 (run 122)
+     - 10
+     - ``SIGNOFF PASS pxa-eco1: 31 passed``
+     - ``PASS  record       17 of 17 items passed``
+   * - pxa8 (run 123)
+     - 10
+     - ``SIGNOFF PASS pxa8: 30 passed``
+     - ``PASS  record       17 of 17 items passed``
+
+lp's layout from the clone was not signed off again. ``make report
+RUN=lp`` on it gave run 126's flow figures (setup +0.020 ns at slow, hold
++0.044 ns at fast).
