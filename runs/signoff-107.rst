@@ -135,7 +135,7 @@ compares the figures with those that the runs of record wrote to
      - 10
      - ``SIGNOFF PASS pxa8: 30 passed``
      - ``PASS  record       17 of 17 items passed``
-
-lp's layout from the clone was not signed off again. ``make report
-RUN=lp`` on it gave run 126's flow figures (setup +0.020 ns at slow, hold
-+0.044 ns at fast).
+   * - lp (run 126)
+     - 14
+     - ``SIGNOFF PASS pxa-lp: 31 passed``
+     - ``PASS  record       17 of 17 items passed``
